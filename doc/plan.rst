@@ -1,0 +1,432 @@
+Zither-SER plan
+===============
+
+Zither-SER is the shader execution reordering unit of a streaming
+multiprocessor. Ray traversal hands it threads as a 12-bit hit-shader key and
+an 11-bit register pointer, and it regroups them so that threads with equal
+keys run in consecutive lanes of the same warp. Only pointers move; payloads
+stay in the register file. The unit is built on ASAP7 at 800 MHz as a top
+level, ``zither_ser``, with eight instances of one hardened partition,
+``ser_bank``, placed around an L. This document is the specification of the
+design. The ports and ring registers are specified in the Zither-SER interface
+document.
+
+Operation
+---------
+
+Intake
+~~~~~~
+
+The top takes up to eight threads a cycle on the intake port and maps each key
+to one of eight banks and one of 512 bins with the bijection of the interface
+document. The hash is an XOR fold, so the bank can rebuild a key from its bin
+and its own index. The intake crossbar sends each bank up to two records a
+cycle (bin and pointer, 20 bits). A beat that has more than two threads for
+one bank is split over several cycles.
+
+Each bank works in rounds. The top counts the records that it has sent to each
+bank in the current round, and closes the round after the 512th record or at
+the end of the batch. A round goes through four phases.
+
+Phase 1, count
+~~~~~~~~~~~~~~
+
+Counts are 10-bit fields, six to a 64-bit word, held in two 1R1W count RAMs
+(``fakeregfile_64x64`` with a bit mask). The bin's six-bin group q = bin div 6
+selects the RAM by its lowest bit, so word i of count RAM A holds bins 12i to
+12i+5 and word i of count RAM B holds bins 12i+6 to 12i+11. That is 43 words
+in each RAM. Bin 511 is field 1 of word 42 of RAM B.
+
+Each record is written into the record buffer (one ``fakeram_256x64``, two
+records a word) and its bin's count is read, incremented and written back
+with a masked write. The buffer is paired by count RAM: a word holds one record
+for each RAM, or two records for the same count word, so that the scatter phase
+can serve a word in one cycle. The intake keeps up to four records for each RAM
+in holding registers to find partners. When a side's holding registers are
+full, or when the round closes, two held records of the same side are written
+as one word even if they belong to different count words. Scatter then splits
+that word over two cycles. At the close a single last record may take a word
+alone. Every word except that last one holds two records, so 512 records
+always fit in the 256 words, and held records count toward the 512 of the
+round as soon as the top has sent them.
+
+Example: records for bins 0, 12, 24 and so on are all on RAM A and all on
+different words. The holding registers for A fill after four records, and from
+then on every cycle writes two of them as one word. Nothing waits for the end
+of the round.
+
+The count pipeline has a read-modify-write hazard, because consecutive threads
+often share a bin. A read can be issued before the previous update of the same
+word has been written. The bypass compares each read address against every
+update still in flight, over a depth that follows from the RAMs' read and write
+latency (parameters of ``ser_bank_count``, 1 and 1 for the macro), and returns
+the newest word, so each increment is visible to the next record in the
+following cycle. Two records of one cycle on the same word are merged into one
+read and one masked write. Two records for different words of one count RAM
+are split, and the second waits a cycle. The bank's input queue (16 records,
+returned to the top as credits) absorbs these waits.
+
+Phase 2, scan
+~~~~~~~~~~~~~
+
+Both count RAMs are read one word a cycle each, so a scan cycle covers the
+12 consecutive bins 12i to 12i+11, 43 cycles in all. The exclusive prefix sum
+of the counts, kept as an absolute running sum, gives each bin its list start,
+which is written back in place and then serves as the bin's cursor. The scan
+also fills a 16-entry window table with the number of valid lanes in each
+32-position window of the list. In the base revision the table reads 32 for
+every full window, the remainder for the last one and 0 beyond it. The scan
+writes an entry as the running sum leaves its window, so the ECO can cut a
+window short by changing one write.
+
+Phase 3, scatter
+~~~~~~~~~~~~~~~~
+
+The record buffer is read one word a cycle. Each record reads and advances
+its bin's cursor through the same pipeline and bypass as the count phase, and
+writes its pointer and bin at that position of the membership list. The list
+is spread over two 256x32 RAMs (``fakeram7_256x32``): position p goes to list
+RAM ``^p`` (the XOR of all nine position bits) at address p[8:1]. Positions 2m
+and 2m+1 differ only in bit 0, so any aligned pair of positions lies in both
+RAMs, and readout reads two positions a cycle. A short write queue in front of
+each list RAM absorbs cycles in which both records of a word go to one RAM.
+
+Selecting the RAM by parity rather than by bit 0 matters when list starts are
+regular. With every key occurring exactly twice, all bins have two records and
+every list start is even. With the RAM chosen by bit 0, the first record of
+every bin would go to list RAM 0 and the second to RAM 1, and the buffer,
+written in arrival order, would send 128 writes in a row to one RAM. With
+parity the starts 0, 2, 4, 6 alternate their RAM in the Thue-Morse pattern and
+the two RAMs share the work.
+
+Phase 4, readout
+~~~~~~~~~~~~~~~~
+
+The list is read two positions a cycle, 32 positions to a warp. For each window
+with valid lanes the bank takes a warp slot from the top, sends the warp's
+pointers as lane pairs through the remap crossbar into the remap slices, and
+then reports the warp's descriptor: slot, lane mask from the window table, the
+bin of lane 0, and the lanes at which the bin changes. The order of the pairs
+follows the rotation of the interface document, so the bank reads the two
+list positions that the cycle's slice and pair need. It keeps the warp's 32
+bins until the last pair, and then compares neighbours for the key-start mask.
+The count RAMs are cleared in the same phase, so the next round can open as
+soon as the scatter has finished with the buffer and the clear is done.
+
+Remap slices and lookups
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds a remap slice (a third ``fakeregfile_64x64``): word s holds
+lanes 4p to 4p+3 of warp slot s, 44 of its 64 bits. The crossbar needs no
+arbitration, because in cycle t bank p sends the pair for slice
+(p + floor(t/2)) mod 8, its first pair on even cycles and its second on odd
+ones. A warp started in any cycle is written in 16 cycles.
+
+A lookup is answered in six cycles: the port register at the far long edge,
+a fan-out register near the banks, the bank's input register, the slice read,
+the bank's output register and the answer register at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - ``remap_req`` presented at the pin
+     - far long edge
+   * - 1
+     - port register
+     - port strip
+   * - 2
+     - fan-out register, drives ``lk_valid`` and ``lk_slot``
+     - channels beside the banks
+   * - 3
+     - bank input register, slice read address
+     - bank
+   * - 4
+     - slice read data
+     - bank
+   * - 5
+     - bank output register ``lk_ptr``
+     - bank
+   * - 6
+     - ``remap_rsp`` register, drives the pins
+     - port strip below the bank
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ser_intake``
+     - port registers, hash, beat splitting and the intake crossbar, record credits
+   * - ``ser_batch``
+     - per-bank record counts, round close, batch end, open flags
+   * - ``ser_slot_alloc``
+     - 64-bit allocation map, find-first-free, one grant a cycle, frees
+   * - ``ser_desc_out``
+     - one descriptor buffer for each bank, round-robin choice, the descriptor port
+   * - ``ser_remap_xbar``
+     - lane pairs from eight banks to eight slices by the rotation
+   * - ``ser_remap_lookup``
+     - lookup port, fan-out and answer registers
+   * - ``ser_ring_bridge``
+     - the ring between ``ring_clk`` and ``clk``, the unit counter, the top's station
+   * - ``ser_reset``
+     - reset synchronizers, port closing and the equal-depth reset pipeline
+
+Bank units
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ser_bank_intake``
+     - input queue, pairing by count RAM, record buffer writes
+   * - ``ser_bank_count``
+     - count pipeline and bypass, cursors, count RAM clear
+   * - ``ser_bank_scan``
+     - prefix scan and window table
+   * - ``ser_bank_scatter``
+     - buffer reads, list writes with their queues
+   * - ``ser_bank_readout``
+     - list reads in rotation order, lane pairs, descriptors, slot use
+   * - ``ser_bank_remap``
+     - slice writes and lookup reads
+   * - ``ser_bank_ring``
+     - the bank's ring station and registers
+   * - ``ser_bank_ctrl``
+     - phase sequencer and cycle counters
+
+Sizing and throughput
+---------------------
+
+The sizing parameter is the bank's ``RECORDS_PER_CYCLE``, 2 by default, and 1
+if the first synthesis of the partition runs well over its planned 24,000
+cells. At 1 the bank counts and scatters one record a cycle.
+
+The throughput workload is a batch of 2,048 threads with evenly spread keys:
+each beat of eight threads carries one thread for every bank, and the bins
+within a bank are random. ``batch_cycles`` counts from the first intake
+transfer of the batch to the transfer of its last descriptor, with
+``desc_ready`` held high and the collectors freeing slots as they go. The goal
+is at most 600 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - reason
+   * - intake
+     - 256
+     - 2,048 threads at eight a cycle
+   * - scan
+     - 43
+     - 12 bins a cycle
+   * - scatter
+     - 128
+     - 256 records at two a cycle
+   * - side imbalance
+     - about 14
+     - same-side words left after pairing, slowest of eight banks
+   * - readout
+     - 128
+     - eight warps of 16 cycles
+   * - total before overhead
+     - 569
+     -
+   * - overhead left
+     - 31
+     - pipeline fill at each phase change, crossing the L, last descriptor
+
+The overhead leaves about six cycles for each of the five phase changes, so
+each phase starts from a prefetched pipeline. The slot for the next warp is
+held by the bank before it needs it, and the count RAM clear runs during
+readout.
+
+With keys that each occur exactly twice (key = i mod 1024 for thread i), the
+list starts are all even, and the parity selection of the list RAM keeps the
+scatter at about 128 cycles. The workload run of the testbench includes that
+batch too.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle, routed on M1 to M5, and sized from the first
+synthesis for a starting utilization of 55% of the area outside the macros and
+their halos. Its six macros stand in two columns with their pins facing the
+logic between them. The west column (mirrored, pins east) holds count RAM A,
+count RAM B and the record buffer, from north to south. The east column (pins
+west) holds list RAM 0, list RAM 1 and the remap slice, with the slice at the
+south end. The count pipeline, scan and scatter sit between the count RAMs and
+the lists, with free sites and spare clock-leaf fanout left next to the scan
+logic and the count RAMs for the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+   * - count RAM A, B, remap slice (``fakeregfile_64x64``)
+     - 8.36 x 28.0
+     - 234 each
+   * - record buffer (``fakeram_256x64``)
+     - 16.72 x 42.0
+     - 702
+   * - list RAM 0, 1 (``fakeram7_256x32``)
+     - 8.36 x 42.0
+     - 351 each
+   * - total
+     -
+     - 2,106
+
+The east column is 42 + 42 + 28 = 112 um tall, so the partition is at least
+about 118 um tall with halos. The width then follows from the cell area of the
+first synthesis. Signal pins are on the south edge on M5, with the ring
+entering at the west end and leaving at the east end. Over the macros only M5
+is free for signals, so the M5 supply straps are kept sparse there.
+
+Top
+~~~
+
+The top is an L around the ray-tracing unit, which holds the notch, routed on
+M1 to M7. The long arm runs along the far long edge with five partitions in a
+row (banks 3 to 7, west to east). The short arm holds banks 2, 1 and 0 above
+the corner, bank 0 at the short end. Every partition stands unrotated, so its
+M5 straps run across the top's M6 straps. The corner square holds the hub of
+top logic (intake crossbar, remap crossbar, slot pool, descriptor buffers)
+beside the inner corner of the notch, where both crossbars turn. A strip along
+the far long edge holds the remap and descriptor port registers, with each
+bank's 44 answer bits leaving the edge below that bank (banks 0 to 2 below the
+hub). Channels between partitions are at most 10 um wide and carry only
+repeaters and pipeline registers. Top nets cross the partitions on M6 and M7.
+
+Intake pins lie on the notch's two edges near its inner corner, descriptors
+and remap on the far long edge, and the ring, clocks, resets and scan on the
+short end.
+
+Clocking
+--------
+
+``clk`` enters at the short end and is carried by a designed spine down the
+short arm and along the long arm. It drives each partition's clock pin and the
+top's own leaves. Each partition's clock pin is fed earlier by the partition's
+internal insertion delay, so that its leaves line up with the top's.
+
+Port budgets count from the mean clock arrival at the port registers. The
+intake, descriptor and remap port registers, though spread along the L, are
+leaves of one balanced group and must sit within 5% of the period (62 ps) of
+their mean arrival.
+
+``ring_clk`` clocks only the ring side of ``ser_ring_bridge`` at the short end.
+The bridge carries one ring word at a time with a request and acknowledge
+handshake through two-flop synchronizers. Inside the unit the ring runs on
+``clk`` from the top's station through banks 0 to 7 and back, one register a
+hop, with pipeline registers where a hop is long.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - outside the unit
+     - inside, after 35 ps uncertainty
+   * - intake inputs
+     - 560 ps
+     - 655 ps to the port register next to the pin
+   * - ``intake_ready``
+     - 560 ps
+     - 655 ps from the port register
+   * - descriptor outputs, ``desc_ready``
+     - 625 ps
+     - 590 ps
+   * - remap inputs and outputs
+     - 680 ps
+     - 535 ps
+   * - ring
+     - 4 ns
+     - 5.965 ns of the 10 ns ``ring_clk`` period
+
+Every port with a budget under 700 ps is registered next to its pin. At the
+partition boundary every port is registered inside the partition, and the top
+drives and receives it from its own registers. The partition's constraints
+give its ports 750 ps outside (the top's wire and clock-to-output), which
+leaves 465 ps inside after uncertainty for the path between the pin and the
+partition's first or last flop.
+
+Resets
+------
+
+``rst_n`` is synchronized once at the short end, closes the core ports in the
+next cycle, and is then carried as a synchronous reset through a pipeline of
+three registers of equal depth to every bank and top unit, so every part of the
+core enters and leaves reset in the same cycle, and only after its ports have
+closed. Every handshake output is driven from a flop on its port's clock that
+the synchronized reset clears. A reset pin never drives a port output through
+logic alone, because a neighbour that is not in reset samples that output, and
+a change between its clock edges could arrive inside its setup window.
+
+Each reset is also synchronized into the other clock. Either reset resets both
+halves of the ring bridge and flushes the core ring's hop registers; only
+``rst_n`` resets the stations' registers. The count RAM clear runs while the
+bank is in reset, so the minimum length of ``rst_n`` includes it. The
+interface document gives the minimum length (80 ns) and the release lags.
+
+Scan
+----
+
+Every flop is a scan flop, and chains never mix clocks. The partition has four
+chains and declares its scan ports in its RTL. The top's own logic has four
+``clk`` chains and one ``ring_clk`` chain, and each bank chain has its own pins
+at the top. Scan flops are swapped and stitched by the project's own script,
+and no chain ends on a synchronizer's first stage. Clock gates (``ICGx1``) are
+inferred by synthesis from register enables and take ``scan_en`` as their test
+enable. The RTL has no explicit clock gate, so RTL simulation never meets the
+race between a gated clock and its data.
+
+Power
+-----
+
+The partition grid ends on M5 straps, and the top joins it from M6 and M7
+straps. No layer above M7 is used. The top's M6 straps run at a pitch of 5.4 um
+over every partition, at an offset of 1.35 um above the partition's lower
+edge, and the partition's own IR check is fed only at the points where these
+straps cross its M5 straps. The drop along the partition's M5 straps between
+crossings then counts inside the partition's share. The 3% limit is shared as
+1% inside the partition and 2% at the top, with macro power taken as 6 mW for
+each ``fakeram_256x64``, 4 mW for each ``fakeram7_256x32`` and 3 mW for each
+``fakeregfile_64x64``. The top is fed at points on its M7 straps at the pitch
+of the chip's grid above.
+
+ECO
+---
+
+After RTL freeze one functional ECO is applied to the ``ser_bank`` master.
+When a bin's count is at least the 5-bit ring field ``threshold`` (reset 0,
+which means off), the scan rounds that bin's start up to the next multiple of
+32, unless the padding would push the round's list past 512 positions. The
+test is s + pad + (n - u) <= 512, where s is the padded running start, pad the
+padding, n the round's records and u the records of the bins before this one,
+so every later bin still fits unpadded. The scan pads at most one bin a cycle,
+and a cycle's 12 bins with more than one qualifying bin are scanned again from
+the next qualifying bin. Padding cuts the window that holds the padded start
+short, so the scan writes that window's count as s mod 32, and readout needs
+no change.
+
+Macros, pins and the clock tree stay as they are, and at most 300 cells a
+partition are added or moved. The five new flops of ``threshold`` join
+existing clock leaves and scan chains. The ECO's RTL change is a patch in
+``eco/``, which make applies to a copy of the RTL.

@@ -1,0 +1,164 @@
+// Warp slot pool
+//
+// A 64-bit map marks the allocated slots, including those granted to banks
+// and not yet used. Each cycle the lowest free slot is granted to the next
+// bank, in round-robin order, that holds no slot, and a bank's slot_taken
+// pulse lets it receive another. remap_free clears an allocated slot; a free
+// of a slot that is not allocated only raises free_ignored.
+module ser_slot_alloc
+  import ser_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic                          remap_free_valid,
+  input  logic [SLOT_BITS-1:0]          remap_free_slot,
+
+  output logic [BANKS-1:0]              bank_slot_grant,
+  output logic [BANKS-1:0][SLOT_BITS-1:0] bank_slot_id,
+  input  logic [BANKS-1:0]              bank_slot_taken,
+
+  output logic                          free_ignored,
+  output logic [SLOT_BITS:0]            slots_in_use
+);
+
+  localparam int SLOTS = 1 << SLOT_BITS;
+
+  // free port register
+  logic                        free_valid;
+  logic [SLOT_BITS-1:0]        free_slot;
+
+  // pool state
+  logic [SLOTS-1:0]            allocated;
+  logic [BANKS-1:0]            holds;
+  logic [BANKS-1:0]            taken;
+  logic [2:0]                  last_bank;
+
+  // choice
+  logic [SLOTS-1:0]            vacant;
+  logic [SLOTS-1:0]            vacant_below;
+  logic [SLOTS-1:0]            pick_slot;
+  logic [SLOT_BITS-1:0]        pick_index;
+  logic [BANKS-1:0]            pick_bank;
+  logic [2:0]                  pick_bank_index;
+  logic                        grant;
+  logic                        free_hit;
+  logic [SLOTS-1:0]            free_mask;
+  logic                        freed;
+
+  // hub register
+  logic [BANKS-1:0]            grant_bank;
+  logic [SLOT_BITS-1:0]        grant_slot;
+
+  function automatic logic [BANKS-1:0] lowest(input logic [BANKS-1:0] request);
+    logic [BANKS-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < BANKS; i++) begin
+      below[i] = below[i-1] | request[i-1];
+    end
+    return request & ~below;
+  endfunction
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= remap_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= remap_free_slot;
+  end
+
+  // lowest free slot, by a prefix OR in six levels
+  assign vacant = ~allocated;
+
+  always_comb begin
+    vacant_below = vacant << 1;
+    for (int level = 0; level < SLOT_BITS; level++) begin
+      vacant_below = vacant_below | (vacant_below << (1 << level));
+    end
+  end
+
+  assign pick_slot = vacant & ~vacant_below;
+
+  always_comb begin
+    pick_index = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_index = pick_index | ({SLOT_BITS{pick_slot[s]}} & SLOT_BITS'(s));
+    end
+  end
+
+  // round robin over banks that hold no slot, starting after the last grant
+  always_comb begin
+    logic [BANKS-1:0] wanting;
+    logic [BANKS-1:0] after_last;
+    wanting = ~holds;
+    after_last = wanting & ~((BANKS'(2) << last_bank) - BANKS'(1));
+    pick_bank = (after_last != '0) ? lowest(after_last) : lowest(wanting);
+    pick_bank_index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pick_bank_index = pick_bank_index | ({3{pick_bank[b]}} & 3'(b));
+    end
+  end
+
+  assign grant = (holds != '1) & (vacant != '0);
+
+  // frees
+  assign free_hit = free_valid & allocated[free_slot];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      free_mask[s] = free_hit & (free_slot == SLOT_BITS'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated <= '0;
+      holds <= '0;
+      taken <= '0;
+      last_bank <= '0;
+      freed <= 1'b0;
+      slots_in_use <= '0;
+      free_ignored <= 1'b0;
+    end else begin
+      allocated <= (allocated & ~free_mask) | (grant ? pick_slot : '0);
+      holds <= (holds & ~taken) | (grant ? pick_bank : '0);
+      taken <= bank_slot_taken;
+      if (grant) begin
+        last_bank <= pick_bank_index;
+      end
+      // The count follows the map a cycle late, from registered grants and
+      // frees, which keeps its adder off the free lookup path.
+      freed <= free_hit;
+      slots_in_use <= slots_in_use + (SLOT_BITS+1)'(grant_bank != '0) - (SLOT_BITS+1)'(freed);
+      free_ignored <= free_valid & ~allocated[free_slot];
+    end
+  end
+
+  // grant, then the channel register beside each bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_bank <= '0;
+      bank_slot_grant <= '0;
+    end else begin
+      grant_bank <= grant ? pick_bank : '0;
+      bank_slot_grant <= grant_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      grant_slot <= pick_index;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant_bank[b]) begin
+        bank_slot_id[b] <= grant_slot;
+      end
+    end
+  end
+
+endmodule
