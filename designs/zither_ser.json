@@ -1,0 +1,88 @@
+{
+  "top": "zither_ser",
+  "files": [
+    "rtl/common/ser_pkg.sv",
+    "rtl/common/ser_sync.sv",
+    "rtl/common/ser_ram_buffer.sv",
+    "rtl/common/ser_ram_list.sv",
+    "rtl/common/ser_ram_rf64x64.sv",
+    "rtl/bank/ser_bank.sv",
+    "rtl/bank/ser_bank_count.sv",
+    "rtl/bank/ser_bank_ctrl.sv",
+    "rtl/bank/ser_bank_intake.sv",
+    "rtl/bank/ser_bank_readout.sv",
+    "rtl/bank/ser_bank_remap.sv",
+    "rtl/bank/ser_bank_ring.sv",
+    "rtl/bank/ser_bank_scan.sv",
+    "rtl/bank/ser_bank_scatter.sv",
+    "rtl/top/ser_batch.sv",
+    "rtl/top/ser_desc_out.sv",
+    "rtl/top/ser_intake.sv",
+    "rtl/top/ser_remap_lookup.sv",
+    "rtl/top/ser_remap_xbar.sv",
+    "rtl/top/ser_reset.sv",
+    "rtl/top/ser_ring_bridge.sv",
+    "rtl/top/ser_slot_alloc.sv",
+    "rtl/top/zither_ser.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "zither_ser_tb",
+    "files": [
+      "model/ser_model_pkg.sv",
+      "tb/zither_ser_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/ser_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/zither_ser.mk",
+    "sdc": [
+      "constraints/zither_ser_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_batch_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
