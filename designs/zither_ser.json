@@ -60,7 +60,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=equal_keys +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=lookups +seed=4",
+      "+test=ring +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=reset_min +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_sweep +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=random +seed=10",
+      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=core_reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

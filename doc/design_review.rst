@@ -63,7 +63,7 @@ First review
      - Each reset is synchronized into the other clock, and either reset
        resets both halves of the bridge and flushes the core ring's hop
        registers.
-     - ``test=reset_ring``, ``test=reset_min`` (reset in each cycle of a ring
+     - ``test=ring_reset``, ``test=reset_min`` (reset in each cycle of a ring
        transfer)
    * - R6
      - The reset lag lets ``intake_ready`` stay high for three cycles after
@@ -73,7 +73,7 @@ First review
      - Ports close before the logic behind them enters reset, and open only
        after it has left reset. The release lags are specified in cycles, and
        lookups and frees before them are ignored.
-     - ``test=reset_core`` (close and open edges, accesses in the first cycle
+     - ``test=core_reset`` (close and open edges, accesses in the first cycle
        after the reset)
    * - R7
      - The collectors hold slot 9 across a core reset that reloads a free list
@@ -81,7 +81,7 @@ First review
      - medium
      - A 64-bit allocation map; a free of an unallocated slot is ignored and
        counted in ``free_ignored``.
-     - ``test=reset_core`` (slots held across the reset), ``test=lookup``
+     - ``test=core_reset`` (slots held across the reset), ``test=lookups``
        (frees of unallocated slots)
    * - R8
      - The partition's check feeds its M5 straps directly and the top sees
@@ -156,7 +156,7 @@ Second review
      - Every handshake output comes from a flop on its port's clock, cleared
        by the synchronized reset, and the logic behind a port enters reset
        only after the port has closed. The minimum reset is 80 ns.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_min``; the
+     - ``test=core_reset``, ``test=ring_reset``, ``test=reset_min``; the
        structure and crossings checks of sign-off on the netlist
    * - S4
      - On a chip ring of 128 identical units, a word for SM 5 is answered by
