@@ -1,0 +1,51 @@
+#!/bin/bash
+# Landing checks: sign-off's function checks at both levels, the partition's
+# flow through global placement with its floorplan check, and the early
+# constraint checks of both levels.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   /'
+  fi
+}
+
+# signoff exits 0 on PARTIAL and OPEN, 1 on FAIL, 2 on ERROR
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" --out "build/signoff/ci-$name"
+}
+
+signoff_step bank-function signoff/ser_bank.toml --only lock,design,bench,mutants
+signoff_step top-function signoff/zither_ser.toml --only lock,design,bench,mutants
+step bank-place make bank-place THREADS="$threads"
+step bank-check make bank-check THREADS="$threads"
+signoff_step bank-early signoff/ser_bank.toml --early build/ser_bank/6_place.odb
+step top-synth make top-synth THREADS="$threads"
+signoff_step top-early signoff/zither_ser.toml --early build/zither_ser/1_synth.v
+
+echo
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
