@@ -550,7 +550,10 @@ Partition ``ser_bank``
 ----------------------
 
 All ports are on ``clk`` except the tied index. Every output comes from a
-flop, and every input is registered before it reaches logic of any depth.
+flop, and every input other than ``rst_n`` is registered before it reaches
+logic of any depth. ``rst_n`` drives the flops' synchronous resets through a
+buffer tree, so that every bank and top unit leaves reset in the same cycle,
+and it is timed like the other inputs.
 
 .. list-table::
    :header-rows: 1

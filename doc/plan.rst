@@ -44,8 +44,8 @@ for each RAM, or two records for the same count word, so that the scatter phase
 can serve a word in one cycle. The intake keeps up to four records for each RAM
 in holding registers to find partners. When a side's holding registers are
 full, or when the round closes, two held records of the same side are written
-as one word even if they belong to different count words. Scatter then splits
-that word over two cycles. At the close a single last record may take a word
+as one word even if they belong to different count words. That word costs its
+count RAM two cursor accesses in the scatter phase. At the close a single last record may take a word
 alone. Every word except that last one holds two records, so 512 records
 always fit in the 256 words, and held records count toward the 512 of the
 round as soon as the top has sent them.
@@ -82,14 +82,20 @@ window short by changing one write.
 Phase 3, scatter
 ~~~~~~~~~~~~~~~~
 
-The record buffer is read one word a cycle. Each record reads and advances
-its bin's cursor through the same pipeline and bypass as the count phase, and
-writes its pointer and bin at that position of the membership list. The list
+The record buffer is read one word a cycle, starting during the scan in
+cycles without a buffer write, into a queue for each count RAM (eight records
+each). Each side then issues one cursor access a cycle from its own queue, and
+merges its first two records when they share a count word, so a word of two
+records of one side costs that side two accesses without stalling the other.
+The scatter phase then lasts about as long as the busier side's accesses. Each
+record reads and advances its bin's cursor through the same pipeline and
+bypass as the count phase, and writes its pointer and bin at that position of
+the membership list. The list
 is spread over two 256x32 RAMs (``fakeram7_256x32``): position p goes to list
 RAM ``^p`` (the XOR of all nine position bits) at address p[8:1]. Positions 2m
 and 2m+1 differ only in bit 0, so any aligned pair of positions lies in both
-RAMs, and readout reads two positions a cycle. A short write queue in front of
-each list RAM absorbs cycles in which both records of a word go to one RAM.
+RAMs, and readout reads two positions a cycle. A write queue of 16 entries in
+front of each list RAM absorbs cycles in which both records go to one RAM.
 
 Selecting the RAM by parity rather than by bit 0 matters when list starts are
 regular. With every key occurring exactly twice, all bins have two records and
@@ -235,7 +241,7 @@ is at most 600 cycles.
      - 256 records at two a cycle
    * - side imbalance
      - about 14
-     - same-side words left after pairing, slowest of eight banks
+     - the busier count RAM's extra accesses, slowest of eight banks
    * - readout
      - 128
      - eight warps of 16 cycles

@@ -54,6 +54,13 @@ module ser_bank
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // bank number, registered at the pin like every other input
+  logic [2:0] bank_number;
+
+  always_ff @(posedge clk) begin
+    bank_number <= bank_index;
+  end
+
   // round control
   logic        record_arrival;
   logic        close_arrival;
@@ -82,6 +89,7 @@ module ser_bank
   logic [1:0][5:0]       count_word;
   logic [1:0][1:0]       count_inc_valid;
   logic [1:0][1:0][2:0]  count_inc_field;
+  logic                  cursor_select;
   logic [1:0]            cursor_valid;
   logic [1:0][5:0]       cursor_word;
   logic [1:0][1:0]       cursor_inc_valid;
@@ -161,6 +169,7 @@ module ser_bank
     .count_word       (count_word),
     .count_inc_valid  (count_inc_valid),
     .count_inc_field  (count_inc_field),
+    .cursor_select    (cursor_select),
     .cursor_valid     (cursor_valid),
     .cursor_word      (cursor_word),
     .cursor_inc_valid (cursor_inc_valid),
@@ -204,6 +213,8 @@ module ser_bank
   ) u_scatter (
     .clk              (clk),
     .rst_n            (rst_n),
+    .fetch_start      (scan_start),
+    .buffer_busy      (buffer_write),
     .start            (scatter_start),
     .word_count       (word_count),
     .cursors_done     (cursors_done),
@@ -211,6 +222,7 @@ module ser_bank
     .buffer_read      (buffer_read),
     .buffer_addr      (buffer_read_addr),
     .buffer_data      (buffer_read_data),
+    .cursor_select    (cursor_select),
     .cursor_valid     (cursor_valid),
     .cursor_word      (cursor_word),
     .cursor_inc_valid (cursor_inc_valid),
@@ -224,7 +236,7 @@ module ser_bank
   ser_bank_readout u_readout (
     .clk                (clk),
     .rst_n              (rst_n),
-    .bank_index         (bank_index),
+    .bank_index         (bank_number),
     .start              (scatter_done),
     .window_lanes       (window_lanes),
     .busy               (readout_busy),
@@ -268,7 +280,7 @@ module ser_bank
   ser_bank_ring u_ring (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bank_index     (bank_index),
+    .bank_index     (bank_number),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

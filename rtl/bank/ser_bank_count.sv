@@ -18,6 +18,7 @@ module ser_bank_count
   input  logic [1:0][5:0]       count_word,
   input  logic [1:0][1:0]       count_inc_valid,
   input  logic [1:0][1:0][2:0]  count_inc_field,
+  input  logic                  cursor_select,
   input  logic [1:0]            cursor_valid,
   input  logic [1:0][5:0]       cursor_word,
   input  logic [1:0][1:0]       cursor_inc_valid,
@@ -89,10 +90,12 @@ module ser_bank_count
     logic [1:0][2:0]                       op_inc_field;
     logic [COUNT_FIELDS-1:0][1:0]          op_add;
 
+    // The intake and the scatter never update in the same phase, so the source is chosen by the
+    // scatter's registered cursor_select and only the read enable waits for the late valids.
     assign op_valid = count_valid[r] || cursor_valid[r];
-    assign op_word = count_valid[r] ? count_word[r] : cursor_word[r];
-    assign op_inc_valid = count_valid[r] ? count_inc_valid[r] : cursor_inc_valid[r];
-    assign op_inc_field = count_valid[r] ? count_inc_field[r] : cursor_inc_field[r];
+    assign op_word = cursor_select ? cursor_word[r] : count_word[r];
+    assign op_inc_valid = cursor_select ? cursor_inc_valid[r] : count_inc_valid[r];
+    assign op_inc_field = cursor_select ? cursor_inc_field[r] : count_inc_field[r];
 
     always_comb begin
       for (int f = 0; f < COUNT_FIELDS; f++) begin
@@ -101,8 +104,9 @@ module ser_bank_count
       end
     end
 
+    // updates and scan reads never meet
     assign ram_read[r] = op_valid || scan_read;
-    assign ram_read_addr[r] = op_valid ? op_word : scan_read_word;
+    assign ram_read_addr[r] = scan_read ? scan_read_word : op_word;
 
     // read pipeline
     logic [STAGES:1]                              stage_valid;

@@ -37,6 +37,7 @@ module ser_bank_intake
 
   localparam int QUEUE = REC_CREDITS;
   localparam int HOLD = 4;
+  localparam int HOLD_BITS = $clog2(HOLD);
 
   // input register
   logic [1:0]       in_valid;
@@ -88,47 +89,92 @@ module ser_bank_intake
     end
   end
 
-  // input queue, shifting toward entry 0, with a thermometer of valid entries
-  bank_record_t [QUEUE-1:0] queue;
-  logic [QUEUE-1:0]         queue_valid;
-  logic [1:0]               queue_pop;
-  logic [QUEUE+1:0]         valid_wide;
-  logic [QUEUE-1:0]         valid_kept;
-  logic [QUEUE-1:0]         valid_first;
-  bank_record_t [QUEUE+1:0] queue_wide;
+  // The input queue is a ring, so a pop only moves its read pointer. Its first two records are
+  // also kept in the head registers queue[0] and queue[1], which the pairing logic reads. Even and
+  // odd ring positions are separate banks, so the two records of a cycle never meet in one.
+  localparam int QUEUE_BITS = $clog2(QUEUE);
 
-  assign queue_wide = {{2{21'd0}}, queue};
-  assign valid_wide = {2'b00, queue_valid};
-
-  always_comb begin
-    for (int i = 0; i < QUEUE; i++) begin
-      valid_kept[i] = valid_wide[i + int'(queue_pop)];
-    end
-    valid_first = valid_kept ^ {valid_kept[QUEUE-2:0], 1'b1};
+  if (QUEUE != 2 ** QUEUE_BITS) begin : g_queue_size
+    $error("the input queue ring needs a power-of-two size");
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE; i++) begin
-      if (valid_kept[i]) begin
-        queue[i] <= queue_wide[i + int'(queue_pop)];
-      end else if (valid_first[i]) begin
-        queue[i] <= in_record[0];
+  bank_record_t [1:0][QUEUE/2-1:0] ring;
+  logic [QUEUE_BITS-1:0]           ring_read;
+  logic [QUEUE_BITS-1:0]           ring_write;
+  logic [QUEUE_BITS-1:0]           second_write;
+  logic [QUEUE_BITS:0]             fill;
+  logic [QUEUE_BITS:0]             fill_next;
+  bank_record_t [1:0]              queue;
+  logic [1:0]                      queue_valid;
+  logic [1:0]                      queue_pop;
+  bank_record_t [1:0]              bank_in;
+  bank_record_t [1:0]              bank_out;
+  logic [QUEUE_BITS-2:0]           row;
+
+  assign second_write = ring_write + QUEUE_BITS'(1);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_in[b] = ring_write[0] == 1'(b) ? in_record[0] : in_record[1];
+
+    for (genvar i = 0; i < QUEUE / 2; i++) begin : g_entry
+      logic write_enable;
+
+      assign write_enable = (in_valid[0] && ring_write == QUEUE_BITS'(2 * i + b))
+                         || (in_valid[1] && second_write == QUEUE_BITS'(2 * i + b));
+
+      always_ff @(posedge clk) begin
+        if (write_enable) begin
+          ring[b][i] <= bank_in[b];
+        end
+      end
+    end
+  end
+
+  // records three and four of the queue, one from each bank
+  assign row = ring_read[QUEUE_BITS-1:1] + (QUEUE_BITS-1)'(1);
+  assign bank_out[0] = ring[0][row + (QUEUE_BITS-1)'(ring_read[0])];
+  assign bank_out[1] = ring[1][row];
+
+  // the next four records in queue order, whether stored or arriving
+  bank_record_t [3:0] stored;
+  bank_record_t [3:0] ahead;
+
+  assign stored[0] = queue[0];
+  assign stored[1] = queue[1];
+  assign stored[2] = ring_read[0] ? bank_out[1] : bank_out[0];
+  assign stored[3] = ring_read[0] ? bank_out[0] : bank_out[1];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if ((QUEUE_BITS+1)'(k) < fill) begin
+        ahead[k] = stored[k];
+      end else if ((QUEUE_BITS+1)'(k) == fill) begin
+        ahead[k] = in_record[0];
       end else begin
-        queue[i] <= in_record[1];
+        ahead[k] = in_record[1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    queue[0] <= ahead[queue_pop];
+    queue[1] <= ahead[queue_pop + 2'd1];
+  end
+
+  assign fill_next = fill - (QUEUE_BITS+1)'(queue_pop) + (QUEUE_BITS+1)'(arrivals);
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ring_read <= '0;
+      ring_write <= '0;
+      fill <= '0;
       queue_valid <= '0;
       rec_credit <= '0;
     end else begin
-      case (arrivals)
-        2'd0: queue_valid <= valid_kept;
-        2'd1: queue_valid <= {valid_kept[QUEUE-2:0], 1'b1};
-        default: queue_valid <= {valid_kept[QUEUE-3:0], 2'b11};
-      endcase
+      ring_read <= ring_read + QUEUE_BITS'(queue_pop);
+      ring_write <= ring_write + QUEUE_BITS'(arrivals);
+      fill <= fill_next;
+      queue_valid <= {fill_next >= (QUEUE_BITS+1)'(2), fill_next != '0};
       rec_credit <= queue_pop;
     end
   end
@@ -161,13 +207,14 @@ module ser_bank_intake
     end
   end
 
-  // The scan may read from the cycle after the last count read, as the bypass covers updates in
-  // flight. The holding registers drain at a word a cycle, long before the scatter reads them.
-  assign counted = closing && !queue_valid[0];
+  // Records are counted in the cycle they leave the queue, and the scan may read from the next
+  // cycle on, as the bypass covers updates in flight. The holding registers drain at a word a
+  // cycle and the scatter waits for their last buffer write.
+  assign counted = closing && fill_next == '0;
 
   if (RECORDS_PER_CYCLE > 1) begin : g_pairs
 
-    bank_record_t [1:0][HOLD-1:0] hold;
+    bank_record_t [1:0][1:0]      hold;
     logic [1:0][2:0]              hold_count;
     logic [1:0][1:0]              hold_pop;
     logic [1:0][2:0]              hold_kept;
@@ -225,21 +272,27 @@ module ser_bank_intake
     assign take_side = {queue[1].side, queue[0].side};
     assign take_same = take_side[1] == take_side[0];
 
-    // room for one or two more records, from flags registered with the counts
+    // Room in the holding registers, from flags registered with the counts. A full side always
+    // frees room for the head record, since it is then written out with a partner or as a pair of
+    // its own, so the take never waits for the word choice above.
+    logic [1:0] hold_any;
     logic [1:0] hold_full;
     logic [1:0] hold_three;
-    logic [1:0] room_one;
-    logic [1:0] room_two;
+    logic       room_same;
+    logic       room_other;
+
+    assign room_same = hold_any[!take_side[0]] ? !hold_full[take_side[0]]
+                                               : hold_full[take_side[0]] || !hold_three[take_side[0]];
+    assign room_other = !hold_full[take_side[1]] || hold_any[take_side[0]];
+
+    assign take[0] = queue_valid[0];
+    assign take[1] = queue_valid[0] && queue_valid[1]
+                  && (take_same ? queue[1].word == queue[0].word && room_same : room_other);
 
     always_comb begin
       for (int s = 0; s < 2; s++) begin
         hold_kept[s] = hold_count[s] - 3'(hold_pop[s]);
-        room_one[s] = !hold_full[s] || hold_pop[s] != 2'd0;
-        room_two[s] = !hold_three[s] || hold_pop[s] == 2'd2 || (hold_pop[s] == 2'd1 && !hold_full[s]);
       end
-      take[0] = queue_valid[0] && room_one[take_side[0]];
-      take[1] = take[0] && queue_valid[1]
-             && (take_same ? queue[1].word == queue[0].word && room_two[take_side[0]] : room_one[take_side[1]]);
     end
 
     assign queue_pop = 2'(take[0]) + 2'(take[1]);
@@ -251,17 +304,49 @@ module ser_bank_intake
       assign arriving[0] = take[0] && take_side[0] == 1'(side);
       assign arriving[1] = take[1] && take_side[1] == 1'(side);
 
-      for (genvar i = 0; i < HOLD; i++) begin : g_entry
-        always_ff @(posedge clk) begin
-          if (3'(i) < hold_kept[side]) begin
-            hold[side][i] <= hold_pop[side] == 2'd2 ? hold[side][(i + 2) % HOLD]
-                           : hold_pop[side] == 2'd1 ? hold[side][(i + 1) % HOLD]
-                           : hold[side][i];
-          end else if (3'(i) == hold_kept[side] && arriving[0]) begin
-            hold[side][i] <= queue[0];
-          end else begin
-            hold[side][i] <= queue[1];
+      // Holding registers form a ring of two banks like the input queue, and hold[side] shows its
+      // two oldest records, so a take only enables ring entries.
+      bank_record_t [1:0][HOLD/2-1:0] hold_ring;
+      logic [HOLD_BITS-1:0]           hold_read;
+      logic [HOLD_BITS-1:0]           hold_write;
+      logic [HOLD_BITS-1:0]           hold_second_write;
+      logic [HOLD_BITS-1:0]           hold_second_read;
+      bank_record_t [1:0]             hold_in;
+      bank_record_t                   hold_first;
+
+      assign hold_first = arriving[0] ? queue[0] : queue[1];
+      assign hold_second_write = hold_write + HOLD_BITS'(1);
+      assign hold_second_read = hold_read + HOLD_BITS'(1);
+
+      for (genvar b = 0; b < 2; b++) begin : g_bank
+        assign hold_in[b] = hold_write[0] == 1'(b) ? hold_first : queue[1];
+
+        for (genvar i = 0; i < HOLD / 2; i++) begin : g_entry
+          logic write_enable;
+
+          assign write_enable = (arriving != 2'b00 && hold_write == HOLD_BITS'(2 * i + b))
+                             || (arriving == 2'b11 && hold_second_write == HOLD_BITS'(2 * i + b));
+
+          always_ff @(posedge clk) begin
+            if (write_enable) begin
+              hold_ring[b][i] <= hold_in[b];
+            end
           end
+        end
+      end
+
+      assign hold[side][0] = hold_read[0] ? hold_ring[1][hold_read[HOLD_BITS-1:1]]
+                                          : hold_ring[0][hold_read[HOLD_BITS-1:1]];
+      assign hold[side][1] = hold_second_read[0] ? hold_ring[1][hold_second_read[HOLD_BITS-1:1]]
+                                                 : hold_ring[0][hold_second_read[HOLD_BITS-1:1]];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          hold_read <= '0;
+          hold_write <= '0;
+        end else begin
+          hold_read <= hold_read + HOLD_BITS'(hold_pop[side]);
+          hold_write <= hold_write + HOLD_BITS'(arriving[0]) + HOLD_BITS'(arriving[1]);
         end
       end
 
@@ -272,29 +357,23 @@ module ser_bank_intake
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           hold_count[side] <= '0;
+          hold_any[side] <= 1'b0;
           hold_full[side] <= 1'b0;
           hold_three[side] <= 1'b0;
-          count_valid[side] <= 1'b0;
         end else begin
           hold_count[side] <= count_next;
+          hold_any[side] <= count_next != 3'd0;
           hold_full[side] <= count_next == 3'(HOLD);
           hold_three[side] <= count_next >= 3'(HOLD - 1);
-          count_valid[side] <= arriving != 2'b00;
         end
       end
 
       // count updates of the records leaving the queue
-      always_ff @(posedge clk) begin
-        if (take_side[0] == 1'(side)) begin
-          count_word[side] <= queue[0].word;
-          count_inc_valid[side] <= {take[1] && take_same, 1'b1};
-          count_inc_field[side] <= {queue[1].field, queue[0].field};
-        end else begin
-          count_word[side] <= queue[1].word;
-          count_inc_valid[side] <= 2'b01;
-          count_inc_field[side] <= {queue[0].field, queue[1].field};
-        end
-      end
+      assign count_valid[side] = arriving != 2'b00;
+      assign count_word[side] = take_side[0] == 1'(side) ? queue[0].word : queue[1].word;
+      assign count_inc_valid[side] = take_side[0] == 1'(side) ? {take[1] && take_same, 1'b1} : 2'b01;
+      assign count_inc_field[side] = take_side[0] == 1'(side) ? {queue[1].field, queue[0].field}
+                                                              : {queue[0].field, queue[1].field};
 
     end
 
@@ -337,21 +416,11 @@ module ser_bank_intake
     end
 
     // each record is counted as it leaves the queue
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        count_valid <= '0;
-      end else begin
-        count_valid[0] <= take && !queue[0].side;
-        count_valid[1] <= take && queue[0].side;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int s = 0; s < 2; s++) begin
-        count_word[s] <= queue[0].word;
-        count_inc_valid[s] <= 2'b01;
-        count_inc_field[s] <= {3'd0, queue[0].field};
-      end
+    for (genvar s = 0; s < 2; s++) begin : g_count
+      assign count_valid[s] = take && queue[0].side == 1'(s);
+      assign count_word[s] = queue[0].word;
+      assign count_inc_valid[s] = 2'b01;
+      assign count_inc_field[s] = {3'd0, queue[0].field};
     end
 
   end
