@@ -106,3 +106,22 @@ bank-check-bad: $(BANK_BUILD)/6_place.odb
 	@grep -q "^FAIL macros: remap_slice" $(BANK_BUILD)/bad/check.log
 	@grep -q "^FAIL layers: max routing layer is M6" $(BANK_BUILD)/bad/check.log
 	@echo "bank-check-bad: the check rejected the spoiled database"
+
+# Views of the placed partition for the top, one corner a session
+BANK_VIEW_INPUTS = $(BANK_BUILD)/6_place.odb flow/ser_bank/views.tcl flow/common/platform.tcl $(BANK_SDC)
+
+$(BANK_BUILD)/stamps/views: $(BANK_VIEW_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(BANK_VIEW_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+$(BANK_BUILD)/views/ser_bank_slow.lib $(BANK_BUILD)/views/ser_bank_fast.lib $(BANK_BUILD)/views/ser_bank_typical.lib $(BANK_BUILD)/views/ser_bank.lef &: $(BANK_BUILD)/stamps/views
+	@mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/views
+	@for corner in slow typical fast; do \
+	  echo "views $$corner: running, log in $(BANK_BUILD)/logs/7_views_$$corner.log"; \
+	  BANK_VIEWS=1 VIEW_CORNER=$$corner $(BANK_ENV) $(OPENROAD) -no_init -exit flow/ser_bank/views.tcl \
+	    > $(BANK_BUILD)/logs/7_views_$$corner.log 2>&1 || { tail -n 20 $(BANK_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: bank-views
+bank-views: $(BANK_BUILD)/views/ser_bank.lef
