@@ -437,7 +437,10 @@ Bank station (station 1+p)
      - cycles from the end of scatter to the bank's last descriptor
 
 The cycle counts of registers 4 to 7 are loaded when the round's readout ends
-and stay until the next round's readout ends. A read that passes a station in
+and stay until the next round's readout ends. The top's record paths have the
+same latency to every bank, so banks that receive the same records in the same
+cycles report the same ``count_cycles``, ``scan_cycles`` and
+``scatter_cycles``. A read that passes a station in
 the cycle in which the logic updates the register returns either the old or the
 new value. A write to ``scratch`` or a clear of ``free_ignored`` in the cycle
 of an ignored free leaves the register at 0 or 1; the order is free.

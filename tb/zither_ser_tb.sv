@@ -1127,8 +1127,12 @@ module zither_ser_tb;
     logic [11:0] keys [$];
     logic [11:0] key;
     logic [87:0] ptrs;
+    int unsigned group_sizes [8] = '{300, 40, 445, 100, 512, 10, 200, 0};
+    int unsigned group_size [BANKS];
+    int unsigned group_base [BANKS];
+    int unsigned group_spread [BANKS];
 
-    watchdog_ns = 25000.0;
+    watchdog_ns = 40000.0;
     power_on(100.0, 1'b1);
     collectors_prompt();
     desc_ready_mode = 1;
@@ -1195,6 +1199,27 @@ module zither_ser_tb;
     push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
     wait_drained(9000, "batch of one key");
     check_bank_stats("after one-key batch");
+
+    // Large groups in one scan cycle's bins make the running sum pass many windows at
+    // once. Each bank gets the sizes in turn, so small rounds follow large ones.
+    for (int batch = 0; batch < 8; batch++) begin
+      keys.delete();
+      for (int p = 0; p < BANKS; p++) begin
+        group_size[p] = group_sizes[(p + batch) % 8];
+        group_base[p] = 12 * pick(0, 41) + pick(0, 9);
+        group_spread[p] = pick(1, 3);
+      end
+      for (int i = 0; i < 512; i++) begin
+        for (int p = 0; p < BANKS; p++) begin
+          if (i < group_size[p]) begin
+            keys.push_back(bank_bin_key(3'(p), 9'(group_base[p] + pick(0, group_spread[p] - 1))));
+          end
+        end
+      end
+      push_threads(keys, pick(0, 2047), 1'b0, 1'b1, 1'b0);
+      wait_drained(6000, $sformatf("large groups, batch %0d", batch));
+    end
+    check_bank_stats("after large groups");
     ring_expect(0, 3, 16'(batches_taken), "batches");
   endtask
 
@@ -1296,6 +1321,9 @@ module zither_ser_tb;
     logic [11:0] keys [$];
     logic [31:0] result;
     logic [15:0] data;
+    logic [15:0] phases [4];
+    logic [15:0] reference [4];
+    logic [8:0]  bin;
     int unsigned ids [8];
     int unsigned status;
 
@@ -1407,6 +1435,26 @@ module zither_ser_tb;
     scan_mode = 1'b0;
     wait_clk(20);
     short_batch_and_ring("after scan_mode", 1'b0);
+
+    // Every bank is the same partition, so from idle the same round delivered in the
+    // same cycles must take the same scan and scatter in every bank.
+    keys.delete();
+    for (int i = 0; i < 256; i++) begin
+      bin = 9'(rand32());
+      for (int p = 0; p < BANKS; p++) begin
+        keys.push_back(bank_bin_key(3'(p), bin));
+      end
+    end
+    push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
+    wait_drained(3000, "same bins in every bank");
+    read_phases(0, reference);
+    for (int p = 1; p < BANKS; p++) begin
+      read_phases(p, phases);
+      if (phases[1] !== reference[1] || phases[2] !== reference[2]) begin
+        fail($sformatf("bank %0d took scan %0d and scatter %0d cycles, bank 0 took %0d and %0d for the same round",
+                       p, phases[1], phases[2], reference[1], reference[2]));
+      end
+    end
   endtask
 
   // rst_n alone in mid-traffic
