@@ -1,0 +1,212 @@
+# zither_ser placement: port registers at their pins, the top's logic in the
+# hub, the strip and the channels, scan chains and design repair
+
+source $::env(TOP_FLOW)/load.tcl
+read_db $build/5_pdn.odb
+set ::scan_controls_free 1
+read_constraints $::env(TOP_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set reports $build/reports
+set block [ord::get_db_block]
+
+# The register that a port bit meets first, through buffers and inverters
+proc port_flops {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set nets [list [$bterm getNet]]
+  set found {}
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        if {$output != [$iterm isOutputSignal]} continue
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] in {D QN}} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach other [$inst getITerms] {
+            if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other isOutputSignal] != $output && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Port registers are put just inside the edge at their pins and held there
+# while the rest is placed. The placer's own regions cannot be used: with the
+# notch it counts the whole die's blocked area into each region and diverges.
+# Neighbouring registers step one row further in, four rows deep, so that
+# legalization moves them little.
+proc seed_port_flops {group ports} {
+  global port_flop_pins
+  set block [ord::get_db_block]
+  set step 0
+  set seeded 0
+  foreach port $ports {
+    set bpin [lindex [[$block findBTerm $port] getBPins] 0]
+    set pin [$bpin getBBox]
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set depth [expr {[ord::microns_to_dbu 0.54] + ($step % 4 + 1) * [ord::microns_to_dbu 0.27]}]
+    foreach flop [port_flops $port] {
+      set width [[$flop getMaster] getWidth]
+      set height [[$flop getMaster] getHeight]
+      if {$layer eq "M4"} {
+        set location [list [expr {$x - $depth - $width}] [expr {$y - $height / 2}]]
+      } elseif {[$pin yMin] == 0} {
+        set location [list [expr {$x - $width / 2}] $depth]
+      } else {
+        set location [list [expr {$x - $width / 2}] [expr {$y - $depth - $height}]]
+      }
+      $flop setLocation {*}$location
+      $flop setPlacementStatus FIRM
+      dict lappend port_flop_pins $group [list $flop $x $y]
+      incr seeded
+    }
+    incr step
+  }
+  puts "port registers $group: $seeded for [llength $ports] ports"
+}
+
+set port_flop_pins {}
+seed_port_flops intake [ports_matching intake_*]
+seed_port_flops descriptors [ports_matching desc_*]
+seed_port_flops remap [concat [ports_matching remap_req_*] [ports_matching remap_free_*] \
+  [ports_matching remap_rsp_*]]
+
+# The top's own cells fill a small part of its free area, so the density
+# target sets how tightly they gather: 0.6 keeps the hub compact.
+set density 0.6
+
+# first placement, for the chain order
+global_placement -density $density -skip_io
+
+# Four clk chains and one ring_clk chain. No chain ends on a synchronizer's
+# first stage.
+scan_stitch {
+  {clk {scan_in[32] scan_in[33] scan_in[34] scan_in[35]} {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}}
+  {ring_clk {scan_in[36]} {scan_out[36]}}
+} *stage1* $reports/scan_chains.rpt
+
+# final placement, driven by timing
+global_placement -density $density -skip_io -timing_driven
+
+# port registers back to the legalizer
+dict for {group entries} $port_flop_pins {
+  foreach entry $entries {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+}
+
+# Slew, capacitance, fanout and long wires. Wires that cut across the notch
+# get their buffers there, where no row is, so legalization may move a cell
+# up to about 200 um back into the L. A second pass mends the wires that
+# those moves left too long.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement 200
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement 200
+
+# Setup repair in the functional mode. scan_en was left free for the placer
+# and is held low from here on, since shift runs at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -max_displacement 200
+global_connect
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+
+# checks
+require_constrained $reports/check_setup.rpt
+check_macro_placement
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/power_grid_$net.rpt
+}
+
+# setup at the slow corner with placement parasitics
+estimate_parasitics -placement
+set handle [open $reports/place_timing.rpt w]
+puts $handle [format "setup WNS %.1f ps" [sta::worst_slack -max -corner slow]]
+puts $handle [format "setup TNS %.1f ps" [sta::total_negative_slack -max -corner slow]]
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $reports/place_timing.rpt
+report_design_area >> $reports/place_timing.rpt
+
+# cells by unit and threshold flavour
+set counts {}
+set units {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$inst getName]
+  if {[string match TAPCELL* [$master getName]]} {
+    set unit "taps and end caps"
+  } elseif {[string first / $name] > 0} {
+    set unit [lindex [split $name /] 0]
+  } else {
+    set unit top
+  }
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor
+  dict incr counts $unit,$flavor
+  if {$unit ne "taps and end caps"} {
+    dict incr counts logic,$flavor
+  }
+  if {$unit ni $units} {
+    lappend units $unit
+  }
+}
+set handle [open $reports/place_cells.rpt w]
+puts $handle [format "%-20s %8s %8s %8s %8s %7s" unit LVT RVT SLVT total SLVT%]
+foreach unit [concat [lsort $units] logic] {
+  set row {}
+  foreach flavor {L R SL} {
+    lappend row [expr {[dict exists $counts $unit,$flavor] ? [dict get $counts $unit,$flavor] : 0}]
+  }
+  set total [tcl::mathop::+ {*}$row]
+  puts $handle [format "%-20s %8d %8d %8d %8d %6.1f%%" $unit {*}$row $total \
+    [expr {100.0 * [lindex $row 2] / max($total, 1)}]]
+}
+close $handle
+
+# port registers against their pins
+set handle [open $reports/place_ports.rpt w]
+puts $handle [format "%-12s %9s %18s %18s" group registers "mean to pin um" "furthest um"]
+dict for {group entries} $port_flop_pins {
+  set total 0.0
+  set furthest 0.0
+  foreach entry $entries {
+    lassign $entry flop x y
+    set box [$flop getBBox]
+    set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    set total [expr {$total + $distance}]
+    set furthest [expr {max($furthest, $distance)}]
+  }
+  puts $handle [format "%-12s %9d %18.1f %18.1f" $group [llength $entries] \
+    [expr {$total / [llength $entries]}] $furthest]
+}
+close $handle
+
+write_db $build/6_place.odb

@@ -1,0 +1,82 @@
+Zither-SER runs
+===============
+
+Every run that decided something, newest last. Slack is setup at the slow
+corner with ideal clocks and placement parasitics; hold, overflow and DRC
+wait for the clock tree and routing. Figures of the top rest on the
+partition's placed views, and every figure on the SRAMs' typical-only
+Liberty, so all of them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - b1
+     - ser_bank
+     - placement
+     - +7.1
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 63.072 x 118.8 um, 55.1%
+     - ser_bank_trial.rst
+   * - b2
+     - ser_bank
+     - placement
+     - +15.8
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 63.072 x 118.8 um, 55.2%
+     - ser_bank_trial.rst
+   * - t1
+     - zither_ser
+     - placement
+     - -576.9
+     - -6,469.7
+     - not run
+     - not routed
+     - not routed
+     - L in 411.7 x 518.4 um, 83,073 um2
+     - zither_ser_trial.rst
+   * - w1
+     - testbench
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - batch_cycles 598, then 589
+     - bench.rst
+   * - e1
+     - ECO draft
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - +1,474 cells against 300
+     - eco_count.rst
+   * - s1
+     - ser_bank
+     - whole sign-off run on the trial netlist
+     -
+     -
+     -
+     -
+     -
+     - coverage and gate simulation of the synthesized netlist passed
+     - ser_bank_signoff.rst

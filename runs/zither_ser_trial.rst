@@ -1,0 +1,125 @@
+zither_ser trial netlist, synthesis to placement
+=================================================
+
+The first placement of the top level with the real partition: eight
+instances of ``ser_bank`` from the views of its placed database (abstract
+and one timing model a corner, ``make bank-views``), and the top's own logic
+in the hub, the port strip and the channels. Clocks are ideal, parasitics come
+from placement and the partition's timing comes from its placed views, so all
+slack here is an estimate. Made with::
+
+    make bank-views
+    make top-place top-picture TOP_BANK_VIEWS=build/ser_bank/views THREADS=4
+
+Outline
+-------
+
+The partition placed at 55.2% starting utilization is 63.072 x 118.8 um, and
+the L follows from it::
+
+    partition 63.072 x 118.800 um
+    outline 0 0 411.696 0 411.696 135.0 71.712 135.0 71.712 518.4 0 518.4
+    die 411.696 x 518.4 um bounding box, 83073.3 um2 inside the L
+    inner corner of the notch at 71.712, 135.0
+
+The long arm (banks 3 to 7) is 411.7 x 135.0 um, and the short arm (banks 2,
+1 and 0, bank 0 at the short end) is 71.7 um wide and reaches 518.4 um. Every
+partition stands in R0. Channels between partitions are 4.3 um in the long
+arm and 5.4 um in the short arm. The die is the bounding rectangle with the
+notch blocked for placement, routing and pins.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - LVT
+     - RVT
+     - SLVT
+     - total
+   * - intake
+     - 1,632
+     - 3,747
+     - 838
+     - 6,217
+   * - descriptor buffers
+     - 2,229
+     - 1,975
+     - 387
+     - 4,591
+   * - remap crossbar
+     - 1,425
+     - 878
+     - 1,190
+     - 3,493
+   * - ring bridge
+     - 591
+     - 457
+     - 186
+     - 1,234
+   * - slot allocator
+     - 222
+     - 706
+     - 290
+     - 1,218
+   * - lookup
+     - 419
+     - 400
+     - 21
+     - 840
+   * - round control, reset, top level
+     - 482
+     - 1,313
+     - 135
+     - 1,930
+   * - all but taps
+     - 7,000
+     - 9,476
+     - 3,047
+     - 19,523
+
+The top's own logic is 19,523 placed cells (16,419 at synthesis) against the
+14,000 planned, and 15.6% of them are SLVT. The intake crossbar is the largest
+unit.
+
+Timing
+------
+
+Placed setup at the slow corner: WNS -576.9 ps, TNS -6,469.7 ps. The five
+failing paths are all scan paths between the short end and bank 7 at the far
+end of the long arm::
+
+    -576.9  scan_in[28]        u_bank7 (scan_in[0])
+    -560.5  scan_in[29]        u_bank7
+    -548.2  scan_in[30]        u_bank7
+    -543.0  scan_in[31]        u_bank7
+    -398.6  u_bank7            scan_out[31]
+
+Each is one unbuffered net of about 500 um (149 fF, 321 ps slew) from a
+short-end pin straight to the partition's pin, which the placement stage's
+repair leaves alone, and which the functional constraints time at 1.25 ns
+because the flow leaves ``scan_en`` free. The fix belongs in the flow:
+buffer the nets between top ports and partition pins, and time the bank
+chains' pins in shift mode only, where they have 4 ns. Every other path of
+the top meets 1.25 ns at placement.
+
+The port registers sit next to their pins (mean distance to the pin 1.7 um
+for intake, 1.3 um for descriptors, 1.2 um for remap); their clock spread
+(review finding R11) needs the clock tree, which is the next stage.
+
+Scan
+----
+
+Four ``clk`` chains of 1,084 to 1,085 flops and one ``ring_clk`` chain of 76
+flops, stitched by location. The bank chains pass through the top to their
+own pins.
+
+Not checked here
+----------------
+
+Hold, the clock spine, routing and everything after it; flat timing across
+the levels.
+
+.. image:: zither_ser_place.png
