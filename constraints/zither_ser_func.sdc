@@ -57,8 +57,8 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
-# Scan ports carry no traffic in this mode. Their paths stay timed, with no
-# time taken outside, rather than being cut: the chains reach from the short
+# Scan ports carry no traffic in this mode. Their paths stay timed, with
+# 100 ps taken outside, rather than being cut: the chains reach from the short
 # end to bank 7 at the far end of the long arm. Chain 36 is on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
@@ -66,8 +66,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core 0 [get_ports [concat $core_scan_in scan_en scan_mode]]
-set_output_delay {*}$core 0 [get_ports $core_scan_out]
+set_input_delay {*}$core -max 100 [get_ports [concat $core_scan_in scan_en scan_mode]]
+set_input_delay {*}$core -min 0 [get_ports [concat $core_scan_in scan_en scan_mode]]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$ring 0 [get_ports {scan_out[36]}]
 

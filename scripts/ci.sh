@@ -40,7 +40,8 @@ signoff_step top-function signoff/zither_ser.toml --only lock,design,bench,mutan
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check THREADS="$threads"
 signoff_step bank-early signoff/ser_bank.toml --early build/ser_bank/6_place.odb
-step top-synth make top-synth THREADS="$threads"
+step bank-views make bank-views THREADS="$threads"
+step top-synth make top-synth TOP_BANK_VIEWS=build/ser_bank/views THREADS="$threads"
 signoff_step top-early signoff/zither_ser.toml --early build/zither_ser/1_synth.v
 
 echo

@@ -29,3 +29,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched after synthesis"
+
+# The partition, hardened, by the views of its placed database
+[[macro]]
+name = "ser_bank"
+lef = "build/ser_bank/views/ser_bank.lef"
+lib = { slow = "build/ser_bank/views/ser_bank_slow.lib", typical = "build/ser_bank/views/ser_bank_typical.lib", fast = "build/ser_bank/views/ser_bank_fast.lib" }
+
+# Port drivers and loads, and the budgets that the specification's limits
+# leave to the implementation: the bank chains' pins in the functional mode
+# (they carry no data there) and the functional ports in the shift mode, which
+# keep their functional budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "intake_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "remap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -106,6 +106,11 @@ scan_stitch {
   {ring_clk {scan_in[36]} {scan_out[36]}}
 } *stage1* $reports/scan_chains.rpt
 
+# A buffer at every port, so that repair can drive the long nets between the
+# short end's scan pins and the far partitions, and sign-off finds a cell at
+# each port
+buffer_ports
+
 # final placement, driven by timing
 global_placement -density $density -skip_io -timing_driven
 
