@@ -99,7 +99,8 @@ First review
      - medium
      - Free sites and spare clock-leaf fanout beside the scan and count RAMs;
        the ECO's patch synthesized early to count it.
-     - ECO synthesis count in ``runs/``
+     - ECO synthesis count in ``runs/``. The first draft adds 1,474 cells,
+       five times the limit, so this finding is still open.
    * - R10
      - A descriptor has only the key of lane 0, so the scheduler does not
        learn the keys of later groups.

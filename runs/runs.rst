@@ -68,7 +68,7 @@ Liberty, so all of them are estimates.
      - 
      - 
      - 
-     - +1,474 cells against 300
+     - +1,474 cells (1,617 added) against 300
      - eco_count.rst
    * - s1
      - ser_bank
