@@ -79,7 +79,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ser_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -50,6 +50,16 @@ Liberty, so all of them are estimates.
      - not routed
      - L in 411.7 x 518.4 um, 83,073 um2
      - zither_ser_trial.rst
+   * - t2
+     - zither_ser
+     - placement
+     - -586.1
+     - -2,000.3
+     - not run
+     - not routed
+     - not routed
+     - as t1
+     - zither_ser_trial.rst
    * - w1
      - testbench
      - RTL

@@ -87,7 +87,8 @@ unit.
 Timing
 ------
 
-Placed setup at the slow corner: WNS -576.9 ps, TNS -6,469.7 ps. The five
+Run t1 (commit bffe00b). Placed setup at the slow corner: WNS -576.9 ps,
+TNS -6,469.7 ps. The five
 failing paths are all scan paths between the short end and bank 7 at the far
 end of the long arm::
 
@@ -108,6 +109,29 @@ the top meets 1.25 ns at placement.
 The port registers sit next to their pins (mean distance to the pin 1.7 um
 for intake, 1.3 um for descriptors, 1.2 um for remap); their clock spread
 (review finding R11) needs the clock tree, which is the next stage.
+
+t2: port buffers
+----------------
+
+The next run put a buffer at every port (``buffer_ports`` before the
+timing-driven placement), so that repair can drive the long nets between the
+short end and the far partitions, and gave the scan pins 100 ps outside in the
+functional mode, as the partition's sign-off file now asks. Setup WNS
+-586.1 ps, TNS -2,000.3 ps, 20,297 placed cells without taps (15.1% SLVT)::
+
+    -586.1  u_remap_lookup/remap_rsp_ptr[350]_reg   scan_out[35]
+    -259.8  u_reset/bank_rst_n[0]_reg               u_bank2 (rst_n)
+    -254.0  u_bank7                                 scan_out[31]
+    -228.4  u_reset/bank_rst_n[0]_reg               u_bank1 (rst_n)
+    -223.8  u_bank7                                 scan_out[28]
+
+TNS fell to a third, and two causes remain. The top's own ``clk`` chain 35
+ends on a remap answer register at the far end of the long edge and leaves at
+the short end in one functional cycle, as do the bank chains of bank 7: the
+chains need their ends near the short end, or timing in the shift mode only.
+The reset pipeline's last stage for each bank was merged by synthesis, so one
+flop drives the reset of several partitions across the L; the leaves need a
+keep attribute in the top's synthesis. Both are for the next run.
 
 Scan
 ----
