@@ -1,4 +1,4 @@
-include = "signoff/ser_bank.limits.toml"
+include = ["signoff/ser_bank.limits.toml", "signoff/ser_bank.power.toml"]
 design = "designs/ser_bank.json"
 
 [files]
