@@ -92,7 +92,7 @@ First review
        fixed in the Zither-SER plan, and the partition's IR check is fed only
        at those crossings.
      - partition ``ir`` check with its sources at the crossings
-       (``signoff/ser_bank.toml``, ``[power]``)
+       (``signoff/ser_bank.power.toml``, written from the placed partition)
    * - R9
      - At 12 bins a cycle the round-up needs about 250 to 280 cells against
        300 added or moved.
