@@ -55,8 +55,28 @@ foreach bank $banks {
 }
 
 # constraints as after the clock tree
+# Port budgets count from the mean clock arrival of the top's own registers,
+# as in sign-off, which reads the partitions as macros. Linked flat, the
+# partitions' registers would join that mean (883 against 805 ps at the slow
+# corner on run s8), so they are left out of it while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_flat {*}$args]
+  if {!$::top_registers_only} {
+    return $found
+  }
+  set kept {}
+  foreach object $found {
+    if {![regexp {^u_bank[0-9]+/} [sta::get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+set ::top_registers_only 1
 set ::clock_tree_built 1
 read_sdc $sdc
+set ::top_registers_only 0
 set_propagated_clock [all_clocks]
 
 # The macros have a typical view only, so they get 10% as in the partition.
@@ -65,11 +85,46 @@ foreach master $macro_masters {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
 }
 
-# every net annotated
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
-  puts "FLAT TIMING FAIL: unread annotation report: $annotation"
+# every net with a load annotated
+# The report lists the unannotated drivers, then the partially annotated
+# ones. A driver whose output reaches no load (the tree's dummy loads, and
+# cells whose output synthesis left unread) has no wire and no parasitics,
+# and is not counted. A partially annotated net counts.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+    $annotation -> listed body partial]} {
+  puts "FLAT TIMING FAIL: unread annotation report: [string range $annotation 0 200]"
   exit 1
+}
+set unannotated $partial
+set dangling 0
+set unannotated_names {}
+set names [split [string trim $body]]
+set names [lsearch -all -inline -not -exact $names ""]
+if {[llength $names] != $listed} {
+  puts "FLAT TIMING FAIL: $listed unannotated drivers listed, [llength $names] read"
+  exit 1
+}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "FLAT TIMING FAIL: unannotated driver $name not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads]} {
+    incr unannotated
+    lappend unannotated_names $name
+  } else {
+    incr dangling
+  }
 }
 
 # slack
@@ -85,7 +140,10 @@ puts $handle "parasitics $bank_spef (8 instances) $top_spef"
 puts $handle [format "%s worst slack %.1f ps, total %.1f ps" \
   [expr {$check eq "max" ? "setup" : "hold"}] $worst $total]
 puts $handle "failing endpoints $failing"
-puts $handle "unannotated nets $unannotated"
+puts $handle "unannotated nets $unannotated (with loads, $partial of them in part), $dangling drivers without a load"
+foreach name [lrange $unannotated_names 0 19] {
+  puts $handle "  unannotated: $name"
+}
 close $handle
 report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 >> $report
