@@ -11,11 +11,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test mode and scan enable are held off in functional mode. The flow sets
-# scan_controls_free to leave scan_en free, so that shift paths also get
-# hold repair.
-set_case_analysis 0 [get_ports scan_mode]
+# scan_controls_free to leave both free, so that shift paths also get hold
+# repair and their nets get slew and capacitance repair (a net under case
+# analysis is left unbuffered: scan_mode had a 1.33 ns slew in run s8).
 if {![info exists ::scan_controls_free] || !$::scan_controls_free} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 # drivers and loads

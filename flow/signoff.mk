@@ -17,7 +17,7 @@ signoff:
 	verdict ser_bank; \
 	run $(MAKE) bank-check THREADS=$(THREADS); \
 	run $(MAKE) scan-sim-bank; \
-	run $(MAKE) top-place top-cts top-grt top-route top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
+	run $(MAKE) top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
 	  TOP_BANK_GDS=build/ser_bank/final.gds THREADS=$(THREADS); \
 	verdict zither_ser; \
 	run $(MAKE) top-check TOP_BANK_VIEWS=build/ser_bank/views; \

@@ -23,7 +23,7 @@ TOP_COMMON := $(TOP_FLOW)/load.tcl flow/common/platform.tcl flow/common/util.tcl
 
 top_openroad = env $(top_env) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: top-stand-in top-synth top-floorplan top-partitions top-pins top-pdn top-place top-picture top-clean
+.PHONY: top-stand-in top-synth top-floorplan top-partitions top-pins top-pdn top-place top-picture top-picture-final top-clean
 
 top-stand-in: $(TOP_STAND_IN)/ser_bank.lef
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -71,9 +71,14 @@ $(TOP_BUILD)/6_place.odb: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TO
 	  $(top_openroad) -log $(TOP_BUILD)/logs/6_place.log $<
 
 top-picture: $(TOP_BUILD)/reports/place.png
+top-picture-final: $(TOP_BUILD)/reports/final.png
 
 $(TOP_BUILD)/reports/place.png: $(TOP_FLOW)/picture.tcl $(TOP_BUILD)/6_place.odb
 	env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit $<
+
+$(TOP_BUILD)/reports/final.png: $(TOP_FLOW)/picture.tcl $(TOP_BUILD)/9_final.odb
+	env TOP_BUILD=$(TOP_BUILD) PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit $<
 
 top-clean:
@@ -88,8 +93,8 @@ TOP_ROUTE_ADJUST_M2 ?= 0.5
 TOP_ROUTE_ADJUST_M3 ?= 0.3
 TOP_ROUTE_ADJUST_UPPER ?= 0.15
 TOP_ROUTE_SETUP_GATE_PS ?= 50
-# The first full pass routes with the overflow that 3 congestion iterations
-# leave and without the repair on global-route parasitics (runs/zither_ser_route.rst).
+# The route goes on with the overflow that 3 congestion iterations leave,
+# without the repair on global-route parasitics (runs/zither_ser_route.rst).
 TOP_ROUTE_ITERATIONS ?= 3
 TOP_ROUTE_ALLOW_CONGESTION ?= 1
 TOP_ROUTE_REPAIR ?= 0
@@ -100,7 +105,10 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/outlin
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
 TOP_DROUTE_INPUTS = $(TOP_BUILD)/8_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_COMMON)
 TOP_DROUTE_SETTINGS =
-TOP_FINISH_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
+TOP_ECO_ROUNDS ?= 0
+TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
+TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ALLOW_CONGESTION) $(TOP_ROUTE_REPAIR)
@@ -131,6 +139,8 @@ $(TOP_BUILD)/stamps/route: FORCE
 	$(call top_stamp,ROUTE)
 $(TOP_BUILD)/stamps/droute: FORCE
 	$(call top_stamp,DROUTE)
+$(TOP_BUILD)/stamps/eco: FORCE
+	$(call top_stamp,ECO)
 $(TOP_BUILD)/stamps/finish: FORCE
 	$(call top_stamp,FINISH)
 
@@ -145,6 +155,14 @@ $(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/stamps/route
 
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/stamps/droute
 	$(call top_run,8_route,$(top_openroad) $(TOP_FLOW)/droute.tcl)
+
+# Timing ECO on the routed database (hold, slew and capacitance on extracted
+# parasitics), at most TOP_ECO_ROUNDS rounds. The default of 0 only extracts
+# and reports: on r8's routed database the incremental global route of a
+# round's 2,179 new buffers had not ended after 15 minutes on one thread, so
+# the repairs run at global route instead (runs/zither_ser_route.rst).
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call top_run,8_eco,env ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(top_openroad) $(TOP_FLOW)/eco.tcl)
 
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
 # the partition's own.
@@ -171,10 +189,11 @@ $(TOP_BUILD)/8_route_judge.odb: $(TOP_BUILD)/stamps/route
 	  ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) ROUTE_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
 	  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(top_openroad) $(TOP_FLOW)/route.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-judge top-finish top-gds
+.PHONY: top-cts top-grt top-route top-route-judge top-eco top-finish top-gds
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route-judge: $(TOP_BUILD)/8_route_judge.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/8_eco.odb
 top-finish: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds

@@ -27,6 +27,36 @@ proc bank_insertion_delay {lib} {
   return $value
 }
 
+# Every clock pin of a register, clock gate or partition on a net
+proc require_clock_pins {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[$mterm getName] in {CLK clk} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected clock pin: [$inst getName]/[$mterm getName]"
+        incr missing
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing clock pins are not connected"
+  }
+}
+
+# Legalization within 50 um, or within 200 um where that fails: two cells on
+# the west edge beside the short arm (x = 1.5 um) found no site within 50 um
+# once the spine's buffers were added (first attempt of run r9).
+proc legalize {} {
+  if {[catch {detailed_placement -max_displacement 50} message]} {
+    puts "legalization within 50 um failed ($message), again within 200 um"
+    detailed_placement -max_displacement 200
+  }
+}
+
 proc add_clock_buffer {name master_name point input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -373,6 +403,27 @@ proc nearest_station {x y} {
   return $best
 }
 
+# Clock gates at their registers
+# The tree builder moves every clock gate that it may to the centre of its
+# registers, and clones one whose registers lie in clusters apart (run r8).
+# Clones are kept out by holding the gates in place while the trees are
+# built (below), so the gates are moved here, before the taps are placed:
+# held where synthesis placement left them, one group's tree came out 160 ps
+# later than the rest (third attempt of run r9).
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set points [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [iterm_location $iterm] : [continue]}}]
+  if {![llength $points]} continue
+  set x [mean [lmap point $points {lindex $point 0}]]
+  set y [mean [lmap point $points {lindex $point 1}]]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  incr gates_moved
+}
+puts "clock gates moved to their registers: $gates_moved"
+
 # Port register group
 # The intake, descriptor and remap registers are balanced as one group. The
 # port registers on clk itself get taps of their own.
@@ -526,7 +577,7 @@ foreach net $trunk_nets {
 }
 
 # Legalize the spine before the trees are built on it.
-detailed_placement -max_displacement 50
+legalize
 foreach unit [dict keys $units] {
   [dict get $units $unit buffer] setPlacementStatus FIRM
 }
@@ -554,9 +605,80 @@ set cts_buffers [lmap size {4 8 12f} {format BUFx%s_ASAP7_75t_%s $size $primary_
 # sides of bank 3's corner had its leaf buffer at their centre, over the
 # bank, and legalization moved it 62 um away (run r6): a 168 ps slew at the
 # leaves and 190 ps of skew once the wires were routed.
+# Leaves of at most 12 sinks within 20 um were tried against the 60 ps clock
+# slew limit, and spread the port registers over 212 ps (first attempt of
+# run r9), so the builder's own clustering stays. -repair_clock_nets was
+# tried for the ring_clk root wire: it also put 25 buffers on the wires from
+# 8 taps to their trees' roots, which made those groups up to 130 ps late and
+# every other tap was padded to them (second attempt of run r9). The ring_clk
+# wire is buffered below instead.
+#
+# The builder clones a clock gate whose registers lie in clusters apart
+# (clone_1_u_ring_bridge/_1202_ in run r8, left without a clock and without
+# a tree of its own), but never one that is fixed in place. The gates, moved
+# to their registers above, are held FIRM while the trees are built.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend clock_gates $inst
+  }
+}
 clock_tree_synthesis -clk_nets $tree_names -buf_list $cts_buffers \
   -root_buf $tap_buffer_cell -sink_clustering_enable -apply_ndr none -obstruction_aware
-detailed_placement -max_displacement 50
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
+
+# ring_clk's root wire
+# The ring_clk pin is at the short end and the root of its tree is at its
+# registers by the hub. The port drove that wire alone (1.15 ns of slew at
+# the root in run s8), so it gets a strong buffer every 140 um from the pin.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_from [list [ord::dbu_to_microns [expr {([$ring_pin_box xMin] + [$ring_pin_box xMax]) / 2}]] \
+  [ord::dbu_to_microns [expr {([$ring_pin_box yMin] + [$ring_pin_box yMax]) / 2}]]]
+set ring_loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? [iterm_location $iterm] : [continue]}}]
+set ring_to [list [mean [lmap point $ring_loads {lindex $point 0}]] [mean [lmap point $ring_loads {lindex $point 1}]]]
+set ring_length [expr {abs([lindex $ring_to 0] - [lindex $ring_from 0]) + abs([lindex $ring_to 1] - [lindex $ring_from 1])}]
+set ring_buffers [expr {max(1, int(ceil($ring_length / 140.0)))}]
+for {set index [expr {$ring_buffers - 1}]} {$index >= 0} {incr index -1} {
+  set fraction [expr {double($index) / $ring_buffers}]
+  set point [list [expr {[lindex $ring_from 0] + ([lindex $ring_to 0] - [lindex $ring_from 0]) * $fraction}] \
+    [expr {[lindex $ring_from 1] + ([lindex $ring_to 1] - [lindex $ring_from 1]) * $fraction}]]
+  # The new buffer takes over every load of the port's net.
+  set loads [lmap iterm [$ring_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set wire_net [odb::dbNet_create $block ring_clk_wire_${index}_net]
+  $wire_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $wire_net
+  }
+  set buffer [add_clock_buffer ring_clk_wire_$index $express_cell $point $ring_net]
+  [$buffer findITerm Y] connect $wire_net
+}
+puts [format "ring_clk root wire: %.1f um, %d buffers" $ring_length $ring_buffers]
+
+# Clock-gate clones
+# Should a clone still be made, its clock pin may be left open: the clone's
+# clock pin is joined to the gate's clock net before the trees are written,
+# and writing a tree reconnects only the sinks that it collected (r8). Each
+# such clone is joined to the net of its original's clock pin, and the stage
+# stops if any clock pin of a register or clock gate is left open.
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+    error "clock-gate clone [$inst getName]: no clocked original $original_name"
+  }
+  set original_net [[$original findITerm CLK] getNet]
+  $clock_pin connect $original_net
+  puts "clock-gate clone [$inst getName] joined to [$original_net getName]"
+}
+require_clock_pins
+legalize
 
 # Propagated clocks from here on, and port budgets from the mean arrival
 set ::clock_tree_built 1
@@ -594,7 +716,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     dict set steps $unit [list $mean $count]
   }
   if {[dict size $steps]} {
-    detailed_placement -max_displacement 50
+    legalize
     estimate_parasitics -placement
     set after [unit_means $units [register_arrivals slow] slow]
     set learned {}
@@ -614,7 +736,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$count >= 1} {
     set root [expr {$gap > 0 ? $leaf_root : $bank_root}]
     pad_input $root $pad_cell $count [$root getName]_pad
-    detailed_placement -max_displacement 50
+    legalize
     estimate_parasitics -placement
   } elseif {![dict size $steps]} {
     break
@@ -634,24 +756,36 @@ read_constraints $::env(TOP_SDC)
 estimate_parasitics -placement
 write_clock_report $reports/cts_clock.rpt $units $port_registers
 
+# Slew, capacitance and long wires once more with the trees in place, the
+# scan controls free so that their nets are buffered too
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+legalize
+estimate_parasitics -placement
+
 # Timing repair
 # Setup in the functional mode with scan_en held low, then hold with scan_en
 # free, so that the shift paths are repaired for hold too.
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # No gate cloning: a clone of a clock gate in ser_ring_bridge came out with its
 # clock pin unconnected (run r7, found by the structure check).
 repair_timing -setup -setup_margin 0 -max_passes 10 -skip_gate_cloning
-detailed_placement -max_displacement 50
-unset_case_analysis [get_ports scan_en]
+legalize
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 # Hold repair needs more buffers than its default limit of 20% of the
 # instances (6,517 in run x1, stopped by RSZ-0060), mostly on scan inputs
 # between registers of different gated trees, so the limit is 40%. Should it
 # still stop, the stage goes on, and the misses are reported below.
+# Hold went from -11.1 ps here to -48.5 ps at global route with a margin of
+# 10 (run r8). Larger margins cost more than they gave: 30 took 13,265
+# buffers and reached the limit, and 20 took 10,914, which raised the global
+# route's overflow from 1,645 to 2,784 (attempts of run r9). The margin stays
+# at 10.
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
 }
-detailed_placement -max_displacement 50
+legalize
 check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
 global_connect
 check_supply_pins
@@ -661,7 +795,7 @@ check_supply_pins
 estimate_parasitics -placement
 set shift_hold [format "hold with scan_en free: WNS %.1f ps TNS %.1f ps (fast)" \
   [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 write_stage_timing $reports/cts_timing.rpt
 set handle [open $reports/cts_timing.rpt a]
 puts $handle $shift_hold

@@ -1,9 +1,22 @@
-# Layout picture of the placed top (openroad -gui, offscreen)
+# Layout picture of the top (openroad -gui, offscreen): the placed database
+# with each unit in its own colour, or with PICTURE_ROUTED=1 the final one
+# with its wires as well
 
-read_db $::env(TOP_BUILD)/6_place.odb
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
+if {$routed} {
+  read_db $::env(TOP_BUILD)/9_final.odb
+  set image $::env(TOP_BUILD)/reports/final.png
+} else {
+  read_db $::env(TOP_BUILD)/6_place.odb
+  set image $::env(TOP_BUILD)/reports/place.png
+}
 set block [ord::get_db_block]
 
-gui::set_display_controls "Nets/*" visible false
+if {!$routed} {
+  gui::set_display_controls "Nets/*" visible false
+}
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
@@ -24,4 +37,4 @@ foreach unit [lsort [dict keys $units]] {
 # The image needs an explicit area: without one it is not written.
 set die [$block getDieArea]
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  -width 1400 $::env(TOP_BUILD)/reports/place.png
+  -width 1400 $image

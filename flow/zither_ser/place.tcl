@@ -105,11 +105,14 @@ set_placement_padding -global -left 1 -right 1
 global_placement -density $density -skip_io
 
 # Scan chains along the L
-# The scan ports are at the short end. Every chain runs out along the L and
-# back through the top's flops, and chain 4b+c passes through chain c of bank b
-# at its pins, so that no hop crosses the notch or the whole L in one cycle:
-# the functional mode times every hop, since the scan flops' SI setup arcs have
-# no scan_en condition. No chain ends on a synchronizer's first stage.
+# The scan ports are at the short end. The top's own chains run out along the
+# L and back through the top's flops. Chain 4b+c enters chain c of bank b
+# straight from its port, as the RTL joins them (with top flops ahead of the
+# partition, 32 partition scan_in pins differed from the synthesised netlist
+# in run s8), and comes back through the top's flops, so only that one hop
+# crosses the L, buffered by repair. The functional mode times every hop,
+# since the scan flops' SI setup arcs have no scan_en condition. No chain ends
+# on a synchronizer's first stage.
 source $::env(TOP_FLOW)/outline.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
 set bank_master [[ord::get_db] findMaster ser_bank]
@@ -171,16 +174,20 @@ dict for {group entries} $port_flop_pins {
 # get their buffers there, where no row is, so legalization may move a cell
 # up to about 200 um back into the L. A second pass mends the wires that
 # those moves left too long.
+# The margins allow for routed wires being longer than the placement
+# estimate: QN outputs of scan flops into long top nets came out at up to
+# 0.51 ns of slew at the slow corner once routed (run s8).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement 200
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement 200
 
-# Setup repair in the functional mode. scan_en was left free for the placer
-# and is held low from here on, since shift runs at 10 ns.
-set_case_analysis 0 [get_ports scan_en]
+# Setup repair in the functional mode. scan_en and scan_mode were left free
+# for the placer and repair_design, and are held low from here on, since
+# shift runs at 10 ns.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement -max_displacement 200

@@ -71,26 +71,49 @@ write_slack $timing_report "global route"
 
 # Repair on global-route parasitics
 # The routed clock wires move the tree's arrivals from the estimates that
-# hold repair used (hold -54.5 ps at the fast corner in run x2), so timing is
-# repaired again and the changed nets routed incrementally. Setup is then
-# reported in the functional mode, with scan_en held low again.
-# ROUTE_REPAIR=0 leaves this out: on r6 it ran 29 minutes on one thread and
-# stopped on the congestion that was left (GRT-0232).
+# hold repair used (hold -48.5 ps at global route against -11.1 ps after the
+# tree in run r8), and long nets were longer than estimated (753 slew pins
+# over at sign-off in run s8). Slew, capacitance and hold are repaired again
+# with the scan controls free, setup only if it is missed. The new cells are
+# legalized and the whole global route is run again with the same
+# settings: an incremental route of the changed nets spent 29 minutes on one
+# thread on r6 and stopped on the congestion that was left (GRT-0232), and
+# again over 15 minutes in the same step on r8's routed database. Setup is
+# then reported in the functional mode, with scan_en and scan_mode held low.
+# ROUTE_REPAIR=0 (the default) leaves this out: on the fourth attempt of run
+# r9 the stage took 62 minutes, hold repair stopped at -80 ps with 43
+# buffers, and setup ended at -264.6 ps after the second route.
 if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0 -max_passes 5 -skip_gate_cloning
-  unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40} message]} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {[sta::worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes 5 -skip_gate_cloning
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40} message]} {
     puts "hold repair stopped: $message"
   }
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement -max_displacement 50
-  if {$judge || $::env(ROUTE_ALLOW_CONGESTION)} {
-    global_route -end_incremental -allow_congestion \
-      -congestion_report_file $reports/${stem}_incremental_congestion.rpt
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  if {[catch {detailed_placement -max_displacement 50} message]} {
+    puts "legalization within 50 um failed ($message), again within 200 um"
+    detailed_placement -max_displacement 200
+  }
+  foreach net $pad_nets {
+    $net setSigType SIGNAL
+  }
+  if {$judge} {
+    global_route -congestion_iterations 2 -allow_congestion \
+      -congestion_report_file $reports/${stem}_repaired_congestion.rpt
+  } elseif {$::env(ROUTE_ALLOW_CONGESTION)} {
+    global_route -congestion_iterations $::env(ROUTE_ITERATIONS) -allow_congestion \
+      -congestion_report_file $reports/${stem}_repaired_congestion.rpt
   } else {
-    global_route -end_incremental -congestion_report_file $reports/${stem}_incremental_congestion.rpt
+    global_route -congestion_iterations $::env(ROUTE_ITERATIONS) \
+      -congestion_report_file $reports/${stem}_repaired_congestion.rpt
+  }
+  foreach net $pad_nets {
+    $net setSigType CLOCK
   }
   estimate_parasitics -global_routing
   write_slack $timing_report "after repair"

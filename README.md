@@ -105,7 +105,7 @@ line of passed and failed steps (14 steps in 12.0 minutes on this machine).
 | `make bank-check` | the floorplan and scan targets held against the placed partition |
 | `make bank-gds`, `make bank-views` | the partition's clock tree, routing, final files and GDS; its routed abstract and timing models for the top |
 | `make bank-views-placed` | views of the placed partition, for CI |
-| `make top-place top-cts top-grt top-route top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views` | top level to placement, clock trees, global and detailed route, final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
+| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views` | top level to placement, clock trees, global and detailed route, final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
 | `make top-check`, `make top-check-bad` | the top's partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
 | `make top-route-judge` | a two-iteration global route of the top with its congestion map, to judge a change |
