@@ -20,6 +20,7 @@ signoff:
 	run $(MAKE) top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
 	  TOP_BANK_GDS=build/ser_bank/final.gds THREADS=$(THREADS); \
 	verdict zither_ser; \
+	run $(MAKE) top-picture-final; \
 	run $(MAKE) top-check TOP_BANK_VIEWS=build/ser_bank/views; \
 	run $(MAKE) scan-sim-top TOP_BANK_VIEWS=build/ser_bank/views CHECK_TOP_DB=build/zither_ser/9_final.odb \
 	  CHECK_BANK_DB=build/ser_bank/final.odb; \

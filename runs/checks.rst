@@ -27,6 +27,19 @@ run at both levels and added to CI.
    * - ``make scan-sim-top``
      - pass, 37 chains
      - 11 min 42 s
+   * - ``make scan-sim-top`` (r9 final)
+     - pass, 37 chains (on r8's final: chain 36 failed, behind the unclocked
+       clone)
+     - 9 min 49 s
+   * - ``make flat-timing`` (s9)
+     - fail: hold misses at the fast corner in both modes
+     - about 10 min
+   * - ``make flat-timing-bad``
+     - the partitions' missing parasitics rejected (155,762 nets)
+     - about 2 min
+   * - ``make ir-split`` (s5, s9)
+     - fail: the top drops 21.2% of VDD against its 2% share
+     - 1 s
    * - ``signoff run signoff/ser_bank.toml --only coverage``
      - pass, 100% of lines, 99.7% of branches
      - 31 s
@@ -222,6 +235,49 @@ needs a phase of 65,535 cycles.
 
 Together they take about a minute, so CI runs both, next to the reset check
 and, after the partition's placement, the partition's scan simulation.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links both levels' final netlists from their
+whole sign-off runs in sta, reads the top's SPEF and the partition's SPEF
+once for each of the eight instances, and times one mode at one corner a
+session. Port delays count from the mean clock arrival of the top's own
+registers, as in sign-off, where the partitions are macros: linked flat,
+the partitions' registers would join that mean (883 against 805 ps at the
+slow corner on s8). A driver whose output reaches no load has no wire and
+is not counted as unannotated; every other unannotated or partly annotated
+net fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - func, slow (setup)
+     - func, fast (hold)
+     - shift, slow (setup)
+     - shift, fast (hold)
+   * - s8 (r8)
+     - +18.0 ps
+     - -49.5 ps
+     - +658.4 ps
+     - -24.9 ps
+   * - s9 (r9)
+     - +9.4 ps
+     - -51.3 ps, 622 endpoints
+     - +669.3 ps
+     - -18.8 ps
+
+Flat setup equals sign-off's at the top (+18.0 and +9.4 ps). Flat hold at
+the fast corner is 5.7 ps worse than sign-off's on s8 (-49.5 against -43.8
+ps), where the partition's view stands in for its netlist, and the same on
+s9 (-51.3 ps both). The s9 figures come from the database that the ECO
+stage had written after extraction, whose router patches were missing
+(runs/zither_ser_route.rst); the wires that carry timing are the same.
+
+The bad case reads the top's SPEF for the partitions as well, which leaves
+their nets unannotated: the check fails with 155,762 unannotated nets, as it
+must.
 
 Not checked
 -----------

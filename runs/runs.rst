@@ -344,3 +344,33 @@ Liberty, so all of them are estimates.
      - DRC passed
      - SIGNOFF OPEN, 18 passed
      - zither_ser_route.rst
+   * - r9
+     - zither_ser
+     - routed, extracted, GDS
+     - +21.2
+     - 0
+     - -51.3 ps fast
+     - 1,494 left to the detailed router
+     - 1 router marker
+     - 222,864 um2 die box
+     - zither_ser_route.rst
+   * - s9
+     - zither_ser
+     - whole sign-off run on r9
+     - +9.4
+     - 0
+     - -100.0 ps (slow), -51.3 ps (fast)
+     - see s10
+     - see s10
+     - SIGNOFF FAIL, 15 passed (stale rows, ECO-stage patches)
+     - zither_ser_route.rst
+   * - s10
+     - zither_ser
+     - routing, lvs and drc again on r9's final files made again
+     - 
+     - 
+     - 
+     - S10_ROUTING
+     - S10_DRC
+     - SIGNOFF PARTIAL
+     - zither_ser_route.rst

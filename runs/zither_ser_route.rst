@@ -488,3 +488,161 @@ goals. The open items, by class:
 
 Flat timing, the IR split, the top's scan shift simulation and the routed
 picture of the top were not run on r8.
+
+Run r9: clock gates without clones, scan controls repaired, routed again
+------------------------------------------------------------------------
+
+The tree builder clones a clock gate whose registers lie in clusters apart
+(``TritonCTS::cloneClockGaters``) and moves every gate that it may to the
+centre of its registers. The clone's clock pin is joined to the gate's clock
+net before the trees are written, and writing a tree reconnects only the
+sinks that the builder collected, so r8's clone was left without a clock, and
+its output net, made by the builder itself, got no tree (32 registers on one
+``ICGx1``). The tree stage now moves each gate to the centre of its registers
+itself, before the taps are placed, and holds the gates FIRM while the trees
+are built: the builder never clones a fixed gate. A clone that should still
+appear is joined to its original's clock net, and the stage stops if any
+clock pin is open. That guard was seen to fail on r8's tree database
+(``unconnected clock pin: clone_1_u_ring_bridge/_1202_/CLK``) and to pass
+on its placement.
+
+The other changes came from s8's reports: ``scan_mode`` is left free in the
+flow like ``scan_en``, so that repair buffers its net (1.331 ns of slew in
+s8; a net under case analysis is left alone); ``repair_design`` runs with
+slew and capacitance margins of 20% at placement and after the trees, since
+scan flops' ``QN`` outputs into long nets came out at up to 0.51 ns once
+routed; and the ``ring_clk`` pin, whose wire to its tree's root had 1.15 ns
+of slew, feeds a ``BUFx16f`` every 140 um (333 um, three buffers).
+
+r9 took five attempts, each stopped where its reports showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - outcome
+   * - 1
+     - leaves of at most 12 sinks within 20 um, ``-repair_clock_nets``, hold
+       margin 30 ps
+     - port registers spread over 212 ps after the trees; hold repair took
+       13,265 buffers and stopped at its limit (RSZ-0060) at -18.7 ps;
+       setup -62.9 ps
+   * - 2
+     - the builder's own clustering, gates held FIRM, hold margin 20 ps
+     - ``-repair_clock_nets`` put 25 buffers on the wires from 8 taps to
+       their trees' roots; the latest tap's registers at 908 ps against
+       775 ps in r8, and every tap was padded to it
+   * - 3
+     - no ``-repair_clock_nets``; the ``ring_clk`` wire buffered by the
+       script
+     - the latest tap still at 936 ps: held FIRM, the gates stayed where
+       placement left them, while in r8 the builder had moved them to their
+       registers
+   * - 4
+     - gates moved to their registers before the taps (latest tap 806 ps);
+       repair on global-route parasitics followed by a second full global
+       route
+     - 10,914 hold buffers at a margin of 20 ps, overflow 2,784 against
+       1,645; hold -136.4 ps at global route, mostly ``ring_clk`` paths at
+       ``u_ring_bridge/_1202_``; after the repair setup -264.6 ps, and the
+       stage took 62 minutes
+   * - 5
+     - hold margin 10 ps, no repair at global route; partition chains entered
+       straight from their ``scan_in`` ports, as the RTL joins them, to keep
+       the partitions' ``scan_in`` nets for equivalence
+     - the hop from the short end to bank 7 (about 860 um, 12 buffers)
+       missed setup by 176.8 ps at global route
+
+The final r9 keeps attempt 5 with the top's flops ahead of the partitions
+again (the chains of r8). The ECO stage was tried on r8's routed database
+with one round: 471 slew and 1,708 hold buffers were placed, but its
+incremental global route had not ended after 15 minutes on one thread, in
+FastRoute's maze routing of the congested nets, and was stopped. The stage
+runs with 0 rounds by default, which extracts and reports only.
+
+The final r9 (``make top-place top-cts top-grt top-route top-eco top-finish
+top-gds TOP_BANK_VIEWS=build/ser_bank/views THREADS=8`` in a build folder of
+its own), by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - placement
+     - 183 s
+     - setup +144.7 ps (placement parasitics)
+   * - trees and repair
+     - 193 s
+     - 68 gates moved to their registers, no clone; ``ring_clk`` wire
+       333 um with 3 buffers; 5,887 hold buffers; setup +21.2 ps, hold
+       -23.4 ps; port registers within 43.6 ps of their mean at the slow
+       corner (estimated)
+   * - global route
+     - 536 s
+     - 1,494 overflow left (1,645 in r8); setup +34.1 ps, hold -64.7 ps on
+       global-route parasitics
+   * - detailed route
+     - 2,371 s, 10.9 GB
+     - 1 router marker: M4 spacing between the partition's obstruction and
+       a crossbar net at (76.8, 213.0) um
+   * - ECO (0 rounds)
+     - 61 s
+     - extracted: setup +21.2 ps, hold -51.3 ps (650 endpoints), 310 slew
+       pins, 6 capacitance pins
+   * - finish, GDS
+     - 87 s
+     - partition GDS merged
+
+The top's scan shift simulation (``make scan-sim-top`` on r9's final
+database and the partition's) passes all 37 chains in 589 s. On r8 it had
+failed chain 36, the ring chain, behind the unclocked clone.
+
+.. image:: zither_ser_final.png
+
+The picture is r9's final database: each unit in its colour, the wires
+over the partitions on M6 and M7, and the hub in the corner square.
+
+Sign-off run s9
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/zither_ser.toml -D top_build=build/top_v -j 8``::
+
+    SIGNOFF FAIL zither_ser (not signed off): 15 passed; failed: gatesim,
+      structure, crossings, routing, power, drc, lvs, constrained; open: equiv,
+      rtl, ir, slack, clocks, electrical, record
+    figures: ... die_area_um2=2.2286e+05 cell_area_um2=4282.8
+      wire_length_um=6.9521e+05 power_mw=379.24 setup_slack_ns=0.009397
+      hold_slack_ns=-0.099993 ...
+
+gatesim, power, structure, crossings and constrained failed only because
+their rows, all caused by r8's clone, were still in ``signoff/pending``:
+every one of their items passed, so the rows were removed. routing, drc and
+lvs failed on a fault of the new ECO stage: it extracted parasitics in the
+session whose database it wrote, and extraction drops the router's patches
+(routing: 14,297 M2 minimum-area markers among others; lvs: 5 M2 wires
+missing from the GDS). The stage now writes its database before it
+extracts, and refuses rounds until they extract in a session of their own.
+Finish and GDS were made again from the same routed database, and routing,
+lvs and drc were run again on them (s10, below). Open in s9:
+
+- equiv and rtl: the 32 partition ``scan_in`` pins alone (the 31 registers
+  are gone).
+- hold: -51.3 ps at the fast corner and -100.0 ps at the slow one, worst on
+  scan inputs of the intake's port registers
+  (``u_intake/bank_rec_valid[0]_reg/QN`` to ``u_intake/port_ptr[61]_reg/SI``).
+  It was -43.8 ps in s8. Setup is met.
+- clocks: port registers 106.4 ps from their mean at the slow corner (193 of
+  729) against 53.3 ps estimated after the trees, and clock pin slew 445 ps
+  at the typical corner on the ring bridge's gated registers, whose gate now
+  stands at the centre of registers that lie apart.
+- electrical: 310 slew pins (753 in s8), worst 0.687 ns at the ``ring_clk``
+  tree's root buffer, which the three buffers on the wire from the pin did
+  not cure, and 5 capacitance pins.
+- ir: with the workload running on the final netlist, the drop is measured
+  for the first time: 21.2% of VDD and 21.0% of VSS, at bank 2, against 2%.
+  The partition alone drops 0.97%. The cause was not found in this pass.
+- lvs: 5 M2 wires or vias of the database are missing from the GDS (it
+  passed on r8).

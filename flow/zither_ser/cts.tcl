@@ -408,8 +408,9 @@ proc nearest_station {x y} {
 # registers, and clones one whose registers lie in clusters apart (run r8).
 # Clones are kept out by holding the gates in place while the trees are
 # built (below), so the gates are moved here, before the taps are placed:
-# held where synthesis placement left them, one group's tree came out 160 ps
-# later than the rest (third attempt of run r9).
+# held where placement left them, the latest tap's registers came out at
+# 936 ps against 775 ps in r8 (third attempt of run r9), and at 806 ps once
+# the gates were moved.
 set gates_moved 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -609,9 +610,8 @@ set cts_buffers [lmap size {4 8 12f} {format BUFx%s_ASAP7_75t_%s $size $primary_
 # slew limit, and spread the port registers over 212 ps (first attempt of
 # run r9), so the builder's own clustering stays. -repair_clock_nets was
 # tried for the ring_clk root wire: it also put 25 buffers on the wires from
-# 8 taps to their trees' roots, which made those groups up to 130 ps late and
-# every other tap was padded to them (second attempt of run r9). The ring_clk
-# wire is buffered below instead.
+# 8 taps to their trees' roots (second attempt of run r9), so it is left out
+# and the ring_clk wire is buffered below instead.
 #
 # The builder clones a clock gate whose registers lie in clusters apart
 # (clone_1_u_ring_bridge/_1202_ in run r8, left without a clock and without

@@ -68,7 +68,16 @@ proc legalize {} {
   }
 }
 
+# Extraction drops the router's patches from the database (s9 found 14,297
+# M2 minimum-area markers and 5 wires missing from the GDS after a database
+# written from an extracted session). So the database is written before any
+# extraction, and rounds, which would extract between routes, are refused
+# until they run extraction in a session of its own.
 set rounds $::env(ECO_ROUNDS)
+if {$rounds > 0} {
+  error "ECO_ROUNDS=$rounds: rounds would extract in the session whose database is written, which drops the router's patches"
+}
+write_db $build/8_eco.odb
 set routed 0
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_now
@@ -157,6 +166,3 @@ if {$routed} {
   puts $handle "no round routed; the routed database is kept as it is"
 }
 close $handle
-check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
-global_connect
-write_db $build/8_eco.odb

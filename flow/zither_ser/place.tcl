@@ -105,14 +105,15 @@ set_placement_padding -global -left 1 -right 1
 global_placement -density $density -skip_io
 
 # Scan chains along the L
-# The scan ports are at the short end. The top's own chains run out along the
-# L and back through the top's flops. Chain 4b+c enters chain c of bank b
-# straight from its port, as the RTL joins them (with top flops ahead of the
-# partition, 32 partition scan_in pins differed from the synthesised netlist
-# in run s8), and comes back through the top's flops, so only that one hop
-# crosses the L, buffered by repair. The functional mode times every hop,
-# since the scan flops' SI setup arcs have no scan_en condition. No chain ends
-# on a synchronizer's first stage.
+# The scan ports are at the short end. Every chain runs out along the L and
+# back through the top's flops, and chain 4b+c passes through chain c of bank b
+# at its pins, so that no hop crosses the notch or the whole L in one cycle:
+# the functional mode times every hop, since the scan flops' SI setup arcs have
+# no scan_en condition. No chain ends on a synchronizer's first stage.
+# Entering each partition chain straight from its port, as the RTL joins
+# them, was tried so that the partitions' scan_in pins keep the synthesised
+# nets: the hop from the short end to bank 7 then missed setup by 176.8 ps at
+# global route (run r9), so the top's flops stay ahead of the partitions.
 source $::env(TOP_FLOW)/outline.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
 set bank_master [[ord::get_db] findMaster ser_bank]

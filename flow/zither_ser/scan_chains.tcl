@@ -8,11 +8,7 @@
 # and each chain keeps its own lateral lane, so every hop stays short: a chain
 # takes the lower half of its lane on the way out and the upper half on the
 # way back. A chain may pass through a partition's chain on the way, given as
-# {instance in_pin out_pin}, and then reaches exactly as far as that pin. Such
-# a chain enters the partition straight from its scan_in port, as the RTL
-# joins them, and takes its whole lane on the way back, so that the
-# partition's scan pins keep the RTL's nets and the final netlist stays
-# comparable with the synthesised one.
+# {instance in_pin out_pin}, and then reaches exactly as far as that pin.
 # Chains: a list of {scan_in scan_out weight through}.
 proc scan_stitch_along {clock chains position band_width avoid_end report} {
   set block [ord::get_db_block]
@@ -94,9 +90,6 @@ proc scan_stitch_along {clock chains position band_width avoid_end report} {
       set lane [lrange $members $start [expr {$start + [dict get $shares $index] - 1}]]
       incr start [dict get $shares $index]
       set half [expr {([llength $lane] + 1) / 2}]
-      if {[llength [lindex $chains $index 3]]} {
-        set half 0
-      }
       foreach entry [lrange $lane 0 [expr {$half - 1}]] {
         dict lappend outward $index [lindex $entry 0]
       }
@@ -148,11 +141,9 @@ proc scan_stitch_along {clock chains position band_width avoid_end report} {
       set inst [$block findInst $name]
       set pin [$inst findITerm $in_pin]
       set old [$pin getNet]
-      if {$old ne $previous} {
-        $pin disconnect
-        $pin connect $previous
-        scan_remove_idle_driver $old
-      }
+      $pin disconnect
+      $pin connect $previous
+      scan_remove_idle_driver $old
       set box [$pin getBBox]
       set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       set longest [expr {max($longest, [scan_distance $last_point $point])}]
