@@ -370,7 +370,7 @@ Liberty, so all of them are estimates.
      - 
      - 
      - 
-     - S10_ROUTING
-     - S10_DRC
+     - 1 router marker (M4 spacing at a partition edge)
+     - DRC passed (s10b)
      - SIGNOFF PARTIAL
      - zither_ser_route.rst

@@ -646,3 +646,24 @@ lvs and drc were run again on them (s10, below). Open in s9:
   The partition alone drops 0.97%. The cause was not found in this pass.
 - lvs: 5 M2 wires or vias of the database are missing from the GDS (it
   passed on r8).
+
+Runs s10a and s10b: routing, LVS and DRC on r9's files made again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the ECO stage fixed, ``make top-eco top-finish top-gds`` made the final
+database, DEF, netlist and GDS again from r9's routed database (3 minutes),
+and the three checks ran on them, each with ``--only`` and an output folder
+of its own::
+
+    PASS  lvs          7 of 7 items passed, 295 s
+    FAIL  routing      5 of 6 items passed, 375 s
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: obstruction: ...
+
+The one routing marker is the detailed router's own (M4 spacing between the
+partition's obstruction and ``u_remap_xbar/net2703`` at (76.8, 213.0) um);
+it stands in ``signoff/pending``. DRC passed in 2,028 s::
+
+    PASS  drc          3 of 3 items passed, 2028 s
+            note: the deck ran on 454 of the die's 2268 windows; --seed draws others
+
+A whole run after the fix was not repeated in this pass.

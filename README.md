@@ -54,7 +54,7 @@ estimate, and the top's rest on estimated parasitics.
 | top outline | L | 416.9 x 534.6 um box, 92,514 um2 | r3 | |
 | channels between partitions | at most 10 um | 4.3 um long arm, 5.4 um short arm, no cells in them | r7 (`make top-check`) | met |
 | port-register skew | within 5% (62.5 ps) of their mean | 106.4 ps at the slow corner, routed (77.7 ps in s8) | s9 | open |
-| routing | partition M1-M5, top M1-M7, no DRC | partition clean (0 router markers, no judged DRC marker); top routed, 0 router markers, DRC passed | s5, s8 | met |
+| routing | partition M1-M5, top M1-M7, no DRC | partition clean (0 router markers, no judged DRC marker); top routed, 1 router marker (M4 spacing at a partition edge), DRC and LVS passed | s5, s10a, s10b | partition met, top open |
 | static IR drop | 1% partition, 2% top, 3% together | partition 0.9657% VDD, 0.9023% VSS; top 21.2% VDD, 21.0% VSS (`make ir-split` fails) | s5, s9 | partition met, top open |
 | slew, capacitance, fanout | Liberty's limits, fanout 32 | partition met; top 310 slew pins (753 in s8), 5 capacitance pins, clock pin slew 445 ps at the typical corner | s5, s9 | partition met, top open |
 | ECO | at most 300 cells a partition | 638 to 931 added by synthesis count, 63 flops (best of six structures) | e2 | open: missed |
@@ -110,7 +110,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow
 through global placement with its floorplan check and scan shift simulation,
 the top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (14 steps in 12.0 minutes on this machine).
+line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit d243b5b).
 
 ## Build
 
