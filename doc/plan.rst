@@ -455,9 +455,19 @@ crossings then counts inside the partition's share. The 3% limit is shared as
 1% inside the partition and 2% at the top, with macro power taken as 6 mW for
 each ``fakeram_256x64``, 4 mW for each ``fakeram7_256x32`` and 3 mW for each
 ``fakeregfile_64x64``. The top is fed at points on its M7 straps at the pitch
-of the chip's grid above, which we take as 54 um in both directions: the M7
-strap nearest each 54 um grid line takes a feed point at every 54 um row
-inside the L, 31 points a net.
+of the chip's grid above, which we take as 54 um in both directions. Its
+straps across the top's vertical M7 straps meet each of them, so every M7
+strap takes a feed point at every 54 um row inside the L, 166 points a net.
+(Until run r11 only the M7 strap nearest each 54 um line took one, 31 points
+a net, which stood for an array of bumps rather than a grid.)
+
+The partition's abstract gives its top-level IR analysis the supply pins
+through which the top draws the partition's current, one node a pin
+rectangle. Its M5 supply straps are therefore cut at the M6 pitch, each
+piece with one crossing of the top's VDD and VSS straps, so that the
+current enters the top's grid at every crossing as it does in the layout.
+The grid's halo around the partitions is 0.54 um, half the rows' own, so
+that the M5 straps reach the last rail of the rows beside a partition.
 
 RTL freeze
 ----------

@@ -175,7 +175,7 @@ bank-gds: $(BANK_BUILD)/final.gds
 
 # Views of the final partition for the top, one corner a session
 BANK_VIEW_INPUTS = $(BANK_BUILD)/final.odb $(BANK_BUILD)/final.spef flow/ser_bank/views.tcl \
-  flow/common/platform.tcl $(BANK_SDC)
+  flow/common/platform.tcl $(BANK_SDC) scripts/split_power_pins.py
 
 $(BANK_BUILD)/stamps/views: $(BANK_VIEW_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -189,12 +189,14 @@ $(BANK_BUILD)/views/ser_bank_slow.lib $(BANK_BUILD)/views/ser_bank_fast.lib $(BA
 	  BANK_VIEWS=1 VIEW_CORNER=$$corner $(BANK_ENV) $(OPENROAD) -no_init -exit flow/ser_bank/views.tcl \
 	    > $(BANK_BUILD)/logs/12_views_$$corner.log 2>&1 || { tail -n 20 $(BANK_BUILD)/logs/12_views_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/split_power_pins.py $(BANK_BUILD)/views/ser_bank_abstract.lef $(BANK_BUILD)/views/ser_bank.lef
 
 .PHONY: bank-views bank-views-placed
 bank-views: $(BANK_BUILD)/views/ser_bank.lef
 
 # Views of the placed partition, for CI, which does not route
-BANK_VIEW_PLACED_INPUTS = $(BANK_BUILD)/6_place.odb flow/ser_bank/views.tcl flow/common/platform.tcl $(BANK_SDC)
+BANK_VIEW_PLACED_INPUTS = $(BANK_BUILD)/6_place.odb flow/ser_bank/views.tcl flow/common/platform.tcl $(BANK_SDC) \
+  scripts/split_power_pins.py
 
 $(BANK_BUILD)/stamps/views_placed: $(BANK_VIEW_PLACED_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -210,6 +212,7 @@ $(BANK_BUILD)/views_placed/ser_bank_slow.lib $(BANK_BUILD)/views_placed/ser_bank
 	  BANK_VIEWS=1 VIEW_STAGE=placed VIEW_CORNER=$$corner $(BANK_ENV) $(OPENROAD) -no_init -exit flow/ser_bank/views.tcl \
 	    > $(BANK_BUILD)/logs/7_views_placed_$$corner.log 2>&1 || { tail -n 20 $(BANK_BUILD)/logs/7_views_placed_$$corner.log; exit 1; }; \
 	done
+	python3 scripts/split_power_pins.py $(BANK_BUILD)/views_placed/ser_bank_abstract.lef $(BANK_BUILD)/views_placed/ser_bank.lef
 
 bank-views-placed: $(BANK_BUILD)/views_placed/ser_bank.lef
 

@@ -105,9 +105,10 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/outlin
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
 TOP_DROUTE_INPUTS = $(TOP_BUILD)/8_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_COMMON)
 TOP_DROUTE_SETTINGS =
-TOP_ECO_ROUNDS ?= 0
-TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
-TOP_ECO_SETTINGS = $(TOP_ECO_ROUNDS)
+TOP_ECO_REPAIR ?= 1
+TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_COMMON) \
+  constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
+TOP_ECO_SETTINGS = $(TOP_ECO_REPAIR) $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_ROUTE_SETTINGS))
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
@@ -156,13 +157,30 @@ $(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/stamps/droute
 	$(call top_run,8_route,$(top_openroad) $(TOP_FLOW)/droute.tcl)
 
-# Timing ECO on the routed database (hold, slew and capacitance on extracted
-# parasitics), at most TOP_ECO_ROUNDS rounds. The default of 0 only extracts
-# and reports: on r8's routed database the incremental global route of a
-# round's 2,179 new buffers had not ended after 15 minutes on one thread, so
-# the repairs run at global route instead (runs/zither_ser_route.rst).
+# Timing ECO on the routed database. With TOP_ECO_REPAIR=1 (the default),
+# slew, capacitance and hold are repaired on its extracted parasitics and the
+# repaired database is routed again, globally and in detail, with the
+# settings of the first route (8_eco_placed.odb, 8_eco_grt.odb,
+# 8_eco_route.odb; reports eco_repair.rpt and eco_route_*). An incremental
+# global route of the changed nets alone had not ended after 15 minutes on
+# r8's routed database. The routed result, or with TOP_ECO_REPAIR=0 the
+# first route as it is, becomes 8_eco.odb and is reported on its extracted
+# parasitics (eco_report.rpt).
+top_route_env = ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST_M3=$(TOP_ROUTE_ADJUST_M3) \
+  ROUTE_ADJUST_UPPER=$(TOP_ROUTE_ADJUST_UPPER) ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) \
+  ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_ALLOW_CONGESTION=$(TOP_ROUTE_ALLOW_CONGESTION)
+ifeq ($(TOP_ECO_REPAIR),1)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,8_eco,env ECO_ROUNDS=$(TOP_ECO_ROUNDS) $(top_openroad) $(TOP_FLOW)/eco.tcl)
+	$(call top_run,8_eco_repair,env ECO_STEP=repair ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+	$(call top_run,8_eco_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_eco_placed.odb \
+	  ROUTE_OUTPUT=$(TOP_BUILD)/8_eco_grt.odb ROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/route.tcl)
+	$(call top_run,8_eco_route,env DROUTE_INPUT=$(TOP_BUILD)/8_eco_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \
+	  DROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	$(call top_run,8_eco,env ECO_STEP=report ECO_INPUT=$(TOP_BUILD)/8_eco_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+else
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
+	$(call top_run,8_eco,env ECO_STEP=report ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+endif
 
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
 # the partition's own.

@@ -374,3 +374,13 @@ Liberty, so all of them are estimates.
      - DRC passed (s10b)
      - SIGNOFF PARTIAL
      - zither_ser_route.rst
+   * - s11
+     - zither_ser
+     - whole sign-off run on r9's final files made again
+     - +9.4
+     - 0
+     - -100.0 ps (slow), -51.3 ps (fast)
+     - 1 router marker
+     - DRC passed
+     - SIGNOFF OPEN, 22 passed
+     - zither_ser_route.rst

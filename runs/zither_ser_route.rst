@@ -667,3 +667,112 @@ it stands in ``signoff/pending``. DRC passed in 2,028 s::
             note: the deck ran on 454 of the die's 2268 windows; --seed draws others
 
 A whole run after the fix was not repeated in this pass.
+
+Sign-off run s11: the whole run on r9's final files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/zither_ser.toml -D top_build=build/top_v -j 8`` on
+the final database, netlist and GDS made again after the ECO-stage fix
+(those of s10), at commit 45a80bc::
+
+    SIGNOFF OPEN zither_ser (not signed off): 22 passed; open: equiv, rtl,
+      routing, ir, slack, clocks, electrical, record; not applicable: frozen,
+      antenna, rebuilt, faults
+    figures: ... die_area_um2=2.2286e+05 cell_area_um2=4282.8
+      wire_length_um=6.9521e+05 power_mw=379.24 setup_slack_ns=0.009397
+      hold_slack_ns=-0.099993 ...
+
+Every open item matches its row in ``signoff/pending``; nothing failed.
+Passed: lock, design, size, bench, structure, crossings, coverage,
+placement, parasitics, corners, power, grid, gatesim, macros, constrained,
+exceptions, sdc, lvs, mutants, drc (2,087 s), levels, goals. The open items,
+by check:
+
+- slack: setup met (+9.4 ps at the slow corner); hold -100.0 ps at the slow
+  corner (382 of 9,882 endpoints in the functional mode), -68.3 ps at the
+  typical and -51.3 ps at the fast one (622 endpoints). At the fast corner
+  456 of the 622 are ``D`` pins, mostly port registers behind input ports
+  (``intake_ptr[80]`` to ``u_intake/port_ptr[80]_reg/D``, -40.0 ps) and
+  partition outputs into the remap registers; 166 are scan inputs. The worst
+  path launches behind a tap with eleven ``BUFx2`` pads and is caught behind
+  a clock gate with eight: 130 ps of skew at the fast corner with only
+  39.7 ps of common path.
+- clocks: port registers 106.4 ps from their mean at the slow corner (193 of
+  729 over 62.5 ps), 72.6 ps at the typical one; clock pin slew 445.2 ps at
+  the typical corner (119 of 4,438 pins over 60 ps), worst on
+  ``u_ring_bridge/in_word[13]_reg/CLK``. The ring bridge's gate
+  ``_1202_`` is an ``ICGx1`` 100 um from the root of its tree (353 ps of
+  slew at ``GCLK``), and its leaves reach registers that placement drew
+  apart, towards the ring ports at the short end.
+- electrical: slew 310 pins at the slow corner (worst 0.687 ns at
+  ``clkbuf_0_ring_clk/A``: the tree builder put the ``ring_clk`` root at the
+  centre of its sinks in the long arm, 530 um from the last buffer of the
+  wire from the pin), 27 at the typical and 25 at the fast corner;
+  capacitance 5 to 6 pins (worst ``u_remap_xbar/_3823_/Y``, 25.6 fF against
+  23.04).
+- ir: 21.24% VDD, 20.95% VSS at bank 2 (cause found below).
+- routing: the one M4 spacing marker of the detailed router.
+- equiv and rtl: the 32 partition ``scan_in`` pins; rtl also leaves the
+  next states of 6 intake registers undecided (``u_intake.port_valid``,
+  ``skid_valid``, ``work_pending[0..2]`` and one more) with those
+  differences present.
+- record: nothing is signed off.
+
+Top IR drop: the cause
+~~~~~~~~~~~~~~~~~~~~~~
+
+The solver's current file of s9 shows where the drop comes from. Of bank 2's
+66.6 mA, 2.1 mA went through a single M5-to-M6 via cut (11.8 ohm) and up to
+2.9 mA along one M5 strap of the abstract, all at y = 216.0 um: the middle
+of the partition's straps. The solver takes a block's current at one node a
+pin rectangle, at its centre, and ``write_abstract_lef`` gives each of the
+partition's 19 M5 straps a net as one rectangle 118 um long. So the whole
+partition drew its current at mid-height through the vias there, while in
+the layout its cells draw it all along the straps, and the drop along M5
+between the top's M6 crossings is the partition's own share (specification,
+Power). ``scripts/split_power_pins.py`` now cuts each M5 supply rectangle of
+the abstract into pieces of one M6 pitch (5.4 um), each with one crossing of
+the top's VDD and VSS straps; the metal is the same. It fails on an abstract
+without M5 supply straps (seen on a two-line LEF).
+
+Then the feed. The generator took the one M7 strap nearest each 54 um line
+of the chip's grid, 31 points a net. But a grid above at 54 um in both
+directions has straps across the top's vertical M7 straps every 54 um, and
+each of them meets every M7 strap it crosses. The generator now takes every
+M7 strap at every 54 um row inside the L: 166 points a net
+(doc/plan.rst, Power).
+
+The effect, each with ``signoff run ... --only ir`` on r9's layout (a copy
+of its database read from the final DEF with the cut abstract):
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - feed points
+     - VDD
+     - VSS
+   * - as written (s11)
+     - 31
+     - 21.24%
+     - 20.95%
+   * - as written
+     - 166
+     - 11.46%
+     - 11.29%
+   * - cut at the M6 pitch
+     - 31
+     - 8.09%
+     - 8.05%
+   * - cut at the M6 pitch
+     - 166
+     - under 2% (passed)
+     - 4.29% at (223.1, 20.5) um
+
+The last VSS drop sits on the top rail of the strip under banks 3 to 7. The
+rows stop 1.08 um from each partition and the grid's halo around the
+partitions was 1.08 um too, so the vias from the M5 straps to a rail on that
+line would have reached into the halo, and the VSS straps stopped one rail
+short (at y = 20.003 um, under the rail at 20.52). That rail was fed only
+from far along it. With the halo at 0.54 um the straps reach it (20.543 um
+on r11's grid).

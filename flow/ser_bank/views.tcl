@@ -34,6 +34,8 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name ser_bank_$corner -cell_name ser_bank $views/ser_bank_$corner.lib
 
+# The abstract as written; make cuts its M5 supply straps at the top's M6
+# pitch into ser_bank.lef (scripts/split_power_pins.py)
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/ser_bank.lef
+  write_abstract_lef -bloat_occupied_layers $views/ser_bank_abstract.lef
 }

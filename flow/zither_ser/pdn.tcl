@@ -25,8 +25,14 @@ add_pdn_connect -grid top -layers {M5 M6}
 # V6 cuts at the default pitch break the spacing rule, so they are spread
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The rows stop 1.08 um from each partition, and their last rail lies on
+# that line. With the grid's halo there as well, the vias of the M5 straps
+# to a VSS rail on that line would reach into the halo, so the straps stopped
+# one rail short, and the rail under banks 3 to 7 was fed only from far
+# along it (4.29% drop at (223.1, 20.5) um on run r9's layout). The halo is
+# half the rows' own.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ser_bank \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen

@@ -1,7 +1,11 @@
 # zither_ser global route on M2 to M7, repair and antennas
 
 source $::env(TOP_FLOW)/load.tcl
-read_db $build/7_cts.odb
+# ROUTE_INPUT and ROUTE_STEM let the ECO stage route its repaired database
+# again with the same settings (8_eco_placed.odb, reports eco_route_*).
+set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build/7_cts.odb"}]
+set output [expr {[info exists ::env(ROUTE_OUTPUT)] ? $::env(ROUTE_OUTPUT) : "$build/8_grt.odb"}]
+read_db $input
 set_placement_padding -global -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
@@ -50,7 +54,7 @@ puts "[llength $pad_nets] pad nets routed as signals"
 # iterations, congestion allowed, the congestion map written, and no detailed
 # route. Ideas are judged there before the full route is run.
 set judge [expr {[info exists ::env(ROUTE_JUDGE)] && $::env(ROUTE_JUDGE)}]
-set stem [expr {$judge ? "route_judge" : "route"}]
+set stem [expr {$judge ? "route_judge" : ([info exists ::env(ROUTE_STEM)] ? $::env(ROUTE_STEM) : "route")}]
 set timing_report $reports/${stem}_timing.rpt
 file delete $timing_report
 if {$judge} {
@@ -118,7 +122,7 @@ if {$::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
   write_slack $timing_report "after repair"
 }
-write_guides $build/route.guide
+write_guides $build/$stem.guide
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -digits 1 >> $timing_report
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
@@ -143,4 +147,4 @@ if {$setup_wns < -$::env(ROUTE_SETUP_GATE_PS)} {
     $setup_wns $::env(ROUTE_SETUP_GATE_PS)]
 }
 
-write_db $build/8_grt.odb
+write_db $output
