@@ -474,9 +474,10 @@ RTL freeze
 
 The RTL is frozen at commit f33a5c0, its last change (the ECO's base scan
 word in ``ser_bank_scan``). The first full pass took both levels to GDS and
-through whole sign-off runs (partition s5 and s6, top s8 and s9). None of
-their open items calls for an RTL change: hold, clock skew and slew, the
-top's supply drop and the GDS's missing wires belong to the layout, and the
+through whole sign-off runs (partition s5 and s6, top s8, s9, s11 and
+s13). None of their open items calls for an RTL change: setup on one input
+port path, hold, clock skew and slew, the top's supply drop (met since s13)
+and the GDS's missing wires belong to the layout, and the
 32 partition ``scan_in`` pins that equivalence finds rewired belong to the
 scan stitching (runs/zither_ser_route.rst). A later RTL change needs a
 report, a review finding or a failing test as its reason, named in its

@@ -34,6 +34,21 @@ run at both levels and added to CI.
    * - ``make flat-timing`` (s9)
      - fail: hold misses at the fast corner in both modes
      - about 10 min
+   * - ``make scan-sim-top`` (r11 final)
+     - pass, 37 chains
+     - 12 min 53 s
+   * - ``make flat-timing`` (s13)
+     - fail: setup -11.9 ps in the functional mode, hold -50.0 ps at the
+       fast corner; the shift mode passes both
+     - about 10 min
+   * - ``make ir-split`` (s5, s13ir)
+     - pass: VDD 0.9657% + 1.9603% = 2.93%, VSS 0.9023% + 1.8444% =
+       2.75%; on s13's own report it fails, as it must, on the pending
+       item that it cannot read
+     - 1 s
+   * - ``make flat-timing-bad`` (s13)
+     - the partitions' missing parasitics rejected (155,762 nets)
+     - about 2 min
    * - ``make flat-timing-bad``
      - the partitions' missing parasitics rejected (155,762 nets)
      - about 2 min
@@ -267,6 +282,11 @@ net fails the check.
      - -51.3 ps, 622 endpoints
      - +669.3 ps
      - -18.8 ps
+   * - s13 (r11)
+     - -11.9 ps
+     - -50.0 ps
+     - +669.6 ps
+     - +2.9 ps
 
 Flat setup equals sign-off's at the top (+18.0 and +9.4 ps). Flat hold at
 the fast corner is 5.7 ps worse than sign-off's on s8 (-49.5 against -43.8
@@ -274,6 +294,13 @@ ps), where the partition's view stands in for its netlist, and the same on
 s9 (-51.3 ps both). The s9 figures come from the database that the ECO
 stage had written after extraction, whose router patches were missing
 (runs/zither_ser_route.rst); the wires that carry timing are the same.
+
+On s13 flat timing equals sign-off's at the top in the functional mode
+(-11.9 and -50.0 ps). In the shift mode at the fast corner it reads
++2.9 ps where sign-off reads -50.0 ps (``u_intake/work_record[97]_reg/QN``
+to ``u_intake/skid_key[84]_reg/SI``); on s9 it was -18.8 against -40.5 ps.
+The difference has not been traced: the flat check's shift-mode hold is a
+weakness until it is.
 
 The bad case reads the top's SPEF for the partitions as well, which leaves
 their nets unannotated: the check fails with 155,762 unannotated nets, as it

@@ -384,3 +384,43 @@ Liberty, so all of them are estimates.
      - DRC passed
      - SIGNOFF OPEN, 22 passed
      - zither_ser_route.rst
+   * - r10
+     - zither_ser
+     - ECO stage on r9's routed database; second detailed route stopped
+     - +38.3 (second global route)
+     - 0
+     - -47.7 ps fast (second global route)
+     - 1,878
+     - stopped at 11 markers
+     - 2,187 cells added
+     - zither_ser_route.rst
+   * - r11
+     - zither_ser
+     - whole flow from the floorplan, ECO repair and second route, GDS
+     - +5.7
+     - 0
+     - -50.0 ps fast, -96.3 ps slow
+     - 1,331 (first route), 1,698 (second)
+     - 3 router markers
+     - 222,864 um2 die box
+     - zither_ser_route.rst
+   * - s13
+     - zither_ser
+     - whole sign-off run on r11
+     - -11.9 (1 endpoint)
+     - -11.9
+     - -96.3 ps (slow), -50.0 ps (fast)
+     - 3 router markers
+     - DRC passed
+     - SIGNOFF FAIL, 22 passed (ir failed on its stale pending row only)
+     - zither_ser_route.rst
+   * - s13ir
+     - zither_ser
+     - ir alone on r11, after the stale pending row was removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR passed: 1.96% VDD, 1.84% VSS
+     - zither_ser_route.rst

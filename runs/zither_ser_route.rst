@@ -776,3 +776,149 @@ line would have reached into the halo, and the VSS straps stopped one rail
 short (at y = 20.003 um, under the rail at 20.52). That rail was fed only
 from far along it. With the halo at 0.54 um the straps reach it (20.543 um
 on r11's grid).
+
+Run r10: the ECO stage's repair on r9's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r10 took r9's routed database (``8_route.odb`` of commit 45a80bc, copied
+into a build folder of its own with its stamps brought up to date, since
+the route scripts had changed only in taking their file names from the
+environment) through the new ECO stage (``make top-eco``, 8 threads). Both
+tries extracted the routed database in a session of its own, buffered the
+``ring_clk`` root wire (530.5 um, 3 ``BUFx16f``) and resized two clock
+gates to ``ICGx3`` (``u_ring_bridge/_1202_`` at 353 ps of output slew,
+``u_desc_out/_5177_`` at 266 ps). Before repair: setup +21.2 ps, hold
+-51.3 ps (fast, 650 endpoints) and -100.0 ps (slow), 310 slew and 6
+capacitance pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - hold repair
+     - after repair (extracted and estimated)
+     - new global route
+     - outcome
+   * - 1
+     - margin 15 ps, no setup margin
+     - 4,182 cells added; setup +10.3 ps, hold +15.0 ps; 69 slew and 3
+       capacitance pins
+     - overflow 2,762; setup -59.5 ps, hold -64.0 ps
+     - stopped at the stage's gate of -50 ps: up to ten hold buffers on
+       one input port's path (``intake_key[17]``), and a port register
+       clocked 122 ps before the ports' mean arrival
+   * - 2
+     - margin 5 ps, 25 ps of setup kept
+     - 2,187 cells added; setup +33.2 ps, hold +5.0 ps; 69 slew and 3
+       capacitance pins
+     - 743 s; overflow 1,878; setup +38.3 ps, hold -47.7 ps
+     - the detailed route was stopped after 93 minutes, at 11 markers in
+       its 20th iteration, to give r11 the cores
+
+Hold on the new global route reads 42 to 53 ps worse than the repair left
+it, as it read 41 ps worse than after the trees in r9: the clock nets are
+routed again, and their global-route estimate is not their extracted
+value.
+
+Run r11: the top again from the floorplan, with the cut abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r11 is the whole top flow of commit b44ead9 (``make top-place top-cts
+top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views
+TOP_BANK_GDS=build/ser_bank/final.gds THREADS=8`` in a build folder of its
+own, the synthesized netlist of r9 copied in, since neither the RTL nor the
+partition's Liberty views had changed): the partition's views written again
+with the M5 supply straps of the abstract cut at the M6 pitch, the grid's
+halo around the partitions at 0.54 um, and the ECO stage's repair. By stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - placement
+     - 226 s
+     - setup +144.7 ps (placement parasitics), as r9
+   * - trees and repair
+     - 213 s
+     - setup +21.2 ps, hold -23.4 ps; port registers within 43.6 ps of
+       their mean at the slow corner (estimated), as r9
+   * - global route
+     - 484 s
+     - overflow 1,331 left (1,494 in r9); setup +26.6 ps, hold -52.6 ps
+   * - detailed route
+     - 2,684 s, 10.5 GB
+     - 1 router marker
+   * - ECO: repair
+     - 158 s
+     - extracted before: setup +12.0 ps, hold -58.2 ps (fast, 660
+       endpoints), -103.5 ps (slow), 267 slew and 4 capacitance pins;
+       ``ring_clk`` root wire 530.5 um with 3 buffers; four gates to
+       ``ICGx3``; 2,367 cells added; after: setup +34.0 ps, hold +5.0 ps,
+       60 slew and 3 capacitance pins (extracted and estimated)
+   * - ECO: global route
+     - 679 s
+     - overflow 1,698; setup +8.8 ps, hold -44.9 ps
+   * - ECO: detailed route
+     - 5,641 s, 10.9 GB
+     - 3 router markers (M3 spacing at bank 1, M4 and M2 spacing at the
+       partitions' edge by bank 2); iterations 7 to 45 ran in the
+       router's guide and stubborn-tile modes, one thread at a time for
+       most of their length
+   * - ECO: extracted
+     - 104 s
+     - setup +5.7 ps, hold -50.0 ps (fast, 320 endpoints), -96.3 ps
+       (slow), 112 slew pins, 0 capacitance pins
+   * - finish, GDS
+     - 131 s
+     - partition GDS merged
+
+The repair halved the hold endpoints and cut the slew pins from 267 to 112
+and the capacitance pins to none, but not the worst hold: the second route
+of the clock nets moves the arrivals by as much as the 5 ps margin and
+more, as in r10.
+
+Sign-off run s13: the whole run on r11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/zither_ser.toml -D top_build=build/top_r11 -j 8``,
+with the pending rows of s11 still in place::
+
+    SIGNOFF FAIL zither_ser (not signed off): 22 passed; failed: ir; open:
+      equiv, rtl, routing, slack, clocks, electrical, record; not applicable:
+      frozen, antenna, rebuilt, faults
+    figures: ... die_area_um2=2.2286e+05 cell_area_um2=4458.1
+      wire_length_um=7.1672e+05 power_mw=379.71 setup_slack_ns=-0.011879
+      hold_slack_ns=-0.096273 ...
+
+By check:
+
+- ir: passed on both rails, 1.96% VDD and 1.84% VSS, with 166 feed points a
+  net; the run marked the check failed only because the row of s11 still
+  stood under it, which is now removed. ``signoff run ... --only ir --out
+  build/signoff/s13ir`` after the removal: ``PASS  ir  2 of 2 items
+  passed, 495 s``. With the partition's 0.9657% and 0.9023% the two levels
+  drop 2.93% and 2.75% together (``make ir-split`` passes on s13ir).
+- slack: setup -11.9 ps at the slow corner on one endpoint, an input port
+  into the intake (``intake_valid`` to ``u_intake/batch_taken_reg/D``); hold
+  -96.3 ps at the slow corner (158 of 9,882 endpoints), -63.6 ps at the
+  typical and -50.0 ps at the fast one (316), worst on scan inputs between
+  registers of different gated trees
+  (``u_desc_out/arrive_lanes[33]_reg/QN`` to
+  ``u_intake/skid_key[85]_reg/SI``).
+- clocks: port registers 122.6 ps from their mean at the slow corner (193 of
+  729), 83.9 ps typical, 63.7 ps fast; clock pin slew 438 ps at the typical
+  corner (151 of 4,438 pins), now worst on ``u_desc_out``'s gated
+  registers; the ring bridge's registers are no longer the worst.
+- electrical: slew 112 pins at the slow corner (worst 0.475 ns at
+  ``u_intake/_8780_/Y``) and 9 clock pins at the typical and fast corners;
+  capacitance met.
+- routing: the three router markers of the second route.
+- equiv and rtl: the 32 partition ``scan_in`` pins, and the 6 undecided
+  intake registers, as in s11.
+- lvs passed; drc passed (2,199 s, on 454 of the die's 2,268 windows).
+
+Against s11 (r9), the ECO stage halved the hold endpoints and the slew
+pins and met capacitance and IR, and lost setup by 21 ps on one port path
+and port-register skew by 16 ps.

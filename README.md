@@ -14,36 +14,41 @@ outline.
 ![zither_ser routed](runs/zither_ser_final.png)
 
 The pictures are the routed partition (run b5; b6 differs only in the
-supply straps over its macro columns) and the routed top (run r9). The design is **not signed off**. The
+supply straps over its macro columns) and the routed top (run r11). The design is **not signed off**. The
 partition is routed clean, with its GDS and routed views, and its whole
 sign-off run says SIGNOFF PASS (runs s5 and s6; its figures are in
 `runs/signoff.csv`, written by `signoff run --record`). The top is routed
-and has its GDS (run r9), and its last whole sign-off run (s9) passes 15
-checks; routing, LVS and DRC were run again (s10) after a fault of the ECO
-stage was fixed. Hold, port-register skew, clock and signal slew, the top's
-IR drop (21% against 2%) and 32 partition `scan_in` pins that the scan
-chains rewire (equivalence) stand open in `signoff/pending`. Flat timing
-across the levels runs (`make flat-timing`, hold missed) and the IR split
-fails on the top's drop. The RTL is frozen at commit f33a5c0 (`doc/plan.rst`,
-RTL freeze). The specification is `doc/plan.rst`, the
-ports and registers are in `doc/interface.rst`, and the reviews of the plan
-are in `doc/design_review.rst`.
+from the floorplan to its GDS by the flow of commit b44ead9, with the ECO
+stage's repair and second route (run r11), and its whole sign-off run s13
+passes 22 checks and fails none but IR, whose only failing item
+was the stale pending row of s11 (removed since). The top's IR drop, 21% in s11, is met (1.96% VDD,
+1.84% VSS): the partition's abstract now gives its supply straps in pieces
+at the top's M6 pitch, the feed takes every M7 strap at each row of the
+chip's grid, and the grid's halo reaches the rows' last rail
+(runs/zither_ser_route.rst). Setup (-11.9 ps on one input port path), hold
+(-96.3 ps at the slow corner, -50.0 ps at the fast one), port-register skew,
+clock and signal slew, three router markers and 32 partition `scan_in` pins
+that the scan chains rewire (equivalence) stand open in `signoff/pending`.
+The RTL is frozen at commit f33a5c0 (`doc/plan.rst`, RTL freeze). The
+specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, and the reviews of the plan are in
+`doc/design_review.rst`.
 
 ## Targets
 
 Figures are from the runs recorded in `runs/` (table in `runs/runs.rst`).
 The partition's are from commit d5bc0a3 (runs b6, s5 and s6), the top's
-from the commit that records r9 (flow of commit 6bc5005 with the changes
-named in runs/zither_ser_route.rst), except where the run named is older. Slack
+from run r11 (flow of commit b44ead9) and its sign-off run s13, except where
+the run named is older. Slack
 rests on the SRAMs' typical-only views, so every slack figure is an
 estimate, and the top's rest on estimated parasitics.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | core clock, slow corner, 5% OCV, 35 ps | 1.25 ns | partition setup slack +20.2 ps, routed and extracted | s5 | met |
-| | | top +9.4 ps, routed and extracted; flat +9.4 ps | s9 | met at the top; whole run open |
+| | | top -11.9 ps, 1 endpoint (`intake_valid` to `u_intake/batch_taken_reg/D`), routed and extracted; flat -11.9 ps | s13 | open (+9.4 ps in s11 on r9) |
 | hold at the fast corner | no negative slack | partition +4.7 ps | s5 | met |
-| | | top -51.3 ps at the fast corner (622 endpoints), -100.0 ps at the slow one; flat -51.3 ps | s9 | open |
+| | | top -50.0 ps at the fast corner (316 endpoints), -96.3 ps at the slow one (158); flat -50.0 ps | s13 | open (622 endpoints in s11) |
 | batch of 2,048 evenly spread threads | at most 600 cycles | 589 (`FIGURE batch_cycles`) | w1, s5 | met at the RTL and the partition's netlists |
 | keys each twice (second review) | at most 600 cycles | 581 | w1, s5 | met at the RTL |
 | remap lookup latency | 6 cycles | 6, checked on every lookup | w1 | met at the RTL |
@@ -53,35 +58,39 @@ estimate, and the top's rest on estimated parasitics.
 | top's own cells | 14,000 planned | 27,558 after the trees and hold buffers | r7 | over plan |
 | top outline | L | 416.9 x 534.6 um box, 92,514 um2 | r3 | |
 | channels between partitions | at most 10 um | 4.3 um long arm, 5.4 um short arm, no cells in them | r7 (`make top-check`) | met |
-| port-register skew | within 5% (62.5 ps) of their mean | 106.4 ps at the slow corner, routed (77.7 ps in s8) | s9 | open |
-| routing | partition M1-M5, top M1-M7, no DRC | partition clean (0 router markers, no judged DRC marker); top routed, 1 router marker (M4 spacing at a partition edge), DRC and LVS passed | s5, s10a, s10b | partition met, top open |
-| static IR drop | 1% partition, 2% top, 3% together | partition 0.9657% VDD, 0.9023% VSS; top 21.2% VDD, 21.0% VSS (`make ir-split` fails) | s5, s9 | partition met, top open |
-| slew, capacitance, fanout | Liberty's limits, fanout 32 | partition met; top 310 slew pins (753 in s8), 5 capacitance pins, clock pin slew 445 ps at the typical corner | s5, s9 | partition met, top open |
+| port-register skew | within 5% (62.5 ps) of their mean | 122.6 ps at the slow corner, 83.9 typical, 63.7 fast, routed (106.4 ps in s11) | s13 | open |
+| routing | partition M1-M5, top M1-M7, no DRC | partition clean (0 router markers, no judged DRC marker); top routed, 3 router markers (spacing at partition edges), DRC passed, LVS passed | s5, s13 | partition met, top open |
+| static IR drop | 1% partition, 2% top, 3% together | partition 0.9657% VDD, 0.9023% VSS; top 1.96% VDD, 1.84% VSS (21.2% in s11 with the uncut abstract and 31 feed points); `make ir-split` passes (2.93% VDD, 2.75% VSS together; on an `--only ir` run, s13ir, after the stale row was removed) | s5, s13 | met |
+| slew, capacitance, fanout | Liberty's limits, fanout 32 | partition met; top 112 slew pins at the slow corner (310 in s11), capacitance met, clock pin slew 438 ps at the typical corner (151 pins) | s5, s13 | partition met, top open |
 | ECO | at most 300 cells a partition | 638 to 931 added by synthesis count, 63 flops (best of six structures) | e2 | open: missed |
 | mutants | 85% and 70% | top 30/30 and 18/20, partition 27/30 and 19/20 | w1, s5 | met, six survivors listed |
-| four-state reset, scan shift simulation | no unknown control output; every chain | pass; 4 partition chains, 37 top chains on r9's final database | runs/checks.rst | met |
+| four-state reset, scan shift simulation | no unknown control output; every chain | pass; 4 partition chains, 37 top chains on r11's final database | runs/checks.rst | met |
 | coverage | 90% lines and branches | partition 100% and 99.7%, top 100% and 99.8% | runs/checks.rst, s5 | met at the RTL, in CI |
 
 Open items stand in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top's global route is taken with three iterations and 1,494 overflow
-  left (run r9); the detailed router clears it, but a full global route did
+- The top's global route is taken with three iterations and 1,331 overflow
+  left (run r11; 1,698 on the ECO stage's second route); the detailed router clears it, but a full global route did
   not converge in 40 minutes (run r7). The hub's
   crossbars gather in the strip along the far edge under banks 3 and 4,
   which carries the traffic of the long arm as well (runs/zither_ser_route.rst).
 - Hold at the top misses after the trees on scan inputs between registers of
-  different gated trees, and by more on global-route parasitics. The repair
-  on those parasitics is left out of the route stage: incremental, it ran 29
-  minutes and stopped on the congestion (r6); followed by a full second
-  route, it took 62 minutes and left setup at -264.6 ps (r9). The ECO stage
-  on the routed database runs no rounds: its incremental global route did
-  not end in 15 minutes, and a round must extract in a session of its own.
-- The top's IR drop of 21% at bank 2 was measured for the first time in s9
-  and its cause is not known.
-- The ring bridge's clock gate stands between two groups of registers that
-  lie apart, and its registers see 445 ps of clock slew.
+  different gated trees, and by more once routed. The ECO stage repairs hold
+  on the extracted routed database to +5 ps and routes everything again,
+  but the second route of the clock nets moves the arrivals back: -50.0 ps
+  at the fast corner on r11 (316 endpoints, half of r9's). Its detailed
+  route took 94 minutes, much of it on one thread. A repair with a 15 ps
+  hold margin and no setup margin broke setup by 59.5 ps (r10).
+- The top's IR drop is met on a model that the project chose: the chip's
+  grid above at 54 um both ways, meeting every M7 strap, and the
+  partition's supply pins cut at the M6 pitch (doc/plan.rst, Power). With
+  the earlier 31 feed points it is 8.1% on the cut abstract.
+- Clock slew at the registers reaches 438 ps at the typical corner (151
+  pins), now worst on `u_desc_out`'s gated registers; gates are resized
+  by the ECO stage, but leaves that reach registers drawn apart are not
+  split.
 - 32 partition `scan_in` pins are driven by the top's chain flops, not by
   the ports as in the RTL, so equivalence stays open; entering the
   partitions from their ports missed setup by 176.8 ps across the L.
@@ -96,6 +105,9 @@ Open items stand in `signoff/pending`.
 - The partition's signal pins stand under its M5 strap columns, and the
   global-route stage cuts the straps' ends back to clear them
   (runs/ser_bank_route.rst). The lasting fix belongs in the pin placement.
+- Flat timing's shift-mode hold at the fast corner reads +2.9 ps on s13
+  where sign-off reads -50.0 ps; the difference has not been traced
+  (runs/checks.rst).
 - Six mutants survive the bench (runs/bench.rst); none is proved equivalent.
 - The port-register skew is measured by the sign-off command's clocks check,
   so the project has no script of its own for it.
@@ -110,7 +122,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow
 through global placement with its floorplan check and scan shift simulation,
 the top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit d243b5b).
+line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit b44ead9, in 16.5 minutes beside two layout runs).
 
 ## Build
 
@@ -120,7 +132,7 @@ line of passed and failed steps (14 steps passed on a clean clone with an empty 
 | `make bank-check` | the floorplan and scan targets held against the placed partition |
 | `make bank-gds`, `make bank-views` | the partition's clock tree, routing, final files and GDS; its routed abstract and timing models for the top |
 | `make bank-views-placed` | views of the placed partition, for CI |
-| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views` | top level to placement, clock trees, global and detailed route, the ECO stage (extraction and report only), final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
+| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | top level to placement, clock trees, global and detailed route, the ECO stage (repair on extracted parasitics and a second global and detailed route; `TOP_ECO_REPAIR=0` passes the route on as it is), final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
 | `make top-picture-final` | the picture of the top's final database |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
 | `make top-check`, `make top-check-bad` | the top's partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
