@@ -122,7 +122,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow
 through global placement with its floorplan check and scan shift simulation,
 the top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit b44ead9, in 16.5 minutes beside two layout runs).
+line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit 0fe26d4, in about 13 minutes).
 
 ## Build
 
