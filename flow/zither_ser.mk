@@ -106,9 +106,15 @@ TOP_ROUTE_INPUTS = $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) co
 TOP_DROUTE_INPUTS = $(TOP_BUILD)/8_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_COMMON)
 TOP_DROUTE_SETTINGS =
 TOP_ECO_REPAIR ?= 1
-TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_COMMON) \
+# 1 keeps the routed wires of the clock nets that the repair left unchanged
+TOP_ECO_KEEP_CLOCK_WIRES ?= 0
+# clock leaves with a register clock pin over this slew (ps, slow corner) are split; 0 splits none
+TOP_ECO_LEAF_SLEW_PS ?= 60
+# 1 holds every unchanged cell in place while the new cells are legalized
+TOP_ECO_LOCK ?= 0
+TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/clock_leaves.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
-TOP_ECO_SETTINGS = $(TOP_ECO_REPAIR) $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_ROUTE_SETTINGS))
+TOP_ECO_SETTINGS = $(TOP_ECO_REPAIR) $(TOP_ECO_KEEP_CLOCK_WIRES) $(TOP_ECO_LEAF_SLEW_PS) $(TOP_ECO_LOCK) $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_ROUTE_SETTINGS))
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
@@ -171,7 +177,8 @@ top_route_env = ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST_M3=$(TOP_ROU
   ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_ALLOW_CONGESTION=$(TOP_ROUTE_ALLOW_CONGESTION)
 ifeq ($(TOP_ECO_REPAIR),1)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,8_eco_repair,env ECO_STEP=repair ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+	$(call top_run,8_eco_repair,env ECO_STEP=repair ECO_KEEP_CLOCK_WIRES=$(TOP_ECO_KEEP_CLOCK_WIRES) \
+	  ECO_LEAF_SLEW_PS=$(TOP_ECO_LEAF_SLEW_PS) ECO_LOCK=$(TOP_ECO_LOCK) ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
 	$(call top_run,8_eco_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_eco_placed.odb \
 	  ROUTE_OUTPUT=$(TOP_BUILD)/8_eco_grt.odb ROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/route.tcl)
 	$(call top_run,8_eco_route,env DROUTE_INPUT=$(TOP_BUILD)/8_eco_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \

@@ -424,3 +424,44 @@ Liberty, so all of them are estimates.
      - 
      - IR passed: 1.96% VDD, 1.84% VSS
      - zither_ser_route.rst
+   * - b7
+     - ser_bank
+     - b6's flow rebuilt from an empty build folder on a new machine
+       (commit d8783fa, ``make bank-views bank-gds THREADS=8``)
+     - +16.8
+     - 0
+     - +4.7 ps fast
+     - 0
+     - 0 router markers
+     - as b6
+     - ser_bank_route.rst
+   * - s14
+     - ser_bank
+     - whole sign-off run on b7
+     - +20.2
+     - 0
+     - +4.7 ps
+     - 0
+     - no judged marker
+     - SIGNOFF PASS, 28 passed, 720 s
+     - ser_bank_signoff.rst
+   * - x3
+     - zither_ser
+     - trial: long clock leaves split after the tree builder (b7 views)
+     - +8.8 after trees; +22.6 at global route
+     - 0
+     - -17.4 ps after trees; -72.4 ps at global route
+     - not read
+     - not routed
+     - stopped at the route stage's setup gate
+     - zither_ser_route.rst
+   * - r12
+     - zither_ser
+     - r11's flow again on b7's views, through the first detailed route
+     - +26.6 (global route)
+     - 0
+     - -52.6 ps fast (global route)
+     - as r11
+     - 1 router marker
+     - as r11
+     - zither_ser_route.rst

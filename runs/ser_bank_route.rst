@@ -284,6 +284,15 @@ In b3 no detailed route was clean. b4 routed clean, so the strap cut stands
 as a workaround until the pins move. The GDS merge has not been seen to fail
 on a bad input.
 
+Run b7: b6 rebuilt from an empty build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine, ``make bank-views bank-gds THREADS=8`` at commit d8783fa
+rebuilt the partition from synthesis in 36 minutes (route stage
+1,716 s). Its reports repeat b6's: setup +16.8 ps and hold +4.7 ps at the
+fast corner on the routed parasitics, 0 router markers. The whole sign-off
+run on it, s14, says SIGNOFF PASS (``runs/ser_bank_signoff.rst``).
+
 The picture is the final database of b5; b6 differs from it only in the
 straps over the macro columns.
 

@@ -149,3 +149,19 @@ s6: the same run with --record
 record check not applicable while it records) and wrote b6's figures to
 ``runs/signoff.csv``: setup slack 0.020227 ns, hold slack 0.004722 ns, power
 46.6075 mW, wire length 95,672.6 um.
+
+s14: the whole run on b7, the partition rebuilt on a new machine
+-----------------------------------------------------------------
+
+b7 is b6's flow run again from an empty build folder (``make bank-views
+bank-gds THREADS=8`` at commit d8783fa, 36 minutes to the views). Its
+reports give the same figures as b6 (setup +16.8 ps, hold +4.7 ps at the
+fast corner, 0 router markers). ``signoff run signoff/ser_bank.toml --out
+build/signoff/s14 -j 4`` on it::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_batch_cycles=589 bench_twice_batch_cycles=581 synth_cells=16610 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=2955.3 wire_length_um=95673 power_mw=46.608 period_ns=1.25 setup_slack_ns=0.020227 hold_slack_ns=0.004722 timed_endpoints=25038 exceptions=0 excepted_endpoints=0
+    SIGNOFF PASS ser_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The record check found every figure of ``runs/signoff.csv`` (s6) again
+within its tolerance; the run took 720 s, mutants last.

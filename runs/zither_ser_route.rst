@@ -922,3 +922,123 @@ By check:
 Against s11 (r9), the ECO stage halved the hold endpoints and the slew
 pins and met capacitance and IR, and lost setup by 21 ps on one port path
 and port-register skew by 16 ps.
+
+Run r12: the top again on b7's views, and where its clock leaves go wrong
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine the top was rebuilt from synthesis on the rebuilt
+partition (b7): ``make top-place top-cts top-grt top-route
+TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds
+THREADS=8`` at commit d8783fa. Every stage repeated r11's figures:
+placement 220 s; after the trees setup +21.2 ps and hold -23.4 ps; global
+route 477 s, setup +26.6 ps and hold -52.6 ps; detailed route 2,347 s at
+10.1 GB with 1 router marker. The flow repeats exactly at 8 threads.
+
+A scratch script read every register clock pin's slew on r12's databases
+(slow corner, ``slew_max``), and the clock arrival of the 732 registers on
+paths from or to the ports on ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database, parasitics
+     - clock pins over 60 ps (slow)
+     - worst clock-pin slew
+     - port-path registers from their mean
+   * - after the trees, placement estimate
+     - 123 of 4,506
+     - 153 ps (``u_ring_bridge/_1202_/CLK``, a gate), 120 ps on a leaf
+     - 123.0 ps, 2 over 62.5 (both clock gates)
+   * - global route estimate
+     - 317 of 4,506
+     - 339 ps (``u_desc_out/arrive_starts[28]_reg/CLK``)
+     - 139.2 ps, 63 over 62.5
+
+The worst leaves are the builder's: its H-tree under a gate stops at about
+15 sinks a leaf whatever their spread, and registers that placement set in
+a line along a partition column or the pins came out on leaves 100 to
+230 um long (``clknet_3_1_0_u_desc_out/_2884_``: 8 registers from
+y = 48 to 275 um at x = 70 um, driven by one ``BUFx12f``). They are
+balanced on the M6 estimate but routed as leaves on M2 to M7, which is why
+the slew and the port registers' spread grow from the trees to the route.
+Each leaf also carries the builder's dummy loads (inverters whose outputs
+drive nothing).
+
+Trial x3: long leaves split after the tree builder
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A working copy of the tree stage split every leaf whose sinks span more than
+50 um (half the perimeter) in two along its longer side, each half driven
+by a buffer of the leaf's own kind at its centre and fed from the same net,
+and each half again while it spanned more than 50 um (the procedures are
+those of ``flow/zither_ser/clock_leaves.tcl``, which the ECO stage now
+uses). On r12's placement it split 43 leaves with 66 buffers. After the
+trees: setup +8.8 ps (r12: +21.2), hold -17.4 ps (-23.4), port registers
+55.2 ps from their own mean on the estimate (43.6). At global route: setup
++22.6 ps, hold -72.4 ps against r12's -52.6, and the stage stopped at its
+setup gate (-85.4 ps read after the antenna check). Hold was worse and the
+leaves only moved to the ECO stage, where the routed slew shows which ones
+need it; the tree stage was left as it was.
+
+The ECO stage on r12's routed database: five tries
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three changes were tried in the ECO stage, each on a copy of r12's routed
+database in a build folder of its own (stamps written again there, so that
+only the ECO stage ran): holding every unchanged cell in place while the new
+cells are legalized (``TOP_ECO_LOCK``), splitting the leaves whose routed
+clock-pin slew is over 60 ps at the slow corner (``TOP_ECO_LEAF_SLEW_PS``,
+``flow/zither_ser/clock_leaves.tcl``), and keeping the routed wires of the
+clock nets that the repair left unchanged (``TOP_ECO_KEEP_CLOCK_WIRES``).
+Before repair, on the extracted routed database, every try read: setup
++12.0 ps, hold -58.2 ps at the fast corner (660 endpoints) and -103.5 ps at
+the slow one, 267 slew and 4 capacitance pins; every try buffered the
+``ring_clk`` root wire (530.5 um, 3 buffers) and took four gates to
+``ICGx3``. The repair left setup +34.0 ps and hold +5.0 ps in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try (folder)
+     - lock, split, keep
+     - repair
+     - second global route
+     - outcome
+   * - A (``build/zither_ser``)
+     - 1, 60, 0
+     - 31 leaves split with 50 buffers; 2,335 cells added
+     - overflow 11,464 in 1,146 s; setup -659.5 ps, hold -40.3 ps
+     - stopped at the setup gate
+   * - B (``build/top_r12b``, first)
+     - 1, 60, 1
+     - as A; 1,625 clock nets kept
+     - overflow 10,872; setup -554.1 ps (ten hold buffers on
+       ``intake_ptr[39]``, about 100 ps each on the estimate)
+     - stopped at the setup gate
+   * - D (``build/top_r12d``, first)
+     - 1, 0, 0
+     - 2,367 cells added, 29,628 held, 91 moved; five hold buffers found no
+       site within 50 um
+     - overflow 10,206; setup -763.3 ps, hold -49.3 ps
+     - stopped at the setup gate
+   * - E (``build/top_r12e``)
+     - 0, 0, 0 (r11's stage)
+     - 2,367 cells added, 4,509 moved
+     - overflow 1,698 in 648 s; setup +8.8 ps, hold -44.9 ps (as r11)
+     - detailed route
+   * - C (``build/top_r12b``, second)
+     - 0, 60, 0
+     - 31 leaves split with 50 buffers; 2,335 cells added, 4,768 moved
+     - overflow 1,903 in 899 s; setup -41.8 ps (one endpoint), hold
+       -44.3 ps
+     - detailed route
+   * - F (``build/top_r12d``, second)
+     - 0, 60, 1
+     - as C; 1,260 clock nets kept
+     - overflow 1,539 in 274 s; setup -3.6 ps, hold -61.3 ps (the
+       estimate does not see the kept wires as routed)
+     - detailed route
+
+Holding the cells in place is what raised the overflow sixfold (A, B and D
+against C, E and F); it is off by default. Keeping the clock wires was judged
+only without it (F).

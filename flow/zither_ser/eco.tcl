@@ -4,10 +4,13 @@
 # show. ECO_STEP=report passes the routed database (ECO_INPUT) on as
 # 8_eco.odb and reports it on its extracted parasitics. ECO_STEP=repair
 # reads the routed database with its extracted parasitics, buffers the
-# ring_clk root wire, resizes weak clock gates, repairs slew, capacitance and
-# hold with the scan controls free (setup in the functional mode), legalizes
-# the new cells, removes every signal wire and writes 8_eco_placed.odb, which
-# the global and detailed routes then take again (flow/zither_ser.mk).
+# ring_clk root wire, resizes weak clock gates, splits clock leaves whose
+# routed slew is over ECO_LEAF_SLEW_PS (clock_leaves.tcl), repairs slew,
+# capacitance and hold with the scan controls free (setup in the functional
+# mode), legalizes the new cells, removes the signal wires (with
+# ECO_KEEP_CLOCK_WIRES=1 not those of unchanged clock nets) and writes
+# 8_eco_placed.odb, which the global and detailed routes then take again
+# (flow/zither_ser.mk).
 
 source $::env(TOP_FLOW)/load.tcl
 read_db $::env(ECO_INPUT)
@@ -99,6 +102,17 @@ set ::env(ECO_EXTRACT_SPEF) $build/eco_before.spef
 extract_apart $::env(ECO_INPUT) $build/eco_before.spef
 lassign [write_eco_line "before repair"] setup hold slew cap
 set before [snapshot]
+
+# Clock nets and their pins before the repair (for ECO_KEEP_CLOCK_WIRES)
+proc net_terms {net} {
+  lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set clock_terms {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_terms [$net getName] [net_terms $net]
+  }
+}
 
 # The ring_clk root wire
 # The tree builder put ring_clk's root buffer at the centre of its sinks, in
@@ -206,6 +220,38 @@ set handle [open $report a]
 puts $handle "clock gates resized to ICGx3: [llength $resized_gates] [join $resized_gates {, }]"
 close $handle
 
+# Long clock leaves (clock_leaves.tcl)
+# A leaf with a register clock pin over ECO_LEAF_SLEW_PS of slew at the slow
+# corner on the routed parasitics is split in two, and each half again while
+# its sinks span more than 50 um. 0 splits none.
+source $::env(TOP_FLOW)/clock_leaves.tcl
+set leaf_slew_limit [expr {[info exists ::env(ECO_LEAF_SLEW_PS)] ? $::env(ECO_LEAF_SLEW_PS) : 0}]
+set split_drivers {}
+if {$leaf_slew_limit > 0} {
+  set leaf_names {}
+  foreach driver [leaf_drivers] {
+    dict set leaf_names [$driver getName] $driver
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $leaf_slew_limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $leaf_names [[$iterm getInst] getName]]} {
+        dict set split_drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set leaf_buffers 0
+dict for {name driver} $split_drivers {
+  incr leaf_buffers [split_leaf $driver 50.0 1]
+}
+set handle [open $report a]
+puts $handle [format "clock leaves over %s ps of slew split: %d, with %d buffers added" \
+  $leaf_slew_limit [dict size $split_drivers] $leaf_buffers]
+close $handle
+
 # Slew, capacitance and hold with the scan controls free, setup in the
 # functional mode. Setup is repaired to 15 ps if it is less. Hold repair
 # keeps 25 ps of setup on every path that it buffers: with a hold margin of
@@ -224,7 +270,32 @@ if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 25 -max_buffer_perc
   puts "hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# ECO_LOCK=1 holds every other cell LOCKED while the new cells are
+# legalized, and places them again after. It was meant to keep the clock
+# buffers and registers where the repair had timed them (in r11 the
+# legalization moved 4,509 cells); on r12's routed database it moved only
+# 91, but five hold buffers found no site within 50 um and the second global
+# route ended with 10,206 overflow and setup at -763.3 ps, against 1,698 and
+# +8.8 ps without it (ECO trials of run r12). The default is 0.
+set locked {}
+set lock [expr {![info exists ::env(ECO_LOCK)] || $::env(ECO_LOCK)}]
+foreach inst [$block getInsts] {
+  if {!$lock} break
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set handle [open $report a]
+puts $handle "cells held in place during legalization: [llength $locked]"
+close $handle
 legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 write_eco_line "after repair, on extracted and estimated parasitics"
 
 set added 0
@@ -249,9 +320,32 @@ dict for {name inst} $before {
 # route of the changed nets alone did not end in 15 minutes on r8's routed
 # database, while the whole global route takes about 9 and the whole
 # detailed route about 40 at 8 threads (run r9).
+#
+# ECO_KEEP_CLOCK_WIRES=1 keeps the wires of every clock net whose pins and
+# cells the repair left as they were, so that the second route does not move
+# the clock arrivals that the hold repair was timed on.
+set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+set kept 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {$keep_clock && [$net getSigType] eq "CLOCK" && [dict exists $clock_terms [$net getName]]
+      && [dict get $clock_terms [$net getName]] eq [net_terms $net]} {
+    set same 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne
+          [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        set same 0
+        break
+      }
+    }
+    if {$same && [$net getWire] ne "NULL"} {
+      incr kept
+      continue
+    }
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -259,6 +353,6 @@ foreach net [$block getNets] {
   }
 }
 set handle [open $report a]
-puts $handle "repair: $added cells added, $changed resized or moved, $removed removed; wires of $destroyed nets removed for the new route"
+puts $handle "repair: $added cells added, $changed resized or moved, $removed removed; wires of $destroyed nets removed for the new route, of $kept clock nets kept"
 close $handle
 write_db $build/8_eco_placed.odb
