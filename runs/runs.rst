@@ -465,3 +465,35 @@ Liberty, so all of them are estimates.
      - 1 router marker
      - as r11
      - zither_ser_route.rst
+   * - r12 E
+     - zither_ser
+     - r12's ECO stage as r11's (no split), second route, extracted
+     - +5.7
+     - 0
+     - -50.0 ps fast, -96.3 ps slow
+     - 1,698 (second)
+     - 3 router markers
+     - as r11, to the tenth
+     - zither_ser_route.rst
+   * - r12 C
+     - zither_ser
+     - r12's ECO stage with long clock leaves split; second detailed route
+       not finished at the commit
+     - -41.8 (second global route)
+     - -41.8
+     - -44.3 ps fast (second global route)
+     - 1,903 (second)
+     - 48 markers after 14 iterations, still running
+     - 38 clock pins over 60 ps at global route (287 in E)
+     - zither_ser_route.rst
+   * - r12 F
+     - zither_ser
+     - as C with the unchanged clock nets' wires kept; second detailed route
+       not finished at the commit
+     - -3.6 (second global route, kept wires not estimated)
+     - -3.6
+     - -61.3 ps fast (same estimate)
+     - 1,539 (second)
+     - 84 markers after 10 iterations, still running
+     - 1,260 clock nets kept
+     - zither_ser_route.rst

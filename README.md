@@ -17,11 +17,15 @@ The pictures are the routed partition (run b5; b6 differs only in the
 supply straps over its macro columns) and the routed top (run r11). The design is **not signed off**. The
 partition is routed clean, with its GDS and routed views, and its whole
 sign-off run says SIGNOFF PASS (runs s5 and s6; its figures are in
-`runs/signoff.csv`, written by `signoff run --record`). The top is routed
+`runs/signoff.csv`, written by `signoff run --record`). Rebuilt from an
+empty build folder on a new machine (run b7) it gave the same figures, and
+its whole sign-off run s14 again says SIGNOFF PASS. The top is routed
 from the floorplan to its GDS by the flow of commit b44ead9, with the ECO
 stage's repair and second route (run r11), and its whole sign-off run s13
 passes 22 checks and fails none but IR, whose only failing item
-was the stale pending row of s11 (removed since). The top's IR drop, 21% in s11, is met (1.96% VDD,
+was the stale pending row of s11 (removed since). Run r12 repeated r11 on
+b7's views to the ECO stage's extracted database with the same figures to
+the tenth. The top's IR drop, 21% in s11, is met (1.96% VDD,
 1.84% VSS): the partition's abstract now gives its supply straps in pieces
 at the top's M6 pitch, the feed takes every M7 strap at each row of the
 chip's grid, and the grid's halo reaches the rows' last rail
@@ -29,6 +33,12 @@ chip's grid, and the grid's halo reaches the rows' last rail
 (-96.3 ps at the slow corner, -50.0 ps at the fast one), port-register skew,
 clock and signal slew, three router markers and 32 partition `scan_in` pins
 that the scan chains rewire (equivalence) stand open in `signoff/pending`.
+The clock slew and most of the port-register skew come from clock leaves
+that run up to 230 um along the partition columns and the pins; the ECO
+stage now splits every leaf whose routed clock-pin slew is over 60 ps
+(at its second global route, 38 clock pins over 60 ps against 287 without
+the split), but that route had not finished its detailed routing at this
+commit, so no sign-off figure of it exists (runs/zither_ser_route.rst, r12).
 The RTL is frozen at commit f33a5c0 (`doc/plan.rst`, RTL freeze). The
 specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the reviews of the plan are in
@@ -37,7 +47,8 @@ specification is `doc/plan.rst`, the ports and registers are in
 ## Targets
 
 Figures are from the runs recorded in `runs/` (table in `runs/runs.rst`).
-The partition's are from commit d5bc0a3 (runs b6, s5 and s6), the top's
+The partition's are from commit d5bc0a3 (runs b6, s5 and s6; b7 and s14
+repeat them at commit d8783fa), the top's
 from run r11 (flow of commit b44ead9) and its sign-off run s13, except where
 the run named is older. Slack
 rests on the SRAMs' typical-only views, so every slack figure is an
@@ -88,9 +99,19 @@ Open items stand in `signoff/pending`.
   partition's supply pins cut at the M6 pitch (doc/plan.rst, Power). With
   the earlier 31 feed points it is 8.1% on the cut abstract.
 - Clock slew at the registers reaches 438 ps at the typical corner (151
-  pins), now worst on `u_desc_out`'s gated registers; gates are resized
-  by the ECO stage, but leaves that reach registers drawn apart are not
-  split.
+  pins, s13), worst on `u_desc_out`'s gated registers: the tree builder's
+  H-tree stops at about 15 sinks a leaf whatever their spread, and
+  registers set in a line along a partition column or the pins share
+  leaves up to 230 um long. The ECO stage now splits those leaves (38
+  clock pins over 60 ps at its second global route against 287), but its
+  detailed route with the split stood at 48 markers after 14 iterations of
+  about ten minutes each when this commit was made, so its routed figures
+  are unknown. Splitting at the tree stage instead (trial x3) made hold
+  worse at global route (-72.4 ps against -52.6 ps).
+- Holding unchanged cells in place during the ECO stage's legalization
+  raised its second global route's overflow from 1,698 to over 10,000, and
+  keeping the routed clock wires could not be judged at global route (the
+  estimate ignores them); both stay off (runs/zither_ser_route.rst, r12).
 - 32 partition `scan_in` pins are driven by the top's chain flops, not by
   the ports as in the RTL, so equivalence stays open; entering the
   partitions from their ports missed setup by 176.8 ps across the L.
@@ -122,7 +143,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow
 through global placement with its floorplan check and scan shift simulation,
 the top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit 0fe26d4, in about 13 minutes).
+line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit f8a3877, in about 20 minutes on a new machine).
 
 ## Build
 
@@ -132,7 +153,7 @@ line of passed and failed steps (14 steps passed on a clean clone with an empty 
 | `make bank-check` | the floorplan and scan targets held against the placed partition |
 | `make bank-gds`, `make bank-views` | the partition's clock tree, routing, final files and GDS; its routed abstract and timing models for the top |
 | `make bank-views-placed` | views of the placed partition, for CI |
-| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | top level to placement, clock trees, global and detailed route, the ECO stage (repair on extracted parasitics and a second global and detailed route; `TOP_ECO_REPAIR=0` passes the route on as it is), final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
+| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | top level to placement, clock trees, global and detailed route, the ECO stage (repair on extracted parasitics, long clock leaves split, and a second global and detailed route; `TOP_ECO_REPAIR=0` passes the route on as it is; `TOP_ECO_LEAF_SLEW_PS=0` splits no leaf; `TOP_ECO_LOCK=1` and `TOP_ECO_KEEP_CLOCK_WIRES=1` are the tried and rejected variants), final files and GDS in `build/zither_ser`, one stage at a time (each stage takes the database before it as it finds it) |
 | `make top-picture-final` | the picture of the top's final database |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
 | `make top-check`, `make top-check-bad` | the top's partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
