@@ -143,7 +143,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow
 through global placement with its floorplan check and scan shift simulation,
 the top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit f8a3877, in about 20 minutes on a new machine).
+line of passed and failed steps (14 steps passed on a clean clone with an empty HOME at commit f8a3877 and again at c833f61, in about 20 minutes each on a new machine).
 
 ## Build
 
