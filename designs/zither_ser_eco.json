@@ -54,7 +54,7 @@
     "top": "zither_ser_tb",
     "files": [
       "model/ser_model_pkg.sv",
-      "tb/zither_ser_tb.sv"
+      "build/eco/tb/zither_ser_tb.sv"
     ],
     "inc": [],
     "data": [],

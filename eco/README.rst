@@ -87,6 +87,10 @@ Make targets
        base RTL, and passes only when each of them ends in BENCH FAIL
    * - ``eco-bench-icarus``
      - runs the testbench on the patched RTL in Icarus Verilog
+   * - ``eco-tb``
+     - copies the top's testbench to ``build/eco/tb`` and applies
+       ``eco/zither_ser_tb.patch``, which expects register 2 to keep the
+       threshold that is written to it
    * - ``eco-patch``
      - compares the routed base partition with the patched synthesized
        netlist point by point, proves the edited netlist equal to the

@@ -125,6 +125,10 @@ ECO_GDS_INPUTS = $(ECO_BANK)/final.def flow/common/stream.py
 ECO_VIEW_INPUTS = $(ECO_BANK)/final.odb $(ECO_BANK)/final.spef flow/ser_bank/views.tcl \
   flow/common/platform.tcl $(BANK_SDC) scripts/split_power_pins.py
 ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST)
+# 1 routes only the touched nets and keeps the other wires (eco_route.tcl);
+# 0 routes every net again in the guides that the global route kept
+ECO_KEEP_WIRES ?= 0
+ECO_ROUTE_SETTINGS = $(ECO_KEEP_WIRES)
 
 # $(call eco_stamp,stage): hash the stage's inputs and settings into its stamp
 define eco_stamp
@@ -178,7 +182,7 @@ $(ECO_BANK)/9_eco_grt.odb: $(ECO_BANK)/stamps/grt
 
 # Detailed routing of the touched nets
 $(ECO_BANK)/9_route.odb: $(ECO_BANK)/stamps/route
-	$(call eco_run,9_eco_droute,$(OPENROAD_RUN) flow/ser_bank/eco_route.tcl)
+	$(call eco_run,9_eco_droute,ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) $(OPENROAD_RUN) flow/ser_bank/eco_route.tcl)
 	@cat $(ECO_BANK)/reports/route.rpt
 
 # Fill, final files and GDS, by the base's own scripts
@@ -224,3 +228,15 @@ eco-patch-bad: $(ECO_BANK)/patch.tcl
 	@grep -m3 "is not proven equal" $(ECO_BUILD)/patch_bad/patch.log
 	@grep -q "is not proven equal" $(ECO_BUILD)/patch_bad/patch.log
 	@echo "eco-patch-bad: the proof rejected the patch"
+
+# Top testbench of the ECO revision, patched on a copy as the RTL is
+ECO_TOP_TB_PATCH = eco/zither_ser_tb.patch
+ECO_TOP_TB = $(ECO_BUILD)/tb/zither_ser_tb.sv
+
+$(ECO_TOP_TB): tb/zither_ser_tb.sv $(ECO_TOP_TB_PATCH)
+	@mkdir -p $(@D)
+	cp tb/zither_ser_tb.sv $@
+	patch -d $(ECO_BUILD) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_TOP_TB_PATCH) || { rm -f $@; exit 1; }
+
+.PHONY: eco-tb
+eco-tb: $(ECO_TOP_TB)

@@ -18,7 +18,7 @@ signoff:
 	verdict ser_bank; \
 	run $(MAKE) bank-check THREADS=$(THREADS); \
 	run $(MAKE) scan-sim-bank; \
-	run $(MAKE) top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
+	run $(MAKE) top-place top-cts top-grt top-route top-repair top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
 	  TOP_BANK_GDS=build/ser_bank/final.gds THREADS=$(THREADS); \
 	verdict zither_ser; \
 	run $(MAKE) top-picture-final; \
@@ -33,6 +33,7 @@ signoff:
 	run $(MAKE) eco-count; \
 	run $(MAKE) eco-bank eco-bank-views THREADS=$(THREADS); \
 	verdict ser_bank-eco; \
+	run $(MAKE) eco-tb; \
 	verdict zither_ser-eco; \
 	run $(MAKE) handoff THREADS=$(THREADS); \
 	exit $$status

@@ -123,7 +123,7 @@ TOP_BANK_GDS ?=
 # Clock leaves whose sinks span more than this (um, half perimeter) are split
 # after the trees are built; 0 splits none. At 50 um the global route of
 # trial t2 lost 59 ps of setup and gained 422 overflow against t1, so the
-# ECO stage splits the leaves by their routed slew instead.
+# repair stage splits the leaves by their routed slew instead.
 TOP_CTS_LEAF_SPAN ?= 0
 # Scan flops are ordered by clock leaf within this many places of their
 # order from placement; 0 keeps that order
@@ -136,29 +136,34 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
 TOP_DROUTE_INPUTS = $(TOP_BUILD)/8_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_COMMON)
 TOP_DROUTE_SETTINGS =
-TOP_ECO_REPAIR ?= 1
+TOP_REPAIR ?= 1
 # 1 keeps the routed wires of the clock nets that the repair left unchanged
-TOP_ECO_KEEP_CLOCK_WIRES ?= 0
+TOP_REPAIR_KEEP_CLOCK_WIRES ?= 0
 # clock leaves with a register clock pin over this slew (ps, slow corner) are split; 0 splits none
-TOP_ECO_LEAF_SLEW_PS ?= 60
+TOP_REPAIR_LEAF_SLEW_PS ?= 60
 # 1 holds every unchanged cell in place while the new cells are legalized.
 # With a second full route it raised the overflow over 10,000 (r12, tries A,
 # B and D); with the wires kept it leaves 3,177 nets to route instead of
 # nearly all (r12, try i4).
-TOP_ECO_LOCK ?= 1
+TOP_REPAIR_LOCK ?= 1
 # 1 routes only the nets that the repair touched and keeps every other wire
-TOP_ECO_INCREMENTAL ?= 1
+TOP_REPAIR_INCREMENTAL ?= 1
 # 1 takes the guides of the touched nets from a whole global route: the
 # incremental global route's maze router had not ended after 50 minutes on
 # one thread (r12, try i1)
-TOP_ECO_FULL_GUIDES ?= 1
+TOP_REPAIR_FULL_GUIDES ?= 1
 # 1 pads the early taps again on the routed database's extracted parasitics
-TOP_ECO_BALANCE ?= 1
-TOP_ECO_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/clock_leaves.tcl \
+TOP_REPAIR_BALANCE ?= 1
+# 1 keeps the wires of the nets that the repair did not touch; 0 removes them
+# after the global route and the detailed router routes every net again, the
+# untouched ones in the guides of their first route. With the wires kept,
+# r13's detailed route stood at about 50,000 markers for six passes.
+TOP_REPAIR_KEEP_WIRES ?= 0
+TOP_REPAIR_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/clock_leaves.tcl \
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) $(TOP_BANK_LIB_SLOW) \
-  constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
-TOP_ECO_SETTINGS = $(TOP_ECO_REPAIR) $(TOP_ECO_INCREMENTAL) $(TOP_ECO_FULL_GUIDES) $(TOP_ECO_BALANCE) $(TOP_ECO_KEEP_CLOCK_WIRES) $(TOP_ECO_LEAF_SLEW_PS) $(TOP_ECO_LOCK) $(if $(filter 1,$(TOP_ECO_REPAIR)),$(TOP_ROUTE_SETTINGS))
-TOP_FINISH_INPUTS = $(TOP_BUILD)/8_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
+  constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
+TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
+TOP_FINISH_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ALLOW_CONGESTION) $(TOP_ROUTE_REPAIR)
@@ -190,9 +195,9 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/7_cts.odb FORCE
 	$(call top_stamp,ROUTE)
 $(TOP_BUILD)/stamps/droute: $(TOP_BUILD)/8_grt.odb FORCE
 	$(call top_stamp,DROUTE)
-$(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/8_route.odb FORCE
-	$(call top_stamp,ECO)
-$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_eco.odb FORCE
+$(TOP_BUILD)/stamps/repair: $(TOP_BUILD)/8_route.odb FORCE
+	$(call top_stamp,REPAIR)
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_repair.odb FORCE
 	$(call top_stamp,FINISH)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -208,37 +213,40 @@ $(TOP_BUILD)/8_grt.odb: $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/stamps/droute
 	$(call top_run,8_route,$(top_openroad) $(TOP_FLOW)/droute.tcl)
 
-# Timing ECO on the routed database. With TOP_ECO_REPAIR=1 (the default),
-# slew, capacitance and hold are repaired on its extracted parasitics and the
-# repaired database is routed again, globally and in detail, with the
-# settings of the first route (8_eco_placed.odb, 8_eco_grt.odb,
-# 8_eco_route.odb; reports eco_repair.rpt and eco_route_*). An incremental
-# global route of the changed nets alone had not ended after 15 minutes on
-# r8's routed database. The routed result, or with TOP_ECO_REPAIR=0 the
-# first route as it is, becomes 8_eco.odb and is reported on its extracted
-# parasitics (eco_report.rpt).
+# Timing repair on the routed database (the ECO of the ECO revision is the
+# partition's functional change, flow/eco.mk). With TOP_REPAIR=1 (the
+# default), slew, capacitance and hold are repaired on its extracted
+# parasitics. With TOP_REPAIR_INCREMENTAL=1 (the default) the touched nets
+# get guides from a whole global route and the others keep those of their
+# first route (8_repair_grt.odb), and the detailed router routes them
+# (8_repair_route.odb; reports repair_repair.rpt and repair_route_*).
+# Otherwise the repaired database (8_repair_placed.odb) is routed again,
+# globally and in detail, with the settings of the first route. The routed
+# result, or with TOP_REPAIR=0 the first route as it is, becomes
+# 8_repair.odb and is reported on its extracted parasitics
+# (repair_report.rpt).
 top_route_env = ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST_M3=$(TOP_ROUTE_ADJUST_M3) \
   ROUTE_ADJUST_UPPER=$(TOP_ROUTE_ADJUST_UPPER) ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) \
   ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_ALLOW_CONGESTION=$(TOP_ROUTE_ALLOW_CONGESTION)
-ifeq ($(TOP_ECO_REPAIR)$(TOP_ECO_INCREMENTAL),11)
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,8_eco_repair,env ECO_STEP=repair ECO_INCREMENTAL=1 ECO_FULL_GUIDES=$(TOP_ECO_FULL_GUIDES) ECO_BALANCE=$(TOP_ECO_BALANCE) $(top_route_env) \
-	  ECO_LEAF_SLEW_PS=$(TOP_ECO_LEAF_SLEW_PS) ECO_LOCK=$(TOP_ECO_LOCK) ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
-	$(call top_run,8_eco_route,env DROUTE_INPUT=$(TOP_BUILD)/8_eco_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \
-	  DROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
-	$(call top_run,8_eco,env ECO_STEP=report ECO_INPUT=$(TOP_BUILD)/8_eco_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
-else ifeq ($(TOP_ECO_REPAIR),1)
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,8_eco_repair,env ECO_STEP=repair ECO_BALANCE=$(TOP_ECO_BALANCE) ECO_KEEP_CLOCK_WIRES=$(TOP_ECO_KEEP_CLOCK_WIRES) \
-	  ECO_LEAF_SLEW_PS=$(TOP_ECO_LEAF_SLEW_PS) ECO_LOCK=$(TOP_ECO_LOCK) ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
-	$(call top_run,8_eco_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_eco_placed.odb \
-	  ROUTE_OUTPUT=$(TOP_BUILD)/8_eco_grt.odb ROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/route.tcl)
-	$(call top_run,8_eco_route,env DROUTE_INPUT=$(TOP_BUILD)/8_eco_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_eco_route.odb \
-	  DROUTE_STEM=eco_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
-	$(call top_run,8_eco,env ECO_STEP=report ECO_INPUT=$(TOP_BUILD)/8_eco_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+ifeq ($(TOP_REPAIR)$(TOP_REPAIR_INCREMENTAL),11)
+$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_INCREMENTAL=1 REPAIR_KEEP_WIRES=$(TOP_REPAIR_KEEP_WIRES) REPAIR_FULL_GUIDES=$(TOP_REPAIR_FULL_GUIDES) REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) $(top_route_env) \
+	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
+	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
+	  DROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_repair_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
+else ifeq ($(TOP_REPAIR),1)
+$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_KEEP_CLOCK_WIRES=$(TOP_REPAIR_KEEP_CLOCK_WIRES) \
+	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
+	$(call top_run,8_repair_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_repair_placed.odb \
+	  ROUTE_OUTPUT=$(TOP_BUILD)/8_repair_grt.odb ROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/route.tcl)
+	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
+	  DROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_repair_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 else
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(call top_run,8_eco,env ECO_STEP=report ECO_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/eco.tcl)
+$(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
+	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 endif
 
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
@@ -266,11 +274,11 @@ $(TOP_BUILD)/8_route_judge.odb: $(TOP_BUILD)/stamps/route
 	  ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) ROUTE_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
 	  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(top_openroad) $(TOP_FLOW)/route.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-judge top-eco top-finish top-gds
+.PHONY: top-cts top-grt top-route top-route-judge top-repair top-finish top-gds
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route-judge: $(TOP_BUILD)/8_route_judge.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_eco.odb
+top-repair: $(TOP_BUILD)/8_repair.odb
 top-finish: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds

@@ -211,6 +211,86 @@ The top's testbench needs an ECO patch of its own, applied to a copy as the
 RTL's is. Nothing else of ``signoff/zither_ser-eco.toml`` was run;
 ``signoff validate`` accepts it.
 
+Both bench faults fixed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO bench now ignores every output of the partition until its reset
+sequence has ended (``reset_done``), and every check after the reset is as
+before. The top's bench gets an ECO patch of its own,
+``eco/zither_ser_tb.patch``, which ``make eco-tb`` applies to a copy in
+``build/eco/tb``. In that copy the ring test writes 0xFFFF to register 2 of
+each bank station and expects 0x001F back. ``designs/zither_ser_eco.json``
+names the copy as its bench, and the base bench is unchanged.
+
+We ran the gate simulation in Verilator on the patched synthesized netlist
+with the partition's macro models from ``build/eco/rtl/macros``. Verilator
+reads neither the kit's UDP tables nor the delayed nets of its timing
+checks, so the cell models were built in ``build/eco/tb_work/gate/cells.v``
+from the kit's behavioural Verilog. The combinational cells are the kit's
+RVT modules with the netlist's threshold suffix and without their specify
+blocks, the flip-flop is the kit's ``dff.v`` model, and ``ICGx1`` is a latch
+that opens while the clock is low::
+
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module ser_bank_eco_tb -o tb \
+      -Mdir build/eco/tb_work/gate/obj build/eco/tb_work/gate/cells.v build/eco/synth_eco/1_synth.v \
+      build/eco/rtl/macros/fakeram7_256x32.sv build/eco/rtl/macros/fakeram_256x64.sv \
+      build/eco/rtl/macros/fakeregfile_64x64.sv tests/eco/ser_bank_eco_tb.sv
+    build/eco/tb_work/gate/obj/tb +test=round_up +verilator+rand+reset+2 +verilator+seed+1
+
+The same build with the bench before the fix fails at once from every
+start::
+
+    round_up, seed 1: ERROR cycle 1: descriptor for slot 19 with no warp expected
+    round_up, seed 2: ERROR cycle 0: descriptor for slot 31 with no warp expected
+    round_up, seed 3: ERROR cycle 1: lookup of slot 20 lane 20: 148, expected 0cd
+    round_up, ones:   ERROR cycle 0: lookup of slot 63 lane 20: 000, expected 7ff
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ECO bench before the fix, synthesized netlist, ``round_up``,
+       ``off`` and ``random +seed=1`` from seeds 1 to 3, ``round_up`` and
+       ``off`` from all ones
+     - 11 of 11 BENCH FAIL in cycle 0 or 1
+   * - ECO bench, synthesized netlist, all nine runs of ``make eco-bench``
+       from seeds 1 to 3 (``+verilator+rand+reset+2``) and from all ones
+       (``+verilator+rand+reset+1``)
+     - 36 of 36 BENCH PASS
+   * - ``make eco-bench`` and ``make eco-bench-icarus``, patched RTL
+     - 9 of 9 BENCH PASS each
+   * - ``make eco-bench-base``, base RTL
+     - 4 of 4 BENCH FAIL as required, each first on ``threshold reads 0
+       after a write`` of 16, 20 or 31
+   * - top, patched RTL and patched bench, ``ring +seed=5``, ``workload
+       +seed=1`` and ``ring_reset +seed=7``
+     - 3 of 3 BENCH PASS, ``batch_cycles`` 589
+   * - top, base RTL and base bench, the same three runs
+     - 3 of 3 BENCH PASS, ``batch_cycles`` 589
+   * - top, patched RTL and base bench, ``ring +seed=5``
+     - BENCH FAIL, ``station 1 register 2 (threshold after a write) reads
+       0x001f, expected 0x0000``
+   * - top, base RTL and patched bench, ``ring +seed=5``
+     - BENCH FAIL, ``station 1 register 2 (threshold after a write) reads
+       0x0000, expected 0x001f``
+
+The top's runs were built in ``build/eco/tb_work`` with the files of the
+design's JSON file, the macro models, ``model/ser_model_pkg.sv`` and the
+bench, and run with ``+period_ns=1.25``::
+
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module zither_ser_tb -o tb -Mdir build/eco/tb_work/top_eco/obj \
+      $(python3 -c 'import json; print(" ".join(json.load(open("designs/zither_ser_eco.json"))["files"]))') \
+      build/eco/rtl/macros/fakeram7_256x32.sv build/eco/rtl/macros/fakeram_256x64.sv \
+      build/eco/rtl/macros/fakeregfile_64x64.sv model/ser_model_pkg.sv build/eco/tb/zither_ser_tb.sv
+    build/eco/tb_work/top_eco/obj/tb +test=ring +seed=5 +period_ns=1.25
+
+Not run: the gate simulation of the final ECO netlist, which e4 did not
+produce, the nine other runs of the top's bench on the patched RTL, and
+every ``signoff`` check. ``make signoff`` does not make ``eco-tb`` yet, so
+the copy has to be made before ``signoff/zither_ser-eco.toml`` is run.
+
 Figures
 -------
 
@@ -271,9 +351,9 @@ What is open
   unchecked until the routed sign-off run.
 - Hold on the new scan links is repaired on placement estimates only
   (``RSZ-0064``, -12.5 ps left at the fast corner).
-- Gate simulation of the ECO bench fails from a random start on both
-  netlists (a bench fault, above), and the top's bench fails its ring
-  test on the patched RTL.
+- Gate simulation of the ECO bench on the final ECO netlist, and the top
+  bench's runs other than ring, workload and ring reset on the patched RTL,
+  were not run.
 - e5, the whole stage by make from an empty folder, reproduced e3 to its
   first detailed pass and was stopped for time, so ``make eco-bank
   eco-bank-views`` has not been run to its end.

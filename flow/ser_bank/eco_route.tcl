@@ -1,8 +1,14 @@
-# Bank ECO: detailed routing of the nets that the ECO touched
-# The wires of every other net stay, except those of the base cells that
-# stand within two sites of a new cell in its row. The router finds no access
-# to some of their pins once a new cell stands beside them (DRT-1231), so
-# their nets are routed again as well.
+# Bank ECO: detailed routing after the netlist ECO
+# ECO_KEEP_WIRES=1: only the nets that the ECO touched are routed, and the
+# wires of every other net stay, except those of the base cells that stand
+# within two sites of a new cell in its row. The router finds no access to
+# some of their pins once a new cell stands beside them (DRT-1231), so their
+# nets are routed again as well. That route stopped twice on DRT-1231, and
+# its fallback with the clock wires kept stood at 2,253 markers after three
+# passes (runs e3 and e4).
+# ECO_KEEP_WIRES=0 (make's default): every wire goes, and every net is routed
+# again in the guides that it has, which the incremental global route kept for
+# the untouched nets. Cells, pins and the clock tree's cells stay as placed.
 source flow/common/util.tcl
 source flow/common/reports.tcl
 
@@ -13,6 +19,20 @@ load_stage $build/9_eco_grt.odb $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+set keep_wires [expr {![info exists ::env(ECO_KEEP_WIRES)] || $::env(ECO_KEEP_WIRES)}]
+if {!$keep_wires} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set handle [open $reports/eco.rpt a]
+  puts $handle "eco: wires of every net removed ($cleared), every net routed again in its guides (ECO_KEEP_WIRES=0)"
+  close $handle
+}
 
 # Base cells, from the netlist compare's dump of the base
 set base {}
@@ -56,12 +76,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $neighbour_nets {
-  odb::dbWire_destroy [$net getWire]
+if {$keep_wires} {
+  dict for {name net} $neighbour_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set handle [open $reports/eco.rpt a]
+  puts $handle "eco: wires of [dict size $neighbour_nets] more nets removed, on $neighbours base cells beside new ones"
+  close $handle
 }
-set handle [open $reports/eco.rpt a]
-puts $handle "eco: wires of [dict size $neighbour_nets] more nets removed, on $neighbours base cells beside new ones"
-close $handle
 
 # If the router still stops on a pin without access, every signal wire goes
 # and the whole partition is routed again from its guides.

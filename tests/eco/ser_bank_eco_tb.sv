@@ -25,6 +25,7 @@ module ser_bank_eco_tb;
   real  period_ns = 1.25;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
+  bit   reset_done = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -220,7 +221,7 @@ module ser_bank_eco_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       credits = 16;
-    end else begin
+    end else if (reset_done) begin
       credits = credits + int'(rec_credit);
       if (rec_start) begin
         starts_seen++;
@@ -293,7 +294,7 @@ module ser_bank_eco_tb;
   bit          ring_replied;
 
   always @(posedge clk) begin
-    if (ring_out_valid) begin
+    if (reset_done && ring_out_valid) begin
       ring_reply <= ring_out_data;
       ring_replied <= 1'b1;
     end
@@ -338,7 +339,7 @@ module ser_bank_eco_tb;
     if (!rst_n) begin
       slot_held = 1'b0;
     end else begin
-      if (slot_taken) begin
+      if (reset_done && slot_taken) begin
         slot_held = 1'b0;
       end
       if (!slot_held && $urandom_range(2) != 0) begin
@@ -361,7 +362,7 @@ module ser_bank_eco_tb;
         wb_desc_credit <= 1'b1;
       end
     end
-    if (rst_n && wb_desc_valid) begin
+    if (reset_done && wb_desc_valid) begin
       credit_wait = 1 + $urandom_range(5);
     end
   end
@@ -387,7 +388,7 @@ module ser_bank_eco_tb;
     end else begin
       t <= t + 4'd1;
       loop_valid <= {loop_valid[0], 1'b0};
-      if (wb_valid) begin
+      if (reset_done && wb_valid) begin
         slice = (BANK + int'(t[3:1])) % 8;
         lane = 4 * slice + 2 * int'(t[0]);
         lane_ptr[wb_slot][lane] <= wb_ptr[10:0];
@@ -404,7 +405,7 @@ module ser_bank_eco_tb;
       loop_slot[1] <= loop_slot[0];
       loop_pair[1] <= loop_pair[0];
       loop_ptr[1] <= loop_ptr[0];
-      if (wb_desc_valid) begin
+      if (reset_done && wb_desc_valid) begin
         lane_written[wb_desc_slot] <= '0;
       end
     end
@@ -423,7 +424,7 @@ module ser_bank_eco_tb;
   logic [10:0] pointer;
 
   always @(posedge clk) begin
-    if (rst_n && wb_desc_valid) begin
+    if (reset_done && wb_desc_valid) begin
       warps_checked++;
       if (expected.size() == 0) begin
         fail($sformatf("descriptor for slot %0d with no warp expected", wb_desc_slot));
@@ -489,7 +490,7 @@ module ser_bank_eco_tb;
       lookup_slot <= {lookup_slot[1:0], lk_slot};
       lookup_expected <= {lookup_expected[1:0], pending_ptr};
       lookup_lanes <= {lookup_lanes[1:0], pending_lanes};
-      if (wb_desc_valid) begin
+      if (reset_done && wb_desc_valid) begin
         pending_slot <= wb_desc_slot;
         for (int l = 0; l < 4; l++) begin
           pending_ptr[11 * l +: 11] <= lane_ptr[wb_desc_slot][4 * BANK + l];
@@ -503,7 +504,7 @@ module ser_bank_eco_tb;
           lk_slot <= pending_slot;
         end
       end
-      if (lookup_sent[2]) begin
+      if (reset_done && lookup_sent[2]) begin
         for (int l = 0; l < 4; l++) begin
           if (lookup_lanes[2][l] && lk_ptr[11 * l +: 11] != lookup_expected[2][11 * l +: 11]) begin
             fail($sformatf("lookup of slot %0d lane %0d: %h, expected %h", lookup_slot[2], 4 * BANK + l,
@@ -630,11 +631,13 @@ module ser_bank_eco_tb;
     last_word_pads = 0;
 
     // Reset falls after two cycles, because the count RAM clear starts its address at the fall.
+    // Outputs are ignored until the reset ends, since a netlist starts from random register values.
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     rst_n = 1'b0;
     repeat (60) @(negedge clk);
     rst_n = 1'b1;
+    reset_done = 1'b1;
 
     ring_access(1'b0, 2, 0, value);
     if (value != 0) begin

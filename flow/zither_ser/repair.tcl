@@ -1,22 +1,22 @@
 # zither_ser timing repair on the routed database
 #
 # The detailed route leaves misses that the global route's estimates did not
-# show. ECO_STEP=report passes the routed database (ECO_INPUT) on as
-# 8_eco.odb and reports it on its extracted parasitics. ECO_STEP=repair
+# show. REPAIR_STEP=report passes the routed database (REPAIR_INPUT) on as
+# 8_repair.odb and reports it on its extracted parasitics. REPAIR_STEP=repair
 # reads the routed database with its extracted parasitics, buffers the
 # ring_clk root wire, resizes weak clock gates, splits clock leaves whose
-# routed slew is over ECO_LEAF_SLEW_PS (clock_leaves.tcl), pads early taps
-# (ECO_BALANCE), repairs slew, capacitance and hold with the scan controls
+# routed slew is over REPAIR_LEAF_SLEW_PS (clock_leaves.tcl), pads early taps
+# (REPAIR_BALANCE), repairs slew, capacitance and hold with the scan controls
 # free (setup in the functional mode) and legalizes the new cells. With
-# ECO_INCREMENTAL=1 only the touched nets lose their wires and get new
-# guides, and 8_eco_grt.odb goes to the detailed router. Otherwise every
-# signal wire is removed (with ECO_KEEP_CLOCK_WIRES=1 not those of unchanged
-# clock nets) and 8_eco_placed.odb is routed again from the start
+# REPAIR_INCREMENTAL=1 only the touched nets lose their wires and get new
+# guides, and 8_repair_grt.odb goes to the detailed router. Otherwise every
+# signal wire is removed (with REPAIR_KEEP_CLOCK_WIRES=1 not those of unchanged
+# clock nets) and 8_repair_placed.odb is routed again from the start
 # (flow/zither_ser.mk).
 
 source $::env(TOP_FLOW)/load.tcl
 source $::env(TOP_FLOW)/clock_units.tcl
-read_db $::env(ECO_INPUT)
+read_db $::env(REPAIR_INPUT)
 set_placement_padding -global -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
@@ -26,10 +26,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
 set reports $build/reports
 set block [ord::get_db_block]
-set report $reports/eco_$::env(ECO_STEP).rpt
+set report $reports/repair_$::env(REPAIR_STEP).rpt
 file delete $report
 
-proc write_eco_line {label} {
+proc write_repair_line {label} {
   global report
   set handle [open $report a]
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -72,13 +72,13 @@ proc legalize {} {
 # M2 minimum-area markers and 5 wires missing from the GDS after a database
 # written from an extracted session). So no session that writes a database
 # extracts: the parasitics come from a session of their own
-# (eco_extract.tcl), which writes only a SPEF.
+# (repair_extract.tcl), which writes only a SPEF.
 proc extract_apart {db spef} {
   global build
-  set log $build/logs/8_eco_extract.log
+  set log $build/logs/8_repair_extract.log
   file delete $spef
   if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-      $::env(TOP_FLOW)/eco_extract.tcl >& $log} message]} {
+      $::env(TOP_FLOW)/repair_extract.tcl >& $log} message]} {
     error "extraction of $db failed ($message), log in $log"
   }
   if {![file exists $spef]} {
@@ -89,32 +89,32 @@ proc extract_apart {db spef} {
   }
 }
 
-set step $::env(ECO_STEP)
+set step $::env(REPAIR_STEP)
 if {$step eq "report"} {
   # The routed database as it is, reported on its extracted parasitics
-  write_db $build/8_eco.odb
-  set ::env(ECO_EXTRACT_DB) $build/8_eco.odb
-  set ::env(ECO_EXTRACT_SPEF) $build/eco.spef
-  extract_apart $build/8_eco.odb $build/eco.spef
-  write_eco_line "routed, extracted"
+  write_db $build/8_repair.odb
+  set ::env(REPAIR_EXTRACT_DB) $build/8_repair.odb
+  set ::env(REPAIR_EXTRACT_SPEF) $build/repair.spef
+  extract_apart $build/8_repair.odb $build/repair.spef
+  write_repair_line "routed, extracted"
   exit
 }
 if {$step ne "repair"} {
-  error "ECO_STEP=$step: report or repair"
+  error "REPAIR_STEP=$step: report or repair"
 }
 
 # Repair on the routed database's extracted parasitics
-set ::env(ECO_EXTRACT_DB) $::env(ECO_INPUT)
-set ::env(ECO_EXTRACT_SPEF) $build/eco_before.spef
-extract_apart $::env(ECO_INPUT) $build/eco_before.spef
-lassign [write_eco_line "before repair"] setup hold slew cap
+set ::env(REPAIR_EXTRACT_DB) $::env(REPAIR_INPUT)
+set ::env(REPAIR_EXTRACT_SPEF) $build/repair_before.spef
+extract_apart $::env(REPAIR_INPUT) $build/repair_before.spef
+lassign [write_repair_line "before repair"] setup hold slew cap
 set before [snapshot]
 
-# ECO_INCREMENTAL=1 routes only the nets that the repair touches, and keeps
+# REPAIR_INCREMENTAL=1 routes only the nets that the repair touches, and keeps
 # every other wire, the clock nets' included. A second full route moved the
 # clock arrivals that the repair had been timed on: hold went from +5.0 ps
 # after the repair to -50.0 ps routed (r12, try E).
-set incremental [expr {[info exists ::env(ECO_INCREMENTAL)] && $::env(ECO_INCREMENTAL)}]
+set incremental [expr {[info exists ::env(REPAIR_INCREMENTAL)] && $::env(REPAIR_INCREMENTAL)}]
 if {$incremental} {
   set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
   set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
@@ -123,16 +123,16 @@ if {$incremental} {
   foreach net [$block getNets] {
     dict set net_terms_before [$net getName] [net_terms_of $net]
   }
-  # ECO_FULL_GUIDES=1 leaves the incremental global route out: the touched
+  # REPAIR_FULL_GUIDES=1 leaves the incremental global route out: the touched
   # nets lose their wires and every net gets new guides from a whole global
   # route, while the detailed router keeps the wires that are left.
-  set full_guides [expr {[info exists ::env(ECO_FULL_GUIDES)] && $::env(ECO_FULL_GUIDES)}]
+  set full_guides [expr {[info exists ::env(REPAIR_FULL_GUIDES)] && $::env(REPAIR_FULL_GUIDES)}]
   if {!$full_guides} {
     global_route -start_incremental
   }
 }
 
-# Clock nets and their pins before the repair (for ECO_KEEP_CLOCK_WIRES)
+# Clock nets and their pins before the repair (for REPAIR_KEEP_CLOCK_WIRES)
 proc net_terms {net} {
   lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
@@ -244,11 +244,11 @@ puts $handle "clock gates resized to ICGx3: [llength $resized_gates] [join $resi
 close $handle
 
 # Long clock leaves (clock_leaves.tcl)
-# A leaf with a register clock pin over ECO_LEAF_SLEW_PS of slew at the slow
+# A leaf with a register clock pin over REPAIR_LEAF_SLEW_PS of slew at the slow
 # corner on the routed parasitics is split in two, and each half again while
 # its sinks span more than 50 um. 0 splits none.
 source $::env(TOP_FLOW)/clock_leaves.tcl
-set leaf_slew_limit [expr {[info exists ::env(ECO_LEAF_SLEW_PS)] ? $::env(ECO_LEAF_SLEW_PS) : 0}]
+set leaf_slew_limit [expr {[info exists ::env(REPAIR_LEAF_SLEW_PS)] ? $::env(REPAIR_LEAF_SLEW_PS) : 0}]
 set split_drivers {}
 if {$leaf_slew_limit > 0} {
   set leaf_names {}
@@ -283,8 +283,8 @@ close $handle
 # Every tap of a tree that is early against the tree's 90th percentile is
 # padded up to it, and the earlier tree at its root, at the slow corner as
 # at the tree stage. Late outliers are left, so that the insertion does not
-# grow to meet them. ECO_BALANCE=0 leaves the taps as they are.
-if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
+# grow to meet them. REPAIR_BALANCE=0 leaves the taps as they are.
+if {![info exists ::env(REPAIR_BALANCE)] || $::env(REPAIR_BALANCE)} {
   set bank_delay [bank_insertion_delay $::env(BANK_LIB_SLOW)]
   set units {}
   foreach inst [$block getInsts] {
@@ -303,7 +303,7 @@ if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
     }
   }
   set port_registers [lsort -unique $port_registers]
-  write_clock_report $reports/eco_clock_before.rpt $units $port_registers
+  write_clock_report $reports/repair_clock_before.rpt $units $port_registers
 
   proc tree_of {info} {
     expr {[dict get $info kind] eq "bank" ? "bank" : "leaf"}
@@ -330,7 +330,7 @@ if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
       set target [dict get $targets [tree_of [dict get $units $unit]]]
       set count [expr {int(floor(($target - $mean) / $pad_delay + 0.5))}]
       if {$count < 1} continue
-      pad_input [dict get $units $unit buffer] $pad_cell $count eco_${unit}_pad
+      pad_input [dict get $units $unit buffer] $pad_cell $count repair_${unit}_pad
       dict set steps $unit [list $mean $count]
       incr padded $count
     }
@@ -353,13 +353,13 @@ if {![info exists ::env(ECO_BALANCE)] || $::env(ECO_BALANCE)} {
     close $handle
     if {$count >= 1} {
       set root [$block findInst [expr {$gap > 0 ? "clk_leaf_tree" : "clk_bank_tree"}]]
-      pad_input $root $pad_cell $count eco_[$root getName]_pad
+      pad_input $root $pad_cell $count repair_[$root getName]_pad
       incr padded $count
     } elseif {![dict size $steps]} {
       break
     }
   }
-  write_clock_report $reports/eco_clock_after.rpt $units $port_registers
+  write_clock_report $reports/repair_clock_after.rpt $units $port_registers
   set handle [open $report a]
   puts $handle "tap pads added: $padded"
   close $handle
@@ -383,16 +383,16 @@ if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 25 -max_buffer_perc
   puts "hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-# ECO_LOCK=1 holds every other cell LOCKED while the new cells are
+# REPAIR_LOCK=1 holds every other cell LOCKED while the new cells are
 # legalized, and places them again after. It was meant to keep the clock
 # buffers and registers where the repair had timed them (in r11 the
 # legalization moved 4,509 cells); on r12's routed database it moved only
 # 91, but five hold buffers found no site within 50 um and the second global
 # route ended with 10,206 overflow and setup at -763.3 ps, against 1,698 and
-# +8.8 ps without it (ECO trials of run r12). With the wires kept it is
+# +8.8 ps without it (repair trials of run r12, then named ECO). With the wires kept it is
 # what keeps the set of nets to route small, and it is on by default.
 set locked {}
-set lock [expr {![info exists ::env(ECO_LOCK)] || $::env(ECO_LOCK)}]
+set lock [expr {![info exists ::env(REPAIR_LOCK)] || $::env(REPAIR_LOCK)}]
 foreach inst [$block getInsts] {
   if {!$lock} break
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -410,10 +410,10 @@ legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-write_eco_line "after repair, on extracted and estimated parasitics"
+write_repair_line "after repair, on extracted and estimated parasitics"
 
-# ECO_JUDGE=1 stops here, to judge a change of the repair before its route
-if {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE)} {
+# REPAIR_JUDGE=1 stops here, to judge a change of the repair before its route
+if {[info exists ::env(REPAIR_JUDGE)] && $::env(REPAIR_JUDGE)} {
   exit
 }
 
@@ -464,6 +464,22 @@ if {$incremental} {
       incr destroyed
     }
   }
+  # The untouched nets keep the guides that their wires were routed in: the
+  # whole global route below gives every net new guides, and these are put
+  # back after it.
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set kept_guides [$net getName] $guides
+    }
+  }
   # The first route left some overflow, which the maze router of the
   # incremental route would otherwise try to clear for 50 iterations on one
   # thread (over 50 minutes on r12's database).
@@ -478,20 +494,58 @@ if {$incremental} {
   if {$full_guides} {
     set_routing_layers -signal M2-M7 -clock M6-M7
     global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
-      -congestion_report_file $reports/eco_route_congestion.rpt
+      -congestion_report_file $reports/repair_route_congestion.rpt
   } else {
     global_route -end_incremental -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
-      -congestion_report_file $reports/eco_route_congestion.rpt
+      -congestion_report_file $reports/repair_route_congestion.rpt
   }
   foreach net $pad_nets {
     $net setSigType CLOCK
   }
+  set restored 0
+  dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 congested jumper term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  # REPAIR_KEEP_WIRES=0 removes every signal and clock wire after the global
+  # route, so that the detailed router routes all nets again, the untouched
+  # ones in the guides of their first route. With the wires kept, r13's
+  # detailed route stood at about 50,000 markers from its second to its
+  # seventh pass (repair stage of r13).
+  set keep_wires [expr {![info exists ::env(REPAIR_KEEP_WIRES)] || $::env(REPAIR_KEEP_WIRES)}]
+  set cleared 0
+  if {!$keep_wires} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
   estimate_parasitics -global_routing
-  write_eco_line "after the incremental global route (global-route parasitics on every net)"
+  write_repair_line "after the incremental global route (global-route parasitics on every net)"
   set handle [open $report a]
-  puts $handle "repair: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched, wires of $destroyed removed, every other wire kept"
+  puts $handle "repair: $added cells added, $changed resized or moved, $removed removed; [dict size $touched] nets touched, wires of $destroyed removed, guides of $restored untouched nets kept from the first route"
+  if {$keep_wires} {
+    puts $handle "every other wire kept"
+  } else {
+    puts $handle "wires of $cleared more nets removed: every net is routed again in detail (REPAIR_KEEP_WIRES=0)"
+  }
   close $handle
-  write_db $build/8_eco_grt.odb
+  write_db $build/8_repair_grt.odb
   exit
 }
 
@@ -500,10 +554,10 @@ if {$incremental} {
 # database, while the whole global route takes about 9 and the whole
 # detailed route about 40 at 8 threads (run r9).
 #
-# ECO_KEEP_CLOCK_WIRES=1 keeps the wires of every clock net whose pins and
+# REPAIR_KEEP_CLOCK_WIRES=1 keeps the wires of every clock net whose pins and
 # cells the repair left as they were, so that the second route does not move
 # the clock arrivals that the hold repair was timed on.
-set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+set keep_clock [expr {[info exists ::env(REPAIR_KEEP_CLOCK_WIRES)] && $::env(REPAIR_KEEP_CLOCK_WIRES)}]
 set kept 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -534,4 +588,4 @@ foreach net [$block getNets] {
 set handle [open $report a]
 puts $handle "repair: $added cells added, $changed resized or moved, $removed removed; wires of $destroyed nets removed for the new route, of $kept clock nets kept"
 close $handle
-write_db $build/8_eco_placed.odb
+write_db $build/8_repair_placed.odb

@@ -87,8 +87,6 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The ECO adds 1,299 cells against 300; its route stops on DRT-1231 at base
   pins, its bench judges outputs before reset in gate simulation, and the
   top bench expects the threshold register to read 0 (runs/ser_bank_eco.rst).
-- The repair stage on the routed top is still called the ECO stage in the
-  flow (`top-eco`, `TOP_ECO_*`); renaming it was not done.
 - Four surviving mutants are argued equivalent by hand, not by a tool
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
@@ -115,7 +113,7 @@ failed steps (16 steps passed on a clean clone with an empty HOME at ebcf074, in
 | `make bank-check` | the floorplan and scan targets held against the placed partition |
 | `make bank-gds`, `make bank-views` | the partition's clock tree, routing, final files and GDS; its routed abstract and timing models for the top |
 | `make bank-views-placed` | views of the placed partition, for CI |
-| `make top-place top-cts top-grt top-route top-eco top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | the top from synthesis to GDS in `build/zither_ser`; every stage is redone when its inputs' content changes. `top-eco` is the timing repair on the routed database (settings `TOP_ECO_*` in `flow/zither_ser.mk`) |
+| `make top-place top-cts top-grt top-route top-repair top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | the top from synthesis to GDS in `build/zither_ser`; every stage is redone when its inputs' content changes. `top-repair` is the timing repair on the routed database (settings `TOP_REPAIR_*` in `flow/zither_ser.mk`) |
 | `make top-picture-final` | the picture of the top's final database |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
 | `make top-check`, `make top-check-bad` | the top's outline vertices, partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
