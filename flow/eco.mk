@@ -128,7 +128,9 @@ ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST)
 # 1 routes only the touched nets and keeps the other wires (eco_route.tcl);
 # 0 routes every net again in the guides that the global route kept
 ECO_KEEP_WIRES ?= 0
-ECO_ROUTE_SETTINGS = $(ECO_KEEP_WIRES)
+# passes of the detailed route
+ECO_ROUTE_PASSES ?= 16
+ECO_ROUTE_SETTINGS = $(ECO_KEEP_WIRES) $(ECO_ROUTE_PASSES)
 
 # $(call eco_stamp,stage): hash the stage's inputs and settings into its stamp
 define eco_stamp
@@ -182,7 +184,7 @@ $(ECO_BANK)/9_eco_grt.odb: $(ECO_BANK)/stamps/grt
 
 # Detailed routing of the touched nets
 $(ECO_BANK)/9_route.odb: $(ECO_BANK)/stamps/route
-	$(call eco_run,9_eco_droute,ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) $(OPENROAD_RUN) flow/ser_bank/eco_route.tcl)
+	$(call eco_run,9_eco_droute,ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(OPENROAD_RUN) flow/ser_bank/eco_route.tcl)
 	@cat $(ECO_BANK)/reports/route.rpt
 
 # Fill, final files and GDS, by the base's own scripts

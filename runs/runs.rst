@@ -568,3 +568,15 @@ Liberty, so all of them are estimates.
      - stopped at 1,285 markers (DRT-1231)
      - 1,299 cells added, 0 moved; equiv and rtl passed before routing
      - ser_bank_eco.rst
+   * - r13 repair, second try
+     - zither_ser
+     - repair stage renamed; untouched nets keep the first route's guides,
+       every wire removed and routed again in detail; stopped after three
+       passes
+     - +28.3 (after the repair, extracted and estimated)
+     - 0
+     - +5.0 ps fast (same)
+     - not read
+     - 40,257, 22,365, 22,505 markers after the first three passes
+     - 1,628 cells added, 117 moved
+     - zither_ser_route.rst

@@ -149,6 +149,36 @@ with the repair, 535 removed, setup +10.9 ps after the repair, 7 overflow)
 and the same 7,183 markers after the first detailed pass. It was stopped
 there to leave the machine to e4.
 
+e6: every net routed again in its guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route now removes every wire, the clock nets' included, and
+routes every net again in the guides that it has (``ECO_KEEP_WIRES=0``,
+the default). The incremental global route leaves the untouched nets' guides
+as the base's route left them, so they are routed where they were. Cells,
+pins and the clock tree's cells stay where the edits put them. The sign-off
+command's notes on ECOs report that a block routed so kept its slack within
+7 ps.
+
+``make eco-bank THREADS=3`` ran the edits and the global route again (1,299
+added, 7 moved or resized, 535 removed, 1,186 nets without wires) and then
+the detailed route, which no longer stopped on DRT-1231::
+
+    pass   markers   minutes
+    0      5,601     14.0
+    1      1,773     24.4
+    2      1,312     22.2
+    3         81     13.2
+    4         27      6.3
+    5         25      5.1
+    6         25      4.8
+
+The base's own route went 4,276, 898, 711, 6, 2, 2 and 0. With 25 markers
+left after two passes at about five minutes each, the route was stopped in
+its eighth pass, and the stage now ends the route after ``ECO_ROUTE_PASSES``
+(16) passes and leaves the rest to sign-off's routing check. e7 ran it
+again on 12 threads.
+
 Sign-off runs
 -------------
 

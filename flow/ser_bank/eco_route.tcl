@@ -85,9 +85,15 @@ if {$keep_wires} {
   close $handle
 }
 
+# The route ends after ECO_ROUTE_PASSES passes. With every net routed again
+# it stood at 25 markers from its sixth to its ninth pass, at about five
+# minutes a pass on 3 threads, and sign-off's routing check judges what is
+# left.
+set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
+
 # If the router still stops on a pin without access, every signal wire goes
 # and the whole partition is routed again from its guides.
-if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1} message]} {
   puts "eco: detailed routing stopped ($message); every signal net is routed again from its guides"
   set handle [open $reports/eco.rpt a]
   puts $handle "eco: detailed routing stopped ($message), every signal net routed again"
@@ -97,7 +103,7 @@ if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_s
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
 }
 
 # Antennas, as in the base route

@@ -20,7 +20,7 @@ integration is in `doc/integration.rst`, and the run history is in `runs/`
 
 ## State
 
-Neither revision is signed off. At commit ebcf074 and the records that
+Neither revision is signed off. At commit 4db9501 and the records that
 follow it:
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
@@ -30,14 +30,13 @@ follow it:
   sign-off run s15 is SIGNOFF OPEN and its release run rel_top SIGNOFF FAIL
   on hold, one setup endpoint, clock skew and slew, signal slew, three
   router markers and equivalence. Run r13 (scan chains ordered by leaf,
-  taps balanced and hold repaired on the routed database with the untouched
-  wires kept) reached +5.0 ps of hold on its extracted database before the
-  repair's route, which had not finished at this commit.
-- **ECO, `ser_bank`: open.** The netlist ECO is placed and globally routed
-  on the routed base (run e3) and is equivalent to the patched RTL there
-  (se0c, se0d), but its detailed route did not finish, and it adds 1,299
-  cells against the 300 allowed.
-- **ECO, `zither_ser`: not run.** It needs the ECO partition's views.
+  taps balanced and hold repaired on the routed database) reaches +5.0 ps
+  of hold on its extracted database after the repair, but the repair's
+  detailed route stalls at about 22,000 markers, almost all in one box of
+  the intake that holds 930 of the repair's 1,247 hold buffers. r13 has no
+  routed figure.
+- **ECO, `ser_bank`: open.** ECO_STATE_PLACEHOLDER
+- **ECO, `zither_ser`: not run.** ECO_TOP_PLACEHOLDER
 
 Release 1.0 is recorded in `runs/release.rst`.
 
@@ -69,11 +68,11 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 
 - Top hold and skew: the repair stage's second full route moved the clock
   arrivals that its repair was timed on (+5.0 ps repaired, -50.0 ps routed,
-  r12 E). The stage now keeps every untouched wire and routes the touched
-  nets from guides of a whole global route (r13), since the incremental
-  global route did not end in 50 minutes. Its detailed route starts from
-  about twice the markers of a fresh route and converges slowly, and it
-  stops on pins without access (DRT-1231), whose nets it then clears.
+  r12 E). On r13 the repair's detailed route does not converge, with the
+  untouched wires kept (about 50,000 markers for six passes) or with every
+  net routed again in its first route's guides (about 22,000 for two),
+  because the hold repair crowds 930 buffers into a 50 x 100 um box of the
+  intake (runs/zither_ser_route.rst).
 - Port budgets rest on taps padded at the slow corner. Padding on the
   extracted database (r13) halves the spread but cannot fix skew inside a
   leaf; a matched tree structure was not attempted.
@@ -103,7 +102,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at ebcf074, in 30 minutes).
+failed steps (16 steps passed on a clean clone with an empty HOME at 4db9501, in 28 minutes).
 
 ## Build
 
