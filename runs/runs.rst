@@ -580,3 +580,14 @@ Liberty, so all of them are estimates.
      - 40,257, 22,365, 22,505 markers after the first three passes
      - 1,628 cells added, 117 moved
      - zither_ser_route.rst
+   * - e6
+     - ser_bank, ECO revision
+     - e3's edits, every net routed again in its kept guides; stopped in the
+       eighth pass
+     - +10.9 (placement estimate)
+     - 0
+     - not read
+     - 7
+     - 25 markers from the fifth pass
+     - 1,299 cells added
+     - ser_bank_eco.rst

@@ -53,7 +53,7 @@ Release 1.0 is recorded in `runs/release.rst`.
 | port-register skew | 62.5 ps from their mean | met | 122.6 ps slow | not measured | s16; s15 |
 | clock-pin slew | 60 ps, typical | met | 438 ps (151 pins) | not measured | s16; s15 |
 | signal slew and capacitance | Liberty's limits | met | 112 slew pins slow, capacitance met | not measured | s16; s15 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass | not routed | s16; s15; e3 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass | 25 router markers from the fifth pass, route not finished | s16; s15; e6 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together | not run | s5; s13ir |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged | s16; s15 (`make top-check`) |
 | equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired | passed before detailed routing | s16; s15; se0c, se0d |
