@@ -591,3 +591,14 @@ Liberty, so all of them are estimates.
      - 25 markers from the fifth pass
      - 1,299 cells added
      - ser_bank_eco.rst
+   * - e7
+     - ser_bank, ECO revision
+     - e6 by make on 12 threads, passes ended at 16; still in its tail
+       passes at the last commit
+     - +10.9 (placement estimate)
+     - 0
+     - not read
+     - 7
+     - the same markers as e6 to the fifth pass (25)
+     - 1,299 cells added
+     - ser_bank_eco.rst

@@ -176,8 +176,15 @@ the detailed route, which no longer stopped on DRT-1231::
 The base's own route went 4,276, 898, 711, 6, 2, 2 and 0. With 25 markers
 left after two passes at about five minutes each, the route was stopped in
 its eighth pass, and the stage now ends the route after ``ECO_ROUTE_PASSES``
-(16) passes and leaves the rest to sign-off's routing check. e7 ran it
-again on 12 threads.
+(16) passes and leaves the rest to sign-off's routing check.
+
+e7 ran the route stage so by make on 12 threads (``make eco-bank
+THREADS=12``). Its passes gave the same markers as e6's (5,601, 1,773,
+1,312, 81, 27, 25) in 5.1, 9.3, 7.5, 5.6, 6.0 and 4.0 minutes, so the
+route repeats across thread counts. The tail passes still took about four
+minutes each, and e7 was still in its tail passes when this record was
+committed, so the ECO partition has no routed database, final files, GDS,
+views or sign-off run yet. Where the 25 markers lie was not read.
 
 Sign-off runs
 -------------
@@ -370,11 +377,10 @@ What is open
   synthesized estimate was 638 to 931 (runs/eco_count.rst).
 - The detailed route did not finish, so the routed database, the final
   netlist, SPEF, GDS, views and the whole sign-off run of the ECO are
-  missing. The incremental route stopped twice on DRT-1231, on base pins
-  that it did not touch, and keeping the untouched wires also made it
-  slower than the base's whole route (1,715 s): about 45 minutes to its
-  third pass. The fallback routes every signal net again, which keeps
-  the clock wires but not the signal wires of the base.
+  missing. Keeping the untouched wires stopped twice on DRT-1231 (e3, e4).
+  Routing every net again in its kept guides (e6, e7) no longer stops, but
+  stands at 25 markers from its fifth pass, with tail passes of about four
+  minutes.
 - 45 of the 63 new registers stand on leaves that have 17 or 18 sinks with
   them, up to two over the tree builder's 16, because the free clock's
   leaves had 21 free places in all for its 51 new registers. The clock slew of those leaves is
