@@ -593,8 +593,8 @@ Liberty, so all of them are estimates.
      - ser_bank_eco.rst
    * - e7
      - ser_bank, ECO revision
-     - e6 by make on 12 threads, passes ended at 16; still in its tail
-       passes at the last commit
+     - e6 by make on 12 threads, passes ended at 16; stopped for time
+       after the seventh pass
      - +10.9 (placement estimate)
      - 0
      - not read

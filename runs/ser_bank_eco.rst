@@ -182,9 +182,9 @@ e7 ran the route stage so by make on 12 threads (``make eco-bank
 THREADS=12``). Its passes gave the same markers as e6's (5,601, 1,773,
 1,312, 81, 27, 25) in 5.1, 9.3, 7.5, 5.6, 6.0 and 4.0 minutes, so the
 route repeats across thread counts. The tail passes still took about four
-minutes each, and e7 was still in its tail passes when this record was
-committed, so the ECO partition has no routed database, final files, GDS,
-views or sign-off run yet. Where the 25 markers lie was not read.
+minutes each, and e7 was stopped for time after its seventh pass (25
+markers again), so the ECO partition has no routed database, final files,
+GDS, views or sign-off run yet. Where the 25 markers lie was not read.
 
 Sign-off runs
 -------------

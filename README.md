@@ -38,8 +38,8 @@ follow it:
 - **ECO, `ser_bank`: open.** The netlist ECO is placed and globally routed
   on the routed base (run e3) and is equivalent to the patched RTL there
   (se0c, se0d). Routed again in its kept guides (e6, and e7 by make),
-  its detailed route stands at 25 markers from its fifth pass and had not
-  ended at this commit, and it adds 1,299 cells against the 300 allowed.
+  its detailed route stands at 25 markers from its fifth pass and was
+  stopped for time in its tail passes, and it adds 1,299 cells against the 300 allowed.
 - **ECO, `zither_ser`: not run.** It needs the ECO partition's views.
 
 Release 1.0 is recorded in `runs/release.rst`.
