@@ -323,10 +323,10 @@ bench, and run with ``+period_ns=1.25``::
       build/eco/rtl/macros/fakeregfile_64x64.sv model/ser_model_pkg.sv build/eco/tb/zither_ser_tb.sv
     build/eco/tb_work/top_eco/obj/tb +test=ring +seed=5 +period_ns=1.25
 
-Not run: the gate simulation of the final ECO netlist, which e4 did not
-produce, the nine other runs of the top's bench on the patched RTL, and
-every ``signoff`` check. ``make signoff`` does not make ``eco-tb`` yet, so
-the copy has to be made before ``signoff/zither_ser-eco.toml`` is run.
+Not run: the gate simulation of the final ECO netlist, which no ECO run
+has produced yet, the nine other runs of the top's bench on the patched
+RTL, and every ``signoff`` check. ``make signoff`` makes ``eco-tb`` before
+it runs ``signoff/zither_ser-eco.toml``.
 
 Figures
 -------
