@@ -159,10 +159,16 @@ TOP_REPAIR_BALANCE ?= 1
 # untouched ones in the guides of their first route. With the wires kept,
 # r13's detailed route stood at about 50,000 markers for six passes.
 TOP_REPAIR_KEEP_WIRES ?= 0
+# 1 lets the hold repair use the library's hold buffers (HB*xp67), which the
+# xp pattern keeps out of everything else: on r13 518 of them did the work
+# of 1,247 BUFx2 (repair.tcl)
+TOP_REPAIR_HOLD_DELAY_CELLS ?= 1
+# passes of the repair's detailed route; 0 leaves the router's default (64)
+TOP_REPAIR_ROUTE_PASSES ?= 20
 TOP_REPAIR_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/clock_leaves.tcl \
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) $(TOP_BANK_LIB_SLOW) \
   constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
-TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
+TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(TOP_REPAIR_HOLD_DELAY_CELLS) $(TOP_REPAIR_ROUTE_PASSES) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
@@ -230,19 +236,19 @@ top_route_env = ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST_M3=$(TOP_ROU
   ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_ALLOW_CONGESTION=$(TOP_ROUTE_ALLOW_CONGESTION)
 ifeq ($(TOP_REPAIR)$(TOP_REPAIR_INCREMENTAL),11)
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
-	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_INCREMENTAL=1 REPAIR_KEEP_WIRES=$(TOP_REPAIR_KEEP_WIRES) REPAIR_FULL_GUIDES=$(TOP_REPAIR_FULL_GUIDES) REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) $(top_route_env) \
+	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_INCREMENTAL=1 REPAIR_KEEP_WIRES=$(TOP_REPAIR_KEEP_WIRES) REPAIR_FULL_GUIDES=$(TOP_REPAIR_FULL_GUIDES) REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_HOLD_DELAY_CELLS=$(TOP_REPAIR_HOLD_DELAY_CELLS) $(top_route_env) \
 	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
-	  DROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	  DROUTE_STEM=repair_route DROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_repair_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 else ifeq ($(TOP_REPAIR),1)
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
-	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_KEEP_CLOCK_WIRES=$(TOP_REPAIR_KEEP_CLOCK_WIRES) \
+	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_HOLD_DELAY_CELLS=$(TOP_REPAIR_HOLD_DELAY_CELLS) REPAIR_KEEP_CLOCK_WIRES=$(TOP_REPAIR_KEEP_CLOCK_WIRES) \
 	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 	$(call top_run,8_repair_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_repair_placed.odb \
 	  ROUTE_OUTPUT=$(TOP_BUILD)/8_repair_grt.odb ROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/route.tcl)
 	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
-	  DROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	  DROUTE_STEM=repair_route DROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_repair_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 else
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair

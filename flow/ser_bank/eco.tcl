@@ -9,6 +9,7 @@ source flow/common/reports.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
+file delete $reports/eco.rpt
 set ::clock_tree_built 1
 load_stage $::env(ECO_BASE)/9_route.odb $::env(SDC_FILE)
 
@@ -29,7 +30,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 foreach layer {M2 M3 M4 M5} adjustment $::env(LAYER_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+# ECO_FULL_GRT=1 routes every net again globally after the edits. The
+# incremental global route (0) routed the new nets around the kept routes of
+# the base, which fill the channels by the count macros: a 19 um two-pin net
+# of the new cones got a guide down to y = 63 um and back, 16.4 fF routed,
+# and setup went from +10.9 ps on placement estimates to -479.5 ps extracted
+# (run e8).
+set full_grt [expr {[info exists ::env(ECO_FULL_GRT)] && $::env(ECO_FULL_GRT)}]
+if {!$full_grt} {
+  global_route -start_incremental
+}
 
 # Netlist edits
 set touched {}
@@ -423,8 +433,19 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $reports/eco_congestion.rpt
+if {$full_grt} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/eco_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/eco_congestion.rpt
+}
 
 # Nets that the sweep left without any pin go. The global router holds on to
 # them until its incremental round ends, and crashes if they go earlier.
@@ -433,6 +454,45 @@ foreach name [dict keys $touched] {
   if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     odb::dbNet_destroy $net
   }
+}
+
+# Setup on global-route parasitics (ECO_FULL_GRT=1): as the base's global
+# route stage does, the touched logic is repaired again on the new routes,
+# with the same cells frozen as before, and the changed nets are routed
+# incrementally. A base cell keeps its footprint as above.
+if {$full_grt} {
+  estimate_parasitics -global_routing
+  report_stage_timing $reports/eco_timing.rpt "after global routing, before its repair" append
+  foreach object $frozen {
+    if {![catch {$object getName}]} {
+      $object setDoNotTouch 1
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set original [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    if {[$inst getMaster] ne $original && [[$inst getMaster] getWidth] != [$original getWidth]} {
+      $inst swapMaster $original
+    }
+  }
+  legalize_new
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $reports/eco_congestion_repair.rpt
+  foreach object $frozen {
+    if {![catch {$object getName}]} {
+      $object setDoNotTouch 0
+    }
+  }
+  set handle [open $reports/eco.rpt a]
+  puts $handle "eco: the global-route repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  close $handle
 }
 
 set moved 0
@@ -451,10 +511,10 @@ dict for {name place} $before {
     incr removed
   }
 }
-set handle [open $reports/eco.rpt w]
+set handle [open $reports/eco.rpt a]
 puts $handle "eco: $new_cells cells added, $moved moved or resized, $removed removed"
 puts $handle "eco: [dict size $registers] registers added, $repair_cells cells of them added by the repair"
-puts $handle "eco: wires of $destroyed nets removed for the new route"
+puts $handle "eco: wires of $destroyed nets removed for the new route (ECO_FULL_GRT=$full_grt)"
 close $handle
 puts [exec cat $reports/eco.rpt]
 

@@ -85,10 +85,10 @@ if {$keep_wires} {
   close $handle
 }
 
-# The route ends after ECO_ROUTE_PASSES passes. With every net routed again
-# it stood at 25 markers from its sixth to its ninth pass, at about five
-# minutes a pass on 3 threads, and sign-off's routing check judges what is
-# left.
+# The route ends after ECO_ROUTE_PASSES passes, the antenna rounds' routes
+# too. With every net routed again it stood at 25 markers from its fifth to
+# its seventh pass (runs e6 and e7), at four to six minutes a pass, and
+# sign-off's routing check judges what is left.
 set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
 
 # If the router still stops on a pin without access, every signal wire goes
@@ -110,7 +110,7 @@ if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_s
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/route_antennas.rpt] && $antenna_rounds < 3} {
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $passes -verbose 1
   incr antenna_rounds
 }
 

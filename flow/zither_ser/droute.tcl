@@ -14,9 +14,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # pin left without an access point by the wires around it. That pin's net
 # then loses its wires too, and the route is started again.
 set log $build/logs/8_${stem}.log
+# DROUTE_PASSES ends the route after that many passes (the router's own
+# default of 64 otherwise). r13's first route spent 40 of its passes at
+# 10 markers.
+set passes {}
+if {[info exists ::env(DROUTE_PASSES)] && $::env(DROUTE_PASSES) > 0} {
+  set passes [list -droute_end_iter $::env(DROUTE_PASSES)]
+}
 set cleared {}
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${stem}_drc.rpt -save_guide_updates -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $reports/${stem}_drc.rpt -save_guide_updates -verbose 1 {*}$passes} message]} {
     break
   }
   set pins {}

@@ -378,10 +378,36 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {[sta::worst_slack -max -corner slow] < 15.0} {
   repair_timing -setup -setup_margin 15 -max_passes 5 -skip_gate_cloning
 }
+# Hold delay cells: the intake's input ports need about 100 ps of hold delay
+# each at the slow corner, and BUFx2 gives 32 ps. r13's repair put 930 BUFx2
+# on those paths in one 50 x 100 um box of the intake, which already held
+# 1,502 from the tree stage, up to 11 on one port; the detailed route
+# stalled there at 22,000 markers. With REPAIR_HOLD_DELAY_CELLS=1 the hold
+# repair may use the library's hold buffers (HBxp67, kept out of synthesis
+# and every other repair by the xp pattern), of which HB4xp67 gives 75 ps at
+# the slow corner in 7 sites against BUFx2's 32 ps in 5. The resizer picks
+# its hold buffer by delay per area among the buffers that it may use.
+set hold_delay_cells [expr {[info exists ::env(REPAIR_HOLD_DELAY_CELLS)] && $::env(REPAIR_HOLD_DELAY_CELLS)}]
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+if {$hold_delay_cells} {
+  unset_dont_use $hold_cells
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 25 -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
 }
+if {$hold_delay_cells} {
+  set_dont_use $hold_cells
+}
+set hold_masters {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+    dict incr hold_masters [[$inst getMaster] getName]
+  }
+}
+set handle [open $report a]
+puts $handle "hold delay cells allowed: $hold_delay_cells; hold buffers added by master: $hold_masters"
+close $handle
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # REPAIR_LOCK=1 holds every other cell LOCKED while the new cells are
 # legalized, and places them again after. It was meant to keep the clock
@@ -411,6 +437,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 write_repair_line "after repair, on extracted and estimated parasitics"
+
+# Where the new cells went: the three 50 x 50 um bins with the most of them
+# (r13's first repair put 930 hold buffers in two neighbouring bins)
+set bins {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set x0 [expr {int([ord::dbu_to_microns $x] / 50) * 50}]
+  set y0 [expr {int([ord::dbu_to_microns $y] / 50) * 50}]
+  dict incr bins [format "x %d-%d, y %d-%d um" $x0 [expr {$x0 + 50}] $y0 [expr {$y0 + 50}]]
+}
+set ranked [lsort -integer -decreasing -stride 2 -index 1 $bins]
+set handle [open $report a]
+puts $handle "added cells in the fullest 50 x 50 um bins: [join [lmap {key count} [lrange $ranked 0 5] {format "%s: %d" $key $count}] {; }]"
+close $handle
 
 # REPAIR_JUDGE=1 stops here, to judge a change of the repair before its route
 if {[info exists ::env(REPAIR_JUDGE)] && $::env(REPAIR_JUDGE)} {

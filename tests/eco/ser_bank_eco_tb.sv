@@ -546,14 +546,26 @@ module ser_bank_eco_tb;
     int hot;
     int bin;
     int size;
+    int last_hot;
     round = round_count;
     round_count++;
     limit = 64 + $urandom_range(448);
     hot = threshold == 0 ? 24 : threshold;
     n = 0;
+    last_hot = -1;
     while (n < limit) begin
       bin = $urandom_range(511);
       size = $urandom_range(3) == 0 ? hot - 2 + $urandom_range(12) : 1 + $urandom_range(4);
+      // every other hot group shares a scan word (12 bins) with the hot group
+      // before it, so that a round has scan cycles with several qualifying
+      // bins whatever the seed; the random test requires one
+      if (size > 5) begin
+        if (last_hot >= 0 && $urandom_range(1) == 1) begin
+          // the last word holds bins 504 to 511 only
+          bin = (last_hot / 12) * 12 + $urandom_range(last_hot >= 504 ? 7 : 11);
+        end
+        last_hot = bin;
+      end
       for (int j = 0; j < size && n < limit; j++) begin
         record_bin[round % 4][n] = bin;
         n++;
