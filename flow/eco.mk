@@ -128,12 +128,14 @@ ECO_VIEW_INPUTS = $(ECO_BANK)/final.odb $(ECO_BANK)/final.spef flow/ser_bank/vie
 # hold on the new routes; 0 routes only the touched nets around the base's
 # kept routes, which detoured the new nets (run e8: -479.5 ps extracted)
 ECO_FULL_GRT ?= 1
-ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST) $(ECO_FULL_GRT)
+# sites kept free on each side of every new cell when it is legalized
+ECO_PADDING ?= 1
+ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST) $(ECO_FULL_GRT) $(ECO_PADDING)
 # 1 routes only the touched nets and keeps the other wires (eco_route.tcl);
 # 0 routes every net again in the guides that the global route kept
 ECO_KEEP_WIRES ?= 0
 # passes of the detailed route
-ECO_ROUTE_PASSES ?= 8
+ECO_ROUTE_PASSES ?= 16
 ECO_ROUTE_SETTINGS = $(ECO_KEEP_WIRES) $(ECO_ROUTE_PASSES)
 
 # $(call eco_stamp,stage): hash the stage's inputs and settings into its stamp
@@ -183,7 +185,7 @@ $(ECO_BANK)/patch.tcl: $(ECO_BANK)/stamps/patch
 
 # Edits, placement, clocks, scan, repair and the incremental global route
 $(ECO_BANK)/9_eco_grt.odb: $(ECO_BANK)/stamps/grt
-	$(call eco_run,9_eco_grt,LAYER_ADJUST="$(BANK_LAYER_ADJUST)" ECO_FULL_GRT=$(ECO_FULL_GRT) $(OPENROAD_RUN) flow/ser_bank/eco.tcl)
+	$(call eco_run,9_eco_grt,LAYER_ADJUST="$(BANK_LAYER_ADJUST)" ECO_FULL_GRT=$(ECO_FULL_GRT) ECO_PADDING=$(ECO_PADDING) $(OPENROAD_RUN) flow/ser_bank/eco.tcl)
 	@cat $(ECO_BANK)/reports/eco.rpt
 
 # Detailed routing of the touched nets

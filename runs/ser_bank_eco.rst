@@ -328,6 +328,73 @@ has produced yet, the nine other runs of the top's bench on the patched
 RTL, and every ``signoff`` check. ``make signoff`` makes ``eco-tb`` before
 it runs ``signoff/zither_ser-eco.toml``.
 
+e8: the route ends, and its timing is broken by the guides
+---------------------------------------------------------
+
+``make eco-bank THREADS=8`` with the route's passes ended at 8
+(``ECO_ROUTE_PASSES``, the antenna rounds' routes too) and then ``make
+eco-bank-views``. The detailed route took 4,394 s: 5,601, 1,773, 1,312,
+81, 27, 25, 25 markers after its first seven passes, and 2 in the routed
+database (``route.rpt``: ``router violations: 2``). Final files, GDS and
+views were written.
+
+On the extracted database setup was -479.5 ps at the slow corner (TNS
+-24,374 ps), against +10.9 ps on placement estimates after the repair and
+-490.8 ps on the incremental global route's estimates, which an earlier
+record took for an estimate's error. The worst path runs from
+``u_scatter/place_pos[0]_reg`` through 14 new cells of ``u_scan`` to
+``u_scan/window_lanes[62]_reg``; its cells stand within 20 um of each
+other, but ``u_scan/eco_cell_3363`` (OAI21x1) drives 39.5 fF at 627 ps of
+slew and a two-pin net of 19 um HPWL, ``u_scan/eco_net_1565``, has 16.4 fF
+in the SPEF. That net's guide from the incremental global route runs from
+(30, 100) um down to y = 63 um and back: the incremental route keeps the
+base's routes as they are, they fill the channels by the count macros, and
+the new nets are routed around them.
+
+Sign-off on that database (``signoff run signoff/ser_bank-eco.toml -j 6
+--out build/eco/signoff``, run se8)::
+
+    FAIL  routing      5 of 7 items passed
+            fail rules/Lef58EolKeepOut/M3: 1 ... VDD and window_lanes[10] at 38.504 99.390 um
+            fail rules/Metal_Spacing/M3: 1 ... VDD and u_scan/eco_net_1300 at 38.513 98.820 um
+    ERROR coverage     1 of 2 items passed
+            error run: run test=random,seed=2 of ser_bank_eco_tb does not pass: BENCH FAIL, after:
+            ERROR cycle 3580: the test did not reach its case: scan cycles with two or more qualifying bins
+    FAIL  electrical   12 of 19 items passed
+            fail slew/func/SS: 147 pins over; worst u_scan/eco_cell_3482/A2 0.6725 ns (at most 0.32)
+    FAIL  slack        33 of 36 items passed
+            fail setup/func/SS: -0.47953 ns (at least 0), u_scatter/place_pos[0]_reg/QN to u_scan/window_lanes[62]_reg/D; 141 of 12514 endpoints miss
+            fail hold/func/FF: -0.000158 ns (at least 0), u_scan/next_word[5]_reg/QN to u_scatter/place_pos[0]_reg/SI
+    FAIL  goals        1 of 2 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for ser_bank-eco: run once with --record, and commit it
+    SIGNOFF FAIL ser_bank-eco (not signed off): 24 passed; failed: coverage, routing, slack, electrical, goals, record
+
+Passed in the same run: frozen (6 of 6), equiv (6 of 6), rtl, lvs, drc,
+grid, ir, gatesim (18 of 18: the ECO bench on the final netlist), bench,
+mutants, clocks, crossings, exceptions, sdc, macros, power.
+
+Two fixes followed:
+
+- ``ECO_FULL_GRT=1`` (make's default now): after the edits every wire goes
+  and every net is routed globally again, with 50 congestion iterations,
+  and setup and hold are repaired once more on those routes with the same
+  cells frozen as in the placement repair. In a trial of the GRT stage
+  alone: setup -34.0 ps and hold +4.9 ps at the global route, 0 overflow,
+  against -490.8 and -10.5 ps incremental. The -34.0 ps path is the base's
+  own, ``rst_n`` to ``u_intake/g_pairs.hold_full[1]_reg``, whose cells are
+  all frozen, so the repair could not touch it (the base's signed-off
+  figure on extracted parasitics is +20.2 ps). The repair added no cell
+  and resized 5 base cells within their footprint.
+- The ECO bench's random rounds now put every other hot group of records in
+  the scan word (12 bins) of the hot group before it. Coverage runs the
+  random test in another build, whose random stream missed the case with
+  seed 2. Its first version picked bins up to 515 and failed seed 3 with
+  ``record of bin 513 where bin 1 belongs``; the fixed one keeps the last
+  word to bins 504 to 511. Seeds 1 to 30 pass (13 to 15 scan cycles with
+  several qualifying bins each for seeds 1 to 3); ``make eco-bench``,
+  ``eco-bench-icarus`` pass and ``eco-bench-base`` fails as required.
+
 Figures
 -------
 

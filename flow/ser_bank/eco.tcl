@@ -122,6 +122,46 @@ proc eco_register {name clock} {
 source $build/patch.tcl
 global_connect
 
+# Input ports reach the new cells through a buffer, as the base's do: a new
+# cell's pin on a net driven by an input port moves to the output of a base
+# buffer that the port drives (run se10: 12 ring_in_data ports met new logic
+# directly, sign-off's port_buffers item).
+set port_moves 0
+set port_misses {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set from_port 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set from_port 1
+      }
+    }
+    if {!$from_port} continue
+    set buffered ""
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[dict exists $before [$cell getName]] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+        set buffered [[$cell findITerm Y] getNet]
+        break
+      }
+    }
+    if {$buffered eq ""} {
+      lappend port_misses [$net getName]
+      continue
+    }
+    touch $net
+    $iterm disconnect
+    $iterm connect $buffered
+    touch $buffered
+    incr port_moves
+  }
+}
+set handle [open $reports/eco.rpt a]
+puts $handle "eco: $port_moves new pins moved from an input port's net behind its buffer; ports without a base buffer: [llength $port_misses] $port_misses"
+close $handle
+
 # Placement of the new cells
 # Each new cell starts at the mean place of the placed cells on its nets, in
 # rounds, so that cells which only meet other new cells follow their cone.
@@ -178,14 +218,26 @@ foreach inst $added {
 
 # Only the new cells move: every other cell is held LOCKED while the
 # legalizer runs and set back to PLACED after it.
+# ECO_PADDING sites are kept free on each side of every new cell. Without
+# them the new cells filled the 10 x 10 um bin at x 30, y 90 um to 95% of
+# its area with 222 of them (the base's fullest bin holds 87%), and the
+# detailed route from a full global route stood at 484 markers after six
+# passes (run e9).
 proc legalize_new {} {
   global before
   set locked {}
+  set new {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![dict exists $before [$inst getName]]} {
+      lappend new [string map {"\[" "\\\[" "\]" "\\\]"} [$inst getName]]
     }
+  }
+  set padding [expr {[info exists ::env(ECO_PADDING)] ? $::env(ECO_PADDING) : 0}]
+  if {$padding > 0 && [llength $new]} {
+    set_placement_padding -instances [get_cells $new] -left $padding -right $padding
   }
   detailed_placement
   foreach inst $locked {
@@ -365,9 +417,16 @@ foreach inst [$block getInsts] {
     lappend frozen $inst
   }
 }
+set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
     lappend frozen $net
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_cells $net
+    foreach iterm [$net getITerms] {
+      lappend clock_cells [$iterm getInst]
+    }
   }
 }
 foreach object $frozen {
@@ -457,13 +516,17 @@ foreach name [dict keys $touched] {
 }
 
 # Setup on global-route parasitics (ECO_FULL_GRT=1): as the base's global
-# route stage does, the touched logic is repaired again on the new routes,
-# with the same cells frozen as before, and the changed nets are routed
-# incrementally. A base cell keeps its footprint as above.
+# route stage does, the logic is repaired again on the new routes, with the
+# clock frozen, and the changed nets are routed incrementally. A base cell
+# keeps its footprint as above.
 if {$full_grt} {
   estimate_parasitics -global_routing
   report_stage_timing $reports/eco_timing.rpt "after global routing, before its repair" append
-  foreach object $frozen {
+  # Only the clock nets and the cells on them stay frozen here: the base's
+  # own paths were rerouted too and may need buffers or a threshold swap
+  # (run se10: setup -23.2 ps on rst_n to u_intake/word_count[8]_reg, a
+  # path of base cells only). A base cell still keeps its footprint.
+  foreach object $clock_cells {
     if {![catch {$object getName}]} {
       $object setDoNotTouch 1
     }
@@ -485,7 +548,7 @@ if {$full_grt} {
   legalize_new
   global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/eco_congestion_repair.rpt
-  foreach object $frozen {
+  foreach object $clock_cells {
     if {![catch {$object getName}]} {
       $object setDoNotTouch 0
     }
