@@ -602,3 +602,47 @@ Liberty, so all of them are estimates.
      - the same markers as e6 to the fifth pass (25)
      - 1,299 cells added
      - ser_bank_eco.rst
+   * - e8, se8
+     - ser_bank, ECO revision
+     - e6's route by make on 8 threads, 8 passes; final files, GDS, views
+       and sign-off
+     - -479.5 (extracted; se8 -479.5)
+     - -24,374
+     - -0.2 ps fast (se8)
+     - 7
+     - 2 markers (se8: routing fails on them)
+     - 1,299 cells added; se8 SIGNOFF FAIL
+     - ser_bank_eco.rst
+   * - r13 repair, third try, s17
+     - zither_ser
+     - hold repair with hold cells (518 HB4xp67), every net routed again in
+       20 passes, finished, GDS, whole sign-off
+     - -323.2 (s17)
+     - not read
+     - -56.1 ps slow, -130.3 ps fast (s17)
+     - not read
+     - 88 markers; s17 DRC and LVS fail on them
+     - 931 cells added, 117 moved; s17 SIGNOFF FAIL
+     - zither_ser_route.rst
+   * - e9
+     - ser_bank, ECO revision
+     - full global route after the edits; stopped after six passes
+     - -34.0 (global route)
+     - -690
+     - +4.9 ps fast (global route)
+     - 0
+     - 484 markers after six passes
+     - 1,299 cells added
+     - ser_bank_eco.rst
+   * - e10, se10
+     - ser_bank, ECO revision
+     - e9 with one site of padding beside each new cell; routed, final
+       files, GDS, views and sign-off
+     - -26.3 (extracted; se10 -23.2)
+     - -338
+     - +4.4 ps fast (se10)
+     - 0
+     - 0 markers after 11 passes; se10 routing, DRC and LVS pass
+     - 1,302 cells added; se10 SIGNOFF FAIL on slack, port buffers,
+       eco_cells and record
+     - ser_bank_eco.rst

@@ -395,6 +395,59 @@ Two fixes followed:
   several qualifying bins each for seeds 1 to 3); ``make eco-bench``,
   ``eco-bench-icarus`` pass and ``eco-bench-base`` fails as required.
 
+e9 and e10: a full global route, then padding
+---------------------------------------------
+
+e9 (``make eco-bank THREADS=8`` with the full global route, 8 passes) had
+6,292, 2,162, 1,828, 737, 557 and 484 markers after its first six passes,
+where the base's own route had 4,276, 898, 711, 6, 2, 2, 0. It was
+stopped. The cell area in 10 x 10 um bins, read on its global-route
+database, gave the cause: the bin at x 30, y 90 um held 95% cells with 222
+of the new ones, where the base's fullest bin holds 87%. The new cells
+start at the mean place of the cells on their nets and the legalizer puts
+them on the nearest free sites, so the cones fill the gaps of one spot.
+
+``ECO_PADDING=1`` (make's default) keeps one site free on each side of
+every new cell while it is legalized. That bin then held 89% (163 new
+cells), and the new cells spread to its neighbours (x 30, y 100 um: 226 at
+63%). e10 (passes ended at 16): 6,007, 1,928, 1,484, 307, 108, 52, 26, 21,
+21, 1 and 0 markers after its eleventh pass; 0 in the routed database. On
+its extracted database setup was -26.3 ps and hold +4.4 ps (fast), +18.2 ps
+(slow).
+
+Sign-off on e10 (run se10, ``signoff run signoff/ser_bank-eco.toml -j 6
+--out build/eco/signoff``)::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 12 ports meet logic with no buffer or pad between: ring_in_data[0], ring_in_data[16], ring_in_data[17], ring_in_data[18], ring_in_data[19] and 7 more
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.023191 ns (at least 0), rst_n to u_intake/word_count[8]_reg/D; 26 of 12514 endpoints miss, by 0.2631 ns in all
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  goals        1 of 2 items passed
+            fail eco_cells: 1302 (at most 300)
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for ser_bank-eco: run once with --record, and commit it
+    SIGNOFF FAIL ser_bank-eco (not signed off): 26 passed; failed: slack, electrical, goals, record
+
+Everything else passed, frozen, equiv, rtl, lvs, drc, ir, gatesim (the ECO
+bench on the final netlist, 18 of 18), coverage (with the bench's fix
+above) and mutants among them. Hold is +4.4 ps.
+
+- The setup miss is a base path, ``rst_n`` through the base's input buffer
+  and two placement buffers to ``u_intake``: every wire was routed again,
+  and the global-route repair had every base cell frozen. The base's own
+  route gives it +20.2 ps.
+- The port miss: the patch connects new cells of ``u_ring`` straight to the
+  ``ring_in_data`` port nets, where the base reads them behind an input or
+  hold buffer.
+
+Fixes for e11: a new cell's pin on an input port's net moves to the output
+of a base buffer that the port drives, and the global-route repair keeps
+only the clock nets and the cells on them frozen, so that it may buffer
+base nets and swap a base cell's threshold (a base cell still keeps its
+footprint).
+
 Figures
 -------
 
@@ -403,60 +456,49 @@ Figures
 
    * - figure
      - base (b7, s14)
-     - ECO (e3, se0b, se0e)
+     - ECO (e10, se10)
    * - cells placed
      - 19,211
-     - 19,975 (1,299 added, 535 removed)
+     - 19,978 (1,302 added, 535 removed)
    * - registers
      - 3,890
      - 3,953
    * - cells added or moved (limit 300)
      - 0
-     - 1,299 (1,207 from the patch, 92 from the repair), 0 moved
-   * - base cells resized
-     - 0
-     - 7 threshold swaps
-   * - setup slack, slow corner
-     - +20.2 ps, extracted
-     - +10.9 ps on placement estimates after the repair (base: +15.3 ps on
-       the same estimates); routed figure not available
-   * - hold slack, fast corner
-     - +4.7 ps, extracted
-     - -12.5 ps on placement estimates after the repair; routed figure not
-       available
+     - 1,302 (1,207 from the patch, 95 from the repairs), 0 moved
+   * - setup slack, slow corner, extracted
+     - +20.2 ps
+     - -23.2 ps (se10), on a base path from ``rst_n``
+   * - hold slack, fast corner, extracted
+     - +4.7 ps
+     - +4.4 ps (se10)
    * - router markers
      - 0
-     - not available (e4 stopped at 2,253 after the third pass of the
-       whole reroute)
+     - 0 (e10, 11 passes)
    * - global route overflow
      - 0
-     - 7 (incremental, congestion allowed)
+     - 0 (full global route)
 
 What is open
 ------------
 
-- The ECO adds 1,299 cells against the specification's 300. The patch alone
+- The ECO adds 1,302 cells against the specification's 300. The patch alone
   is 1,207 cells (1,052 copied, 71 inverters on existing nets, 63
   registers, 21 hold multiplexer cells), of which ``u_scan`` takes 979. The
   window table, the read sequence, the running sum and the ring read of
   register 2 are rebuilt from their registers, because the patched netlist
   has no net that computes the base's partial functions there. The
   synthesized estimate was 638 to 931 (runs/eco_count.rst).
-- The detailed route did not finish, so the routed database, the final
-  netlist, SPEF, GDS, views and the whole sign-off run of the ECO are
-  missing. Keeping the untouched wires stopped twice on DRT-1231 (e3, e4).
-  Routing every net again in its kept guides (e6, e7) no longer stops, but
-  stands at 25 markers from its fifth pass, with tail passes of about four
-  minutes.
+- The ECO routes every net again, globally and in detail, so the base's
+  own paths change too: setup -23.2 ps on ``rst_n`` to
+  ``u_intake/word_count[8]_reg`` in se10. The requirements' ECO keeps the
+  macros, pins and clock tree, which se10's frozen check holds; the base's
+  wires are not kept.
+- 12 ``ring_in_data`` ports meet new logic without a buffer in se10.
 - 45 of the 63 new registers stand on leaves that have 17 or 18 sinks with
   them, up to two over the tree builder's 16, because the free clock's
-  leaves had 21 free places in all for its 51 new registers. The clock slew of those leaves is
-  unchecked until the routed sign-off run.
-- Hold on the new scan links is repaired on placement estimates only
-  (``RSZ-0064``, -12.5 ps left at the fast corner).
-- Gate simulation of the ECO bench on the final ECO netlist, and the top
-  bench's runs other than ring, workload and ring reset on the patched RTL,
-  were not run.
-- e5, the whole stage by make from an empty folder, reproduced e3 to its
-  first detailed pass and was stopped for time, so ``make eco-bank
-  eco-bank-views`` has not been run to its end.
+  leaves had 21 free places in all for its 51 new registers. se10's clock
+  checks pass.
+- ``make eco-bank eco-bank-views`` ran from the global-route stage on (e10),
+  not from an empty folder.
+- The top's ECO revision (``zither_ser-eco``) was not signed off.

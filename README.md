@@ -13,87 +13,92 @@ boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r11 (r12 E repeats it). The specification is
+The top as routed in run r13, after its repair stage (88 router markers
+left beside `u_bank2`). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, chip
 integration is in `doc/integration.rst`, and the run history is in `runs/`
 (table in `runs/runs.rst`).
 
 ## State
 
-Neither revision is signed off. At commit 4db9501 and the records that
-follow it:
+Neither revision is signed off. The figures come from commit 1094f81 and
+the records that follow it, and from the earlier runs that they name:
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
   run say SIGNOFF PASS (s16 on b8, rel_bank on b7; b8 rebuilt b7 from an
   empty folder byte for byte).
-- **Base, `zither_ser`: open.** Routed to GDS (r12 E, the same as r11); its
-  sign-off run s15 is SIGNOFF OPEN and its release run rel_top SIGNOFF FAIL
-  on hold, one setup endpoint, clock skew and slew, signal slew, three
-  router markers and equivalence. Run r13 (scan chains ordered by leaf,
-  taps balanced and hold repaired on the routed database) reaches +5.0 ps
-  of hold on its extracted database after the repair, but the repair's
-  detailed route stalls at about 22,000 markers, almost all in one box of
-  the intake that holds 930 of the repair's 1,247 hold buffers. r13 has no
-  routed figure.
-- **ECO, `ser_bank`: open.** The netlist ECO is placed and globally routed
-  on the routed base (run e3) and is equivalent to the patched RTL there
-  (se0c, se0d). Routed again in its kept guides (e6, and e7 by make),
-  its detailed route stands at 25 markers from its fifth pass and was
-  stopped for time in its tail passes, and it adds 1,299 cells against the 300 allowed.
-- **ECO, `zither_ser`: not run.** It needs the ECO partition's views.
+- **Base, `zither_ser`: open.** r12 E, made by an earlier version of the
+  flow, is routed to GDS; its sign-off run s15 is SIGNOFF OPEN and its
+  release run rel_top SIGNOFF FAIL on hold, one setup endpoint, clock skew
+  and slew, signal slew, three router markers and equivalence. The flow as
+  committed makes r13 (clock leaves built short, chains ordered by leaf,
+  taps balanced and hold repaired with hold cells on the routed database).
+  Its sign-off run s17 is SIGNOFF FAIL: clock-pin slew is down to 2 pins
+  (162 ps) and signal slew to 66 pins, but setup is -323.2 ps, because the
+  repair's hold cells were legalized 45 to 55 um from the intake's full pin
+  area, and 88 router markers in one spot beside `u_bank2` fail DRC and
+  LVS.
+- **ECO, `ser_bank`: open.** The netlist ECO on the routed base, with every net
+  routed again globally and in detail, routes clean (e10, 0 markers) and
+  its sign-off run se10 passes equivalence to the patched RTL, the frozen
+  check, DRC, LVS, IR, the bench on the final netlist, coverage and
+  mutants. It fails on setup (-23.2 ps on a base path from `rst_n`), on 12
+  `ring_in_data` ports that meet new logic without a buffer, and on the
+  cell limit (1,302 added against 300).
+- **ECO, `zither_ser`: not run.** It needs the ECO partition's final views,
+  which e10 wrote, and the base top's final database.
 
 Release 1.0 is recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` | ECO `ser_bank` | run |
+| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint (`intake_valid`) | +10.9 ps, placement estimate | s16; s15; e3 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow | -12.5 ps, placement estimate | s16, flat on s14 + s15; s15; e3 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow | not measured | s16; s15 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins) | not measured | s16; s15 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow, capacitance met | not measured | s16; s15 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass | 25 router markers from the fifth pass, route not finished | s16; s15; e6 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together | not run | s5; s13ir |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged | s16; s15 (`make top-check`) |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired | passed before detailed routing | s16; s15; se0c, se0d |
-| ECO cells | at most 300 added or moved | | | 1,299 added, 0 moved | se0b |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | -23.2 ps, 26 endpoints | s16; s15, s17; se10 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +4.4 ps fast | s16, flat on s14 + s15; s15, s17; se10 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s16; s15, s17; se10 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s16; s15, s17; se10 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met; 12 ports without an input buffer | s16; s15, s17; se10 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s16; s15, s17; se10 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se10 |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s16; s15 (`make top-check`); se10 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s16; s15, s17; se10 |
+| ECO cells | at most 300 added or moved | | | 1,302 added, 0 moved | se10 |
 | batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s16; s15; `make eco-bench` |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | | bank_after2, top_after1 (runs/bench.rst) |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | | s16; s15 |
-| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | +1,299 | s16; s15; e3 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se10 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s16; s15; se10 |
+| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | +1,302 | s16; s15; se10 |
 
-Slack rests on the SRAMs' typical-only views. The ECO column's timing is on
-placement estimates only.
+Slack rests on the SRAMs' typical-only views.
 
 ## Open items and known weaknesses
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Top hold and skew: the repair stage's second full route moved the clock
-  arrivals that its repair was timed on (+5.0 ps repaired, -50.0 ps routed,
-  r12 E). On r13 the repair's detailed route does not converge, with the
-  untouched wires kept (about 50,000 markers for six passes) or with every
-  net routed again in its first route's guides (about 22,000 for two),
-  because the hold repair crowds 930 buffers into a 50 x 100 um box of the
-  intake (runs/zither_ser_route.rst).
-- Port budgets rest on taps padded at the slow corner. Padding on the
-  extracted database (r13) halves the spread but cannot fix skew inside a
-  leaf; a matched tree structure was not attempted.
+- Top setup and hold: the repair stage's hold cells (r13) found no free
+  site beside the intake's pins, which the tree stage's hold chains fill
+  (1,502 `BUFx2` on the intake's input ports), and were legalized up to
+  55 um away (setup -323.2 ps, s17). Hold cells belong in the tree stage's
+  hold repair, and the repair must repair setup on the global route's
+  parasitics after its legalization; neither was run (runs/zither_ser_route.rst).
+- Top routing: r13's repair route leaves 88 markers, 55 of them in one
+  5 x 5 um spot beside `u_bank2`, and DRC and LVS fail there (s17).
+- Port budgets rest on taps padded at the slow corner; the spread is 146.9
+  ps in s17. A matched tree structure was not attempted.
 - 225 top registers behind clock gates whose enable `scan_mode` holds low
   get no clock in the shift mode, so their shift paths are timed neither in
   sign-off nor in flat timing (runs/checks.rst).
 - The partition's Liberty view is up to 6.1 ps optimistic on hold at its
   outputs against flat timing (runs/checks.rst).
-- Equivalence at the top (32 `scan_in` pins) and the three router markers
-  at the partition edges were not attempted again.
-- The ECO adds 1,299 cells against 300, and its route had no finished
-  result at this commit (runs/ser_bank_eco.rst).
+- Equivalence at the top (32 `scan_in` pins) was not attempted again.
+- The ECO adds 1,302 cells against 300, and misses setup by 23.2 ps and
+  the port-buffer rule on 12 ports in se10 (runs/ser_bank_eco.rst).
 - Four surviving mutants are argued equivalent by hand, not by a tool
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
-- `make signoff` from a clean checkout was not run at this commit.
+- `make signoff` from a clean checkout was not run at this commit, and
+  `zither_ser-eco` was not run at all.
 
 ## Test command
 
@@ -105,7 +110,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 4db9501, in 28 minutes).
+failed steps (16 steps passed on a clean clone with an empty HOME at 1094f81, in 33 minutes beside a route on 8 threads).
 
 ## Build
 
