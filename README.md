@@ -110,7 +110,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 1094f81, in 33 minutes beside a route on 8 threads).
+failed steps (16 steps passed on a clean clone with an empty HOME at 1094f81, in 28 minutes beside a route on 8 threads).
 
 ## Build
 
