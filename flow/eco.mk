@@ -248,3 +248,28 @@ $(ECO_TOP_TB): tb/zither_ser_tb.sv $(ECO_TOP_TB_PATCH)
 
 .PHONY: eco-tb
 eco-tb: $(ECO_TOP_TB)
+
+# Top of the ECO revision: the base top's final DEF read again with the ECO
+# partition's abstract (flow/zither_ser/eco_top.tcl; the ECO keeps the
+# partition's outline, pins and pin order, so the top is neither placed nor
+# routed again), and its GDS streamed again from that DEF with the ECO
+# partition's GDS merged in. ECO_TOP_BASE is the base top's build folder.
+ECO_TOP_BASE ?= $(TOP_BUILD)
+ECO_TOP = $(ECO_BUILD)/top
+
+$(ECO_TOP)/9_final.odb: $(ECO_TOP_BASE)/9_final.def $(ECO_BANK)/views/ser_bank.lef flow/zither_ser/eco_top.tcl
+	@mkdir -p $(@D)/logs
+	ECO_BANK_LEF=$(ECO_BANK)/views/ser_bank.lef ECO_TOP_DEF=$(ECO_TOP_BASE)/9_final.def ECO_TOP_ODB=$@ \
+	  $(OPENROAD) -no_init -exit flow/zither_ser/eco_top.tcl > $(@D)/logs/9_final.log 2>&1 || \
+	  { tail -n 20 $(@D)/logs/9_final.log; rm -f $@; exit 1; }
+
+$(ECO_TOP)/9_final.gds: $(ECO_TOP_BASE)/9_final.def $(ECO_BANK)/final.gds
+	@mkdir -p $(@D)/logs
+	env GDS_ALLOW_EMPTY='$(TOP_EMPTY_MACROS)' QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -rd design_name=zither_ser -rd in_def=$(ECO_TOP_BASE)/9_final.def \
+	  -rd in_files="$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds) $(ECO_BANK)/final.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_TOP_BASE)/gds/zither_ser.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/9_gds.log 2>&1 || { tail -n 20 $(@D)/logs/9_gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/9_final.odb $(ECO_TOP)/9_final.gds

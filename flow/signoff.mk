@@ -33,7 +33,7 @@ signoff:
 	run $(MAKE) eco-count; \
 	run $(MAKE) eco-bank eco-bank-views THREADS=$(THREADS); \
 	verdict ser_bank-eco; \
-	run $(MAKE) eco-tb; \
+	run $(MAKE) eco-tb eco-top THREADS=$(THREADS); \
 	verdict zither_ser-eco; \
 	run $(MAKE) handoff THREADS=$(THREADS); \
 	exit $$status

@@ -646,3 +646,16 @@ Liberty, so all of them are estimates.
      - 1,302 cells added; se10 SIGNOFF FAIL on slack, port buffers,
        eco_cells and record
      - ser_bank_eco.rst
+   * - e11, se11
+     - ser_bank, ECO revision
+     - e10 with new pins behind the ports' buffers and a global-route
+       repair free outside the clock; routed, final files, GDS, views and
+       sign-off
+     - -9.9 (extracted and se11)
+     - -18
+     - +4.0 ps fast (se11)
+     - 0
+     - 0 markers after 10 passes; se11 routing, DRC and LVS pass
+     - 1,303 cells added; se11 SIGNOFF FAIL on slack and 3 port buffers,
+       eco_cells and record open
+     - ser_bank_eco.rst

@@ -448,6 +448,39 @@ only the clock nets and the cells on them frozen, so that it may buffer
 base nets and swap a base cell's threshold (a base cell still keeps its
 footprint).
 
+e11: the port pins moved and the base's paths free
+--------------------------------------------------
+
+``make eco-bank THREADS=8`` and ``make eco-bank-views`` with the two fixes
+above. The stage moved 28 new pins from input ports' nets behind a base
+buffer, and found no base buffer on ``ring_in_data[0]`` to ``[4]`` (on
+``ring_in_data[0]`` the base's hold buffer ``hold3145`` is among the cells
+that the patch removes). The global-route repair took setup from -34.9 to
+-22.8 ps on the global route's estimates and added 2 cells (1,303 added in
+all). The detailed route (2,735 s) had 5,846, 1,915, 1,358, 235, 138, 18,
+12, 8, 8 and 0 markers after its passes; extracted, setup -9.9 ps and hold
++4.0 ps (fast), +13.3 ps (slow).
+
+Sign-off (run se11, ``signoff run signoff/ser_bank-eco.toml -j 6 --out
+build/eco/signoff``)::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: ring_in_data[0], ring_in_data[3], ring_in_data[4]
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.009917 ns (at least 0), u_scatter/place_pos[0]_reg/QN to u_scan/window_lanes[16]_reg/D; 2 of 12514 endpoints miss, by 0.01796 ns in all
+    OPEN  goals        (eco_cells 1303, at most 300)
+    OPEN  record
+    SIGNOFF FAIL ser_bank-eco (not signed off): 26 passed; failed: slack, electrical; open: goals, record
+
+Passed: lock, design, size, structure, frozen, lvs, placement, crossings,
+routing, equiv, grid, parasitics, corners, bench, power, exceptions,
+constrained, clocks, sdc, rtl, ir, gatesim, macros, coverage, drc,
+mutants. The base's ``rst_n`` path now meets; the worst path is new logic
+of the probe (``u_scatter/place_pos[0]_reg`` to ``u_scan``), 9.9 ps short.
+Not done, for time: a buffer of the stage's own on the three ports, and a
+setup margin above 5 ps in the global-route repair or a timing repair on
+the routed database.
+
 Figures
 -------
 
@@ -456,25 +489,25 @@ Figures
 
    * - figure
      - base (b7, s14)
-     - ECO (e10, se10)
+     - ECO (e11, se11)
    * - cells placed
      - 19,211
-     - 19,978 (1,302 added, 535 removed)
+     - 19,978 (1,303 added, 536 removed)
    * - registers
      - 3,890
      - 3,953
    * - cells added or moved (limit 300)
      - 0
-     - 1,302 (1,207 from the patch, 95 from the repairs), 0 moved
+     - 1,303 (1,207 from the patch, 96 from the repairs), 0 moved
    * - setup slack, slow corner, extracted
      - +20.2 ps
-     - -23.2 ps (se10), on a base path from ``rst_n``
+     - -9.9 ps (se11), 2 endpoints of new logic
    * - hold slack, fast corner, extracted
      - +4.7 ps
-     - +4.4 ps (se10)
+     - +4.0 ps (se11)
    * - router markers
      - 0
-     - 0 (e10, 11 passes)
+     - 0 (e11, 10 passes)
    * - global route overflow
      - 0
      - 0 (full global route)
@@ -482,23 +515,24 @@ Figures
 What is open
 ------------
 
-- The ECO adds 1,302 cells against the specification's 300. The patch alone
+- The ECO adds 1,303 cells against the specification's 300. The patch alone
   is 1,207 cells (1,052 copied, 71 inverters on existing nets, 63
   registers, 21 hold multiplexer cells), of which ``u_scan`` takes 979. The
   window table, the read sequence, the running sum and the ring read of
   register 2 are rebuilt from their registers, because the patched netlist
   has no net that computes the base's partial functions there. The
   synthesized estimate was 638 to 931 (runs/eco_count.rst).
+- Setup misses by 9.9 ps on 2 endpoints of new logic (se11).
+- ``ring_in_data[0]``, ``[3]`` and ``[4]`` meet new logic without a buffer
+  (se11).
 - The ECO routes every net again, globally and in detail, so the base's
-  own paths change too: setup -23.2 ps on ``rst_n`` to
-  ``u_intake/word_count[8]_reg`` in se10. The requirements' ECO keeps the
-  macros, pins and clock tree, which se10's frozen check holds; the base's
-  wires are not kept.
-- 12 ``ring_in_data`` ports meet new logic without a buffer in se10.
+  own paths change too (se10 missed on a base path, se11 does not). The
+  requirements' ECO keeps the macros, pins and clock tree, which the frozen
+  check holds; the base's wires are not kept.
 - 45 of the 63 new registers stand on leaves that have 17 or 18 sinks with
   them, up to two over the tree builder's 16, because the free clock's
   leaves had 21 free places in all for its 51 new registers. se10's clock
   checks pass.
-- ``make eco-bank eco-bank-views`` ran from the global-route stage on (e10),
+- ``make eco-bank eco-bank-views`` ran from the global-route stage on (e11),
   not from an empty folder.
 - The top's ECO revision (``zither_ser-eco``) was not signed off.

@@ -9,14 +9,17 @@ patience = 4
 [vars]
 bank_views = "build/eco/bank/views"
 bank_gds = "build/eco/bank/final.gds"
-bank_report = "build/eco/signoff/report.json"
-# the top's build folder (-D top_build=... for a run made elsewhere)
+bank_report = "build/signoff/ser_bank-eco/report.json"
+# the base top's build folder (-D top_build=... for a run made elsewhere)
 top_build = "build/zither_ser"
+# the ECO top's folder: the base's final database and its GDS with the ECO
+# partition merged in (make eco-top)
+eco_top = "build/eco/top"
 
 [files]
 synth = "$top_build/1_synth.v"
-odb = "$top_build/9_final.odb"
-gds = "$top_build/9_final.gds"
+odb = "$eco_top/9_final.odb"
+gds = "$eco_top/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -38,13 +38,13 @@ the records that follow it, and from the earlier runs that they name:
   repair's hold cells were legalized 45 to 55 um from the intake's full pin
   area, and 88 router markers in one spot beside `u_bank2` fail DRC and
   LVS.
-- **ECO, `ser_bank`: open.** The netlist ECO on the routed base, with every net
-  routed again globally and in detail, routes clean (e10, 0 markers) and
-  its sign-off run se10 passes equivalence to the patched RTL, the frozen
-  check, DRC, LVS, IR, the bench on the final netlist, coverage and
-  mutants. It fails on setup (-23.2 ps on a base path from `rst_n`), on 12
-  `ring_in_data` ports that meet new logic without a buffer, and on the
-  cell limit (1,302 added against 300).
+- **ECO, `ser_bank`: open.** The netlist ECO on the routed base, with every
+  net routed again globally and in detail, routes clean (e11, 0 markers).
+  Its sign-off run se11 passes equivalence to the patched RTL, the frozen
+  check, DRC, LVS, IR, routing, the bench on the final netlist, coverage and
+  mutants, and fails on setup (-9.9 ps on 2 endpoints of new logic) and on
+  three `ring_in_data` ports that meet new logic without a buffer; the
+  cell limit (1,303 added against 300) is open.
 - **ECO, `zither_ser`: not run.** It needs the ECO partition's final views,
   which e10 wrote, and the base top's final database.
 
@@ -54,20 +54,20 @@ Release 1.0 is recorded in `runs/release.rst`.
 
 | target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | -23.2 ps, 26 endpoints | s16; s15, s17; se10 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +4.4 ps fast | s16, flat on s14 + s15; s15, s17; se10 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s16; s15, s17; se10 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s16; s15, s17; se10 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met; 12 ports without an input buffer | s16; s15, s17; se10 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s16; s15, s17; se10 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se10 |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s16; s15 (`make top-check`); se10 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s16; s15, s17; se10 |
-| ECO cells | at most 300 added or moved | | | 1,302 added, 0 moved | se10 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | -9.9 ps, 2 endpoints | s16; s15, s17; se11 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +4.0 ps fast | s16, flat on s14 + s15; s15, s17; se11 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s16; s15, s17; se11 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s16; s15, s17; se11 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met; 3 ports without an input buffer | s16; s15, s17; se11 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s16; s15, s17; se11 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se11 |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s16; s15 (`make top-check`); se11 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s16; s15, s17; se11 |
+| ECO cells | at most 300 added or moved | | | 1,303 added, 0 moved | se11 |
 | batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s16; s15; `make eco-bench` |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se10 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s16; s15; se10 |
-| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | +1,302 | s16; s15; se10 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se11 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s16; s15; se11 |
+| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | +1,303 | s16; s15; se11 |
 
 Slack rests on the SRAMs' typical-only views.
 
@@ -91,8 +91,8 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The partition's Liberty view is up to 6.1 ps optimistic on hold at its
   outputs against flat timing (runs/checks.rst).
 - Equivalence at the top (32 `scan_in` pins) was not attempted again.
-- The ECO adds 1,302 cells against 300, and misses setup by 23.2 ps and
-  the port-buffer rule on 12 ports in se10 (runs/ser_bank_eco.rst).
+- The ECO adds 1,303 cells against 300, and misses setup by 9.9 ps and
+  the port-buffer rule on 3 ports in se11 (runs/ser_bank_eco.rst).
 - Four surviving mutants are argued equivalent by hand, not by a tool
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
