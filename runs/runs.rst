@@ -659,3 +659,13 @@ Liberty, so all of them are estimates.
      - 1,303 cells added; se11 SIGNOFF FAIL on slack and 3 port buffers,
        eco_cells and record open
      - ser_bank_eco.rst
+   * - sz1
+     - zither_ser, ECO revision
+     - ECO top from r13's final DEF with e10's partition, whole sign-off
+     - -323.2 (as s17)
+     - not read
+     - -130.3 ps fast (as s17)
+     - not read
+     - 88 markers (as s17)
+     - frozen 7 of 7 pass; SIGNOFF FAIL with s17's misses
+     - ser_bank_eco.rst

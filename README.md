@@ -45,8 +45,11 @@ the records that follow it, and from the earlier runs that they name:
   mutants, and fails on setup (-9.9 ps on 2 endpoints of new logic) and on
   three `ring_in_data` ports that meet new logic without a buffer; the
   cell limit (1,303 added against 300) is open.
-- **ECO, `zither_ser`: not run.** It needs the ECO partition's final views,
-  which e10 wrote, and the base top's final database.
+- **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
+  base top's final DEF with the ECO partition's abstract and GDS. Its
+  sign-off run sz1 (on r13, with e10's partition) passes the frozen check
+  and the patched top bench, and is SIGNOFF FAIL with the base top's misses
+  of s17 and the partition's failed run.
 
 Release 1.0 is recorded in `runs/release.rst`.
 
@@ -97,8 +100,8 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
-- `make signoff` from a clean checkout was not run at this commit, and
-  `zither_ser-eco` was not run at all.
+- `make signoff` from a clean checkout was not run at this commit, so no
+  release run stands for it; `runs/release.rst` records the last one.
 
 ## Test command
 
@@ -110,7 +113,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 1094f81, in 28 minutes beside a route on 8 threads).
+failed steps (16 steps passed on a clean clone with an empty HOME at 0b61f32, in 30 minutes beside a sign-off run).
 
 ## Build
 
@@ -128,7 +131,7 @@ failed steps (16 steps passed on a clean clone with an empty HOME at 1094f81, in
 | `make ir-split`, `make ir-split-bad` | both levels' IR drop against their shares of the 3% budget, from their whole sign-off runs; the same on two reports over their shares, which must fail |
 | `make flat-timing`, `make flat-timing-bad` | both levels' final netlists and parasitics from their whole sign-off runs, timed flat in sta, top and partition paths apart; three bad cases, which must fail |
 | `make eco-rtl`, `make eco-count`, `make eco-bench`, `make eco-bench-base` | the ECO's patched RTL copy, its synthesized cell count, and its bench on the patched RTL (must pass) and on the base (must fail) |
-| `make eco-patch`, `make eco-bank`, `make eco-bank-views` | the netlist ECO on the routed base partition: the proved patch, the placed and routed ECO database with its final files, and its views |
+| `make eco-patch`, `make eco-bank`, `make eco-bank-views`, `make eco-top` | the netlist ECO on the routed base partition: the proved patch, the placed and routed ECO database with its final files, and its views; the ECO top's database and GDS from the base top's |
 | `make handoff`, `make handoff-check-bad` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both modes for each revision and level in `build/handoff/`; the listing check on a spoiled copy, which must fail |
 | `make signoff` | every level to GDS, the sign-off runs and the project's own checks (hours) |
 
