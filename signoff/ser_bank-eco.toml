@@ -42,8 +42,9 @@ reason = "scan chains are swapped and stitched after synthesis, and the ECO's re
 # partition has them, except for the ECO's new registers, which hang on
 # existing clock leaves. Placement is not kept: the ECO must remove the 535
 # base gates that its new cones leave without a load, and the check counts
-# each removal as a change of a start cell. No base cell moves (cells_moved
-# is 0), and the goal below bounds the cells added or moved.
+# each removal as a change of a start cell. The global-route repair may give
+# a base cell on a touched path another width, and the legalizer then moves
+# it and a few neighbours; the goal below bounds the cells added or moved.
 [frozen]
 start = "$base_build/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -68,6 +68,11 @@ proc touch {net} {
   }
 }
 
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc eco_remove {name} {
   set inst [find_inst $name]
   foreach iterm [$inst getITerms] {
@@ -125,42 +130,87 @@ global_connect
 # Input ports reach the new cells through a buffer, as the base's do: a new
 # cell's pin on a net driven by an input port moves to the output of a base
 # buffer that the port drives (run se10: 12 ring_in_data ports met new logic
-# directly, sign-off's port_buffers item).
-set port_moves 0
-set port_misses {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    set from_port 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set from_port 1
+# directly, sign-off's port_buffers item). Where the port drives no base
+# buffer, the stage adds one of its own (eco_port_buf_*): in run e11 the
+# repair had removed the base hold buffers of ring_in_data[0], [3] and [4],
+# and their new pins met the port (se11). The port buffers are dont_touch
+# during the repairs, so that no repair removes them again; buffer_port_pins
+# runs once more after the last repair and reports any pin that it finds.
+set port_buffers {}
+proc port_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc buffer_port_pins {label} {
+  global before port_buffers reports
+  set block [ord::get_db_block]
+  set moves 0
+  set made {}
+  foreach net [port_nets] {
+    set pins {}
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master] && ([dict exists $before [$inst getName]]
+          || [string match eco_port_buf_* [$inst getName]])} {
+        if {$buffer eq "" || [string match BUF* $master]} {
+          set buffer $inst
+        }
+      } elseif {![dict exists $before [$inst getName]] && [$iterm isInputSignal]} {
+        lappend pins $iterm
       }
     }
-    if {!$from_port} continue
-    set buffered ""
-    foreach other [$net getITerms] {
-      set cell [$other getInst]
-      if {[dict exists $before [$cell getName]] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
-        set buffered [[$cell findITerm Y] getNet]
-        break
+    if {![llength $pins]} continue
+    if {$buffer eq ""} {
+      # A buffer of the stage's own, at the middle of the pins that it takes
+      set name eco_port_buf_[llength $port_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+      set x 0
+      set y 0
+      foreach iterm $pins {
+        lassign [inst_center [$iterm getInst]] px py
+        incr x $px
+        incr y $py
       }
+      $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $output
+      touch $output
+      lappend made [$net getName]
     }
-    if {$buffered eq ""} {
-      lappend port_misses [$net getName]
-      continue
-    }
+    set output [[$buffer findITerm Y] getNet]
     touch $net
-    $iterm disconnect
-    $iterm connect $buffered
-    touch $buffered
-    incr port_moves
+    touch $output
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+      incr moves
+    }
+    if {[lsearch -exact $port_buffers $buffer] < 0} {
+      lappend port_buffers $buffer
+    }
+  }
+  set handle [open $reports/eco.rpt a]
+  puts $handle "eco: $label: $moves new pins moved from an input port's net behind a buffer; buffers added for ports without one: [llength $made] $made"
+  close $handle
+}
+
+proc port_buffers_dont_touch {value} {
+  global port_buffers
+  foreach inst $port_buffers {
+    $inst setDoNotTouch $value
   }
 }
-set handle [open $reports/eco.rpt a]
-puts $handle "eco: $port_moves new pins moved from an input port's net behind its buffer; ports without a base buffer: [llength $port_misses] $port_misses"
-close $handle
 
 # Placement of the new cells
 # Each new cell starts at the mean place of the placed cells on its nets, in
@@ -223,12 +273,20 @@ foreach inst $added {
 # its area with 222 of them (the base's fullest bin holds 87%), and the
 # detailed route from a full global route stood at 484 markers after six
 # passes (run e9).
+# A base cell that the global-route repair gave another width
+# (ECO_BASE_RESIZE=1) is not held, so that the legalizer can make room for it.
+proc same_footprint {inst} {
+  global before
+  set original [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+  expr {[[$inst getMaster] getWidth] == [$original getWidth]}
+}
+
 proc legalize_new {} {
   global before
   set locked {}
   set new {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [same_footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } elseif {![dict exists $before [$inst getName]]} {
@@ -245,6 +303,7 @@ proc legalize_new {} {
   }
 }
 
+buffer_port_pins "after the patch"
 legalize_new
 check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
 
@@ -299,11 +358,6 @@ proc net_center {net} {
     incr count
   }
   list [expr {$x / $count}] [expr {$y / $count}]
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc distance {a b} {
@@ -436,6 +490,7 @@ estimate_parasitics -placement
 report_stage_timing $reports/eco_timing.rpt "after the netlist edits, placement estimates"
 
 set cells_before [llength [$block getInsts]]
+port_buffers_dont_touch 1
 repair_design
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5} message]} {
@@ -475,6 +530,7 @@ legalize_new
 foreach object $frozen {
   $object setDoNotTouch 0
 }
+port_buffers_dont_touch 0
 report_stage_timing $reports/eco_timing.rpt "after repair, placement estimates" append
 
 # Incremental routing
@@ -531,20 +587,38 @@ if {$full_grt} {
       $object setDoNotTouch 1
     }
   }
+  # ECO_SETUP_MARGIN_PS: e11's repair worked to 5 ps, ended at -22.8 ps on
+  # the global route once the base cells had their widths back, and read
+  # -9.9 ps extracted (se11). With ECO_BASE_RESIZE=1 a base cell keeps the
+  # size that this repair gives it, and the legalizer moves it and its
+  # neighbours as little as it can (such cells count as moved).
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 5}]
+  set base_resize [expr {[info exists ::env(ECO_BASE_RESIZE)] && $::env(ECO_BASE_RESIZE)}]
   set cells_before [llength [$block getInsts]]
+  port_buffers_dont_touch 1
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning
-  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5} message]} {
+  repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+  if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin} message]} {
     puts "eco: hold repair stopped: $message"
   }
+  set resized_base {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
     set original [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
     if {[$inst getMaster] ne $original && [[$inst getMaster] getWidth] != [$original getWidth]} {
-      $inst swapMaster $original
+      if {$base_resize} {
+        lappend resized_base $name
+        foreach iterm [$inst getITerms] {
+          touch [$iterm getNet]
+        }
+      } else {
+        $inst swapMaster $original
+      }
     }
   }
+  port_buffers_dont_touch 0
+  buffer_port_pins "after the global-route repair"
   legalize_new
   global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/eco_congestion_repair.rpt
@@ -554,7 +628,7 @@ if {$full_grt} {
     }
   }
   set handle [open $reports/eco.rpt a]
-  puts $handle "eco: the global-route repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+  puts $handle "eco: the global-route repair added [expr {[llength [$block getInsts]] - $cells_before}] cells, to a setup margin of $setup_margin ps, and gave [llength $resized_base] base cells another width (ECO_BASE_RESIZE=$base_resize): $resized_base"
   close $handle
 }
 
