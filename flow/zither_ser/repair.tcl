@@ -392,6 +392,65 @@ set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {$hold_delay_cells} {
   unset_dont_use $hold_cells
 }
+# REPAIR_HOLD_REPLACE=1 (with the hold cells allowed) first removes the tree
+# stage's BUFx2 hold buffers on input-port paths, so that the hold repair
+# puts hold cells there in their place. The third try on r13 added its 518
+# HB4xp67 beside 1,502 such BUFx2 in the intake's pin area, which left no
+# free site: the legalizer moved them 45 to 55 um away, and setup fell to
+# -323.2 ps (s17). One HB4xp67 gives the delay of 2.3 BUFx2 in 7 sites
+# against their 11.5.
+proc hold_chain_source {inst} {
+  set cur $inst
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set input [$cur findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match hold* [$driver getName]]} {
+      return ""
+    }
+    set cur $driver
+  }
+  return ""
+}
+set hold_replace [expr {$hold_delay_cells && [info exists ::env(REPAIR_HOLD_REPLACE)] && $::env(REPAIR_HOLD_REPLACE)}]
+set replaced {}
+if {$hold_replace} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![string match BUFx2_* [[$inst getMaster] getName]]
+        || [$inst isDoNotTouch]} continue
+    if {[hold_chain_source $inst] ne ""} {
+      lappend replaced $name
+    }
+  }
+  # remove_buffers with no instance would remove every buffer
+  if {[llength $replaced]} {
+    remove_buffers [get_cells $replaced]
+  }
+  set left 0
+  foreach name $replaced {
+    if {[$block findInst $name] ne "NULL"} {
+      incr left
+    }
+  }
+  set handle [open $report a]
+  puts $handle "tree-stage BUFx2 hold buffers on input-port paths removed for the hold repair: [expr {[llength $replaced] - $left}] of [llength $replaced]"
+  close $handle
+  write_repair_line "after removing them"
+}
 unset_case_analysis [get_ports {scan_en scan_mode}]
 if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 25 -max_buffer_percent 40} message]} {
   puts "hold repair stopped: $message"
@@ -432,10 +491,32 @@ foreach inst [$block getInsts] {
 set handle [open $report a]
 puts $handle "cells held in place during legalization: [llength $locked]"
 close $handle
+set intended {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set intended [$inst getName] [$inst getLocation]
+  }
+}
 legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# How far the legalizer moved the new cells from where the repair put them
+set far 0
+set farthest 0.0
+dict for {name place} $intended {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 10.0} {
+    incr far
+  }
+  set farthest [expr {max($farthest, $moved)}]
+}
+set handle [open $report a]
+puts $handle [format "new cells moved over 10 um by the legalization: %d of %d, farthest %.1f um" $far [dict size $intended] $farthest]
+close $handle
 write_repair_line "after repair, on extracted and estimated parasitics"
 
 # Where the new cells went: the three 50 x 50 um bins with the most of them
