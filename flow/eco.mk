@@ -279,3 +279,10 @@ $(ECO_TOP)/9_final.gds: $(ECO_TOP_BASE)/9_final.def $(ECO_BANK)/final.gds
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP)/9_final.odb $(ECO_TOP)/9_final.gds
+
+# Layout picture of the routed ECO partition, the patch's gates highlighted
+.PHONY: eco-bank-picture
+eco-bank-picture: $(ECO_BANK)/reports/final.png
+$(ECO_BANK)/reports/final.png: flow/ser_bank/picture.tcl $(ECO_BANK)/final.odb
+	env PICTURE_DB=$(ECO_BANK)/final.odb PICTURE_OUT=$@ PICTURE_ECO=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit $<

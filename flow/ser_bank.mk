@@ -216,3 +216,10 @@ $(BANK_BUILD)/views_placed/ser_bank_slow.lib $(BANK_BUILD)/views_placed/ser_bank
 
 bank-views-placed: $(BANK_BUILD)/views_placed/ser_bank.lef
 
+
+# Layout picture of the routed partition
+.PHONY: bank-picture
+bank-picture: $(BANK_BUILD)/reports/final.png
+$(BANK_BUILD)/reports/final.png: flow/ser_bank/picture.tcl $(BANK_BUILD)/final.odb
+	env PICTURE_DB=$(BANK_BUILD)/final.odb PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit $<

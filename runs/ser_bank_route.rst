@@ -293,7 +293,8 @@ rebuilt the partition from synthesis in 36 minutes (route stage
 fast corner on the routed parasitics, 0 router markers. The whole sign-off
 run on it, s14, says SIGNOFF PASS (``runs/ser_bank_signoff.rst``).
 
-The picture is the final database of b5; b6 differs from it only in the
-straps over the macro columns.
+Run b9, built from an empty folder on another new machine, repeats b7
+(``runs/ser_bank_signoff.rst``). The picture is b9's final database, made
+by ``make bank-picture`` (power nets hidden).
 
 .. image:: ser_bank_route.png

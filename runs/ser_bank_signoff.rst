@@ -182,3 +182,27 @@ the partitions reads +4.1 ps at the fast corner in the chip against +4.7 ps
 alone (runs/checks.rst), so the partition keeps its margin of 5 ps and the
 change was taken back. The release run rel_bank (``signoff run
 signoff/ser_bank.toml --release``) on b7 also says SIGNOFF PASS, 29 passed.
+
+Run b9 and sign-off run s18: the partition rebuilt on a new machine
+-------------------------------------------------------------------
+
+The build folders were lost with the machine, so the partition was built
+again from an empty folder: ``make bank-views bank-gds THREADS=8`` at
+commit fc78cb3, whose partition flow is that of b7 and b8. Stage times:
+synthesis 43 s, placement 115 s, tree 85 s, global route 84 s, detailed
+route 2,571 s (beside a CI run), final files 52 s. Its reports repeat b7's
+(``route.rpt``, ``final.rpt``)::
+
+    router violations: 0
+    setup WNS 16.8 ps, TNS 0.0 ps (slow)
+    hold WNS 4.7 ps, TNS 0.0 ps (fast)
+    hold WNS 18.6 ps (slow)
+
+``signoff run signoff/ser_bank.toml -j 3 --out build/signoff/ser_bank``
+(signoff 1.6d), 24 minutes::
+
+    figures: bench_batch_cycles=589 bench_twice_batch_cycles=581 synth_cells=16610 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=2955.3 wire_length_um=95673 power_mw=46.608 period_ns=1.25 setup_slack_ns=0.020227 hold_slack_ns=0.004722 timed_endpoints=25038 exceptions=0 excepted_endpoints=0
+    SIGNOFF PASS ser_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals s14's and s16's, so the rebuild reproduced the
+partition.
