@@ -284,5 +284,7 @@ eco-top: $(ECO_TOP)/9_final.odb $(ECO_TOP)/9_final.gds
 .PHONY: eco-bank-picture
 eco-bank-picture: $(ECO_BANK)/reports/final.png
 $(ECO_BANK)/reports/final.png: flow/ser_bank/picture.tcl $(ECO_BANK)/final.odb
+	@rm -f $@
 	env PICTURE_DB=$(ECO_BANK)/final.odb PICTURE_OUT=$@ PICTURE_ECO=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit $<
+	@test -f $@ || { echo "$@: not written"; exit 1; }

@@ -221,5 +221,7 @@ bank-views-placed: $(BANK_BUILD)/views_placed/ser_bank.lef
 .PHONY: bank-picture
 bank-picture: $(BANK_BUILD)/reports/final.png
 $(BANK_BUILD)/reports/final.png: flow/ser_bank/picture.tcl $(BANK_BUILD)/final.odb
+	@rm -f $@
 	env PICTURE_DB=$(BANK_BUILD)/final.odb PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit $<
+	@test -f $@ || { echo "$@: not written"; exit 1; }
