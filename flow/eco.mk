@@ -119,7 +119,11 @@ ECO_PATCH_INPUTS = $(ECO_BASE)/9_route.odb $(ECO_BUILD)/synth_eco/1_synth.v eco/
 ECO_GRT_INPUTS = $(ECO_BASE)/9_route.odb $(ECO_BANK)/patch.tcl flow/ser_bank/eco.tcl \
   $(BANK_CLOCK) $(BANK_COMMON) $(BANK_SDC)
 ECO_ROUTE_INPUTS = $(ECO_BANK)/9_eco_grt.odb flow/ser_bank/eco_route.tcl $(BANK_CLOCK) $(BANK_COMMON) $(BANK_SDC)
-ECO_FINAL_INPUTS = $(ECO_BANK)/9_route.odb flow/ser_bank/finish.tcl flow/common/scan.tcl \
+ECO_VT_INPUTS = $(ECO_BANK)/9_route.odb flow/ser_bank/eco_vt.tcl $(BANK_CLOCK) $(BANK_COMMON) $(BANK_SDC)
+# setup margin of the threshold swap on the routed database, in ps
+ECO_VT_MARGIN_PS ?= 5
+ECO_VT_SETTINGS = $(ECO_VT_MARGIN_PS)
+ECO_FINAL_INPUTS = $(ECO_BANK)/9_vt.odb flow/ser_bank/finish.tcl flow/common/scan.tcl \
   $(BANK_CLOCK) $(BANK_COMMON) $(BANK_SDC)
 ECO_GDS_INPUTS = $(ECO_BANK)/final.def flow/common/stream.py
 ECO_VIEW_INPUTS = $(ECO_BANK)/final.odb $(ECO_BANK)/final.spef flow/ser_bank/views.tcl \
@@ -169,7 +173,9 @@ $(ECO_BANK)/stamps/grt: $(ECO_BANK)/patch.tcl FORCE
 	$(call eco_stamp,GRT)
 $(ECO_BANK)/stamps/route: $(ECO_BANK)/9_eco_grt.odb FORCE
 	$(call eco_stamp,ROUTE)
-$(ECO_BANK)/stamps/final: $(ECO_BANK)/9_route.odb FORCE
+$(ECO_BANK)/stamps/vt: $(ECO_BANK)/9_route.odb FORCE
+	$(call eco_stamp,VT)
+$(ECO_BANK)/stamps/final: $(ECO_BANK)/9_vt.odb FORCE
 	$(call eco_stamp,FINAL)
 $(ECO_BANK)/stamps/gds: $(ECO_BANK)/final.def FORCE
 	$(call eco_stamp,GDS)
@@ -199,10 +205,17 @@ $(ECO_BANK)/9_route.odb: $(ECO_BANK)/stamps/route
 	$(call eco_run,9_eco_droute,ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) $(OPENROAD_RUN) flow/ser_bank/eco_route.tcl)
 	@cat $(ECO_BANK)/reports/route.rpt
 
+# Threshold swap on the routed database: setup left short by the route is
+# repaired with the LVT flavour of cells on the worst paths, which keeps
+# every wire (eco_vt.tcl)
+$(ECO_BANK)/9_vt.odb: $(ECO_BANK)/stamps/vt
+	$(call eco_run,9_eco_vt,ECO_VT_MARGIN_PS=$(ECO_VT_MARGIN_PS) $(OPENROAD_RUN) flow/ser_bank/eco_vt.tcl)
+	@cat $(ECO_BANK)/reports/vt.rpt
+
 # Fill, final files and GDS, by the base's own scripts
 $(ECO_BANK)/final.odb $(ECO_BANK)/final.def $(ECO_BANK)/final.v $(ECO_BANK)/final_fill.v \
     $(ECO_BANK)/final.spef &: $(ECO_BANK)/stamps/final
-	$(call eco_run,10_final,$(OPENROAD_RUN) flow/ser_bank/finish.tcl)
+	$(call eco_run,10_final,FINISH_DB=$(ECO_BANK)/9_vt.odb $(OPENROAD_RUN) flow/ser_bank/finish.tcl)
 
 $(ECO_BANK)/final.gds: $(ECO_BANK)/stamps/gds
 	@mkdir -p $(ECO_BANK)/gds

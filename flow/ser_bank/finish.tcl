@@ -7,7 +7,8 @@ source flow/common/clock.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set ::clock_tree_built 1
-load_stage $build/9_route.odb $::env(SDC_FILE)
+# FINISH_DB names another routed database (the ECO's threshold swap)
+load_stage [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build/9_route.odb"}] $::env(SDC_FILE)
 
 # Fill
 # Plain fillers only, because decap cells placed after routing can break
