@@ -481,6 +481,79 @@ Not done, for time: a buffer of the stage's own on the three ports, and a
 setup margin above 5 ps in the global-route repair or a timing repair on
 the routed database.
 
+e12: port buffers of the stage's own, a wider setup margin and a threshold swap
+-------------------------------------------------------------------------------
+
+Three changes for se11's two misses:
+
+- A new cell's pin on an input port's net moves behind the port's base
+  buffer, or, where the patch removed it, behind a ``BUFx2`` of the stage's
+  own (``eco_port_buf_*``), placed at the centre of the pins that it takes,
+  after the patch and again after the global-route repair. These buffers
+  are ``dont_touch`` in both repairs.
+- The global-route repair works to a setup margin of 15 ps
+  (``ECO_SETUP_MARGIN_PS``; e11 worked to 5 and read -9.9 ps extracted),
+  and may give a base cell on a touched path another width
+  (``ECO_BASE_RESIZE=1``); the legalizer then moves it.
+- A stage on the routed database (``flow/ser_bank/eco_vt.tcl``,
+  ``9_vt.odb``) gives the cells on the worst setup path their LVT flavour
+  until setup meets a 5 ps margin. An ASAP7 cell's flavours have the same
+  size and pin shapes, which the stage compares before each swap (a check
+  seen to tell ``INVx1`` from ``INVx2``), so no wire changes and nothing is
+  placed or routed again. OpenROAD's own ``repair_timing -sequence vt_swap``
+  stopped with a segmentation fault in the global router's callback
+  (``grt::GlobalRouter::addDirtyNet``) on this database, so the stage swaps
+  the cells itself.
+
+The first e12, on the lost machine, ran the global-route stage and was cut
+off in its detailed route. On the new machine, ``make eco-bank THREADS=4``
+on b9 (commit a48fbc4 for the stages up to the route):
+
+- the stage moved 38 new pins behind a buffer and added 5 buffers of its
+  own, on ``ring_in_data[0]`` to ``[4]``; after the global-route repair no
+  pin was left on a port's net;
+- the global-route repair added 2 cells and gave 9 base cells another width
+  (``u_intake/_4440_``, ``place1980`` and 7 more); 1,304 cells added, 32
+  moved or resized, 536 removed;
+- timing (``eco_timing.rpt``), setup at the slow corner and hold at the
+  fast one: after the edits -123.1 and -19.3 ps; after the placement repair
+  -5.7 and +1.6 ps; at global route before its repair -30.8 and +4.8 ps;
+  after it +17.6 and +4.8 ps (hold +10.8 ps slow);
+- the detailed route (4 threads beside the top's, 5,879 s) had 8,519,
+  2,148, 1,769, 265, 32, 6, 4, 4 and 0 markers after its passes;
+  extracted, setup -12.7 ps (TNS -61.7 ps, 8 endpoints, worst
+  ``u_scatter/place_pos[2]_reg`` to ``u_scan/window_lanes[27]_reg``) and
+  hold +3.7 ps fast, +8.7 ps slow. The route lost 30 ps against the global
+  route's estimate, on the same new logic as in e11.
+- the threshold swap (commit 9d6a74f) gave 14 cells of that path LVT, 13 of
+  them the patch's own and one base inverter (``u_scatter/_06530_``), in
+  one iteration: setup +20.5 ps, hold +3.7 ps fast and +8.7 ps slow,
+  unchanged (``vt.rpt``, ``final.rpt``).
+
+``make eco-bank-views``, then sign-off (run se12, ``signoff run
+signoff/ser_bank-eco.toml -j 4 --out build/signoff/ser_bank-eco``, 18
+minutes)::
+
+    PASS  frozen       6 of 6 items passed   (cells_added 1304, cells_moved 3, cells_resized 33, cells_removed 536)
+    FAIL  electrical   19 of 20 items passed
+            fail pending/port_buffers: nothing fails under the pending row ser_bank-eco:electrical:port_buffers: remove the row
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row ser_bank-eco:slack: remove the row
+    OPEN  goals        1 of 2 items passed
+            fail eco_cells: 1307 (at most 300) [open: ...]
+    OPEN  record       (no signed-off figures to record yet)
+    figures: synth_cells=17253 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=3044.7 wire_length_um=1.1255e+05 power_mw=46.933 period_ns=1.25 setup_slack_ns=0.022279 hold_slack_ns=0.003727 timed_endpoints=25416 exceptions=0 excepted_endpoints=0 eco_cells=1307
+    SIGNOFF FAIL ser_bank-eco (not signed off): 26 passed; failed: slack, electrical; open: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup (+22.3 ps) and the port buffers now pass, and the two failures are
+the pending rows of se11 that nothing fails under any more; they were
+removed. Every other check passed: lock, design, size, structure, frozen,
+LVS, equivalence to the patched RTL, placement, routing, bench, parasitics,
+corners, crossings, grid, exceptions, clocks, constrained, sdc, coverage,
+macros, power, gatesim (18 of 18), rtl, IR, DRC and mutants. Hold is
++3.7 ps at the fast corner. What is open is the cell limit (1,307 against
+300) and with it the record.
+
 The ECO revision's top (sz1)
 ----------------------------
 
@@ -526,51 +599,56 @@ Figures
    :header-rows: 1
 
    * - figure
-     - base (b7, s14)
-     - ECO (e11, se11)
+     - base (b9, s18)
+     - ECO (e12, se12)
    * - cells placed
      - 19,211
-     - 19,978 (1,303 added, 536 removed)
+     - 19,979 (1,304 added, 536 removed)
    * - registers
      - 3,890
      - 3,953
    * - cells added or moved (limit 300)
      - 0
-     - 1,303 (1,207 from the patch, 96 from the repairs), 0 moved
+     - 1,307: 1,304 added (1,207 from the patch, 5 port buffers, 92 from
+       the repairs), 3 moved; 33 resized, 14 of them by the threshold swap
    * - setup slack, slow corner, extracted
      - +20.2 ps
-     - -9.9 ps (se11), 2 endpoints of new logic
+     - +22.3 ps (se12); -12.7 ps before the threshold swap
    * - hold slack, fast corner, extracted
      - +4.7 ps
-     - +4.0 ps (se11)
+     - +3.7 ps (se12)
    * - router markers
      - 0
-     - 0 (e11, 10 passes)
+     - 0 (e12, 9 passes)
    * - global route overflow
      - 0
      - 0 (full global route)
 
+The picture is e12's final database (``make eco-bank-picture``), the
+patch's gates highlighted.
+
+.. image:: ser_bank_eco_route.png
+
 What is open
 ------------
 
-- The ECO adds 1,303 cells against the specification's 300. The patch alone
-  is 1,207 cells (1,052 copied, 71 inverters on existing nets, 63
-  registers, 21 hold multiplexer cells), of which ``u_scan`` takes 979. The
-  window table, the read sequence, the running sum and the ring read of
-  register 2 are rebuilt from their registers, because the patched netlist
-  has no net that computes the base's partial functions there. The
-  synthesized estimate was 638 to 931 (runs/eco_count.rst).
-- Setup misses by 9.9 ps on 2 endpoints of new logic (se11).
-- ``ring_in_data[0]``, ``[3]`` and ``[4]`` meet new logic without a buffer
-  (se11).
+- The ECO adds 1,304 cells and moves 3 against the specification's 300.
+  The patch alone is 1,207 cells (1,052 copied, 71 inverters on existing
+  nets, 63 registers, 21 hold multiplexer cells), of which ``u_scan``
+  takes 979. The window table, the read sequence, the running sum and the
+  ring read of register 2 are rebuilt from their registers, because the
+  patched netlist has no net that computes the base's partial functions
+  there. The synthesized estimate was 638 to 931 (runs/eco_count.rst).
+  With it the ECO partition's run is not signed off, and its figures are
+  not recorded (se12).
 - The ECO routes every net again, globally and in detail, so the base's
-  own paths change too (se10 missed on a base path, se11 does not). The
-  requirements' ECO keeps the macros, pins and clock tree, which the frozen
-  check holds; the base's wires are not kept.
+  own paths change too. The requirements' ECO keeps the macros, pins and
+  clock tree, which the frozen check holds; the base's wires are not kept.
 - 45 of the 63 new registers stand on leaves that have 17 or 18 sinks with
   them, up to two over the tree builder's 16, because the free clock's
-  leaves had 21 free places in all for its 51 new registers. se10's clock
+  leaves had 21 free places in all for its 51 new registers. se12's clock
   checks pass.
-- ``make eco-bank eco-bank-views`` ran from the global-route stage on (e11),
-  not from an empty folder.
-- The top's ECO revision fails sign-off with the base top's misses (sz1).
+- The threshold swap's 5 ps margin was not held against a second route;
+  it needs none, since no wire changes.
+- The top's ECO revision fails sign-off with the base top's misses (sz1;
+  sz2 below when run).
