@@ -669,3 +669,23 @@ Liberty, so all of them are estimates.
      - 88 markers (as s17)
      - frozen 7 of 7 pass; SIGNOFF FAIL with s17's misses
      - ser_bank_eco.rst
+   * - b9, s18, rel_bank
+     - ser_bank
+     - rebuilt from an empty folder on a new machine; whole sign-off and release runs
+     - +20.2
+     - 0
+     - +4.7 ps
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - SIGNOFF PASS, 29 passed (both); figures as s14
+     - ser_bank_signoff.rst
+   * - e12, se12
+     - ser_bank, ECO revision
+     - port buffers of the stage's own, global-route repair to 15 ps, threshold swap on the routed database; final files, views, sign-off
+     - +22.3 (se12; -12.7 before the swap)
+     - 0
+     - +3.7 ps fast (se12)
+     - 0
+     - 0 markers after 9 passes; se12 routing, DRC and LVS pass
+     - 1,307 cells added or moved; se12 fails only on its two stale pending rows (removed), eco_cells and record open
+     - ser_bank_eco.rst

@@ -38,13 +38,12 @@ the records that follow it, and from the earlier runs that they name:
   repair's hold cells were legalized 45 to 55 um from the intake's full pin
   area, and 88 router markers in one spot beside `u_bank2` fail DRC and
   LVS.
-- **ECO, `ser_bank`: open.** The netlist ECO on the routed base, with every
-  net routed again globally and in detail, routes clean (e11, 0 markers).
-  Its sign-off run se11 passes equivalence to the patched RTL, the frozen
-  check, DRC, LVS, IR, routing, the bench on the final netlist, coverage and
-  mutants, and fails on setup (-9.9 ps on 2 endpoints of new logic) and on
-  three `ring_in_data` ports that meet new logic without a buffer; the
-  cell limit (1,303 added against 300) is open.
+- **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
+  the routed base (e12: every net routed again, 0 markers, then a
+  threshold swap of 14 cells that keeps every wire) passes every check of
+  its sign-off run se12 and of its release run rel_eco_bank except the
+  specification's cell limit: 1,307 cells added or moved against 300.
+  Setup is +22.3 ps, hold +3.7 ps, equivalence to the patched RTL passes.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS. Its
   sign-off run sz1 (on r13, with e10's partition) passes the frozen check
@@ -57,20 +56,20 @@ Release 1.0 is recorded in `runs/release.rst`.
 
 | target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | -9.9 ps, 2 endpoints | s16; s15, s17; se11 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +4.0 ps fast | s16, flat on s14 + s15; s15, s17; se11 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s16; s15, s17; se11 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s16; s15, s17; se11 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met; 3 ports without an input buffer | s16; s15, s17; se11 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s16; s15, s17; se11 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se11 |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s16; s15 (`make top-check`); se11 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s16; s15, s17; se11 |
-| ECO cells | at most 300 added or moved | | | 1,303 added, 0 moved | se11 |
-| batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s16; s15; `make eco-bench` |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se11 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s16; s15; se11 |
-| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | +1,303 | s16; s15; se11 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | +22.3 ps | s18; s15, s17; se12 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +3.7 ps fast | s18, flat on s14 + s15; s15, s17; se12 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s18; s15, s17; se12 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s18; s15, s17; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met, every port behind a buffer | s18; s15, s17; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s18; s15, s17; se12 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s18; s15, s17; se12 |
+| ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
+| batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15; `make eco-bench`, se12 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se12 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s18; s15; se12 |
+| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | 17,253 at synthesis of the patched RTL; +1,304 placed | s18; s15; se12 |
 
 Slack rests on the SRAMs' typical-only views.
 
@@ -94,8 +93,12 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The partition's Liberty view is up to 6.1 ps optimistic on hold at its
   outputs against flat timing (runs/checks.rst).
 - Equivalence at the top (32 `scan_in` pins) was not attempted again.
-- The ECO adds 1,303 cells against 300, and misses setup by 9.9 ps and
-  the port-buffer rule on 3 ports in se11 (runs/ser_bank_eco.rst).
+- The ECO adds 1,304 cells and moves 3 against 300 (se12): the patch
+  alone is 1,207 cells, since it rebuilds four functions of the scan unit
+  from their registers (runs/ser_bank_eco.rst).
+- The ECO's threshold swap on the routed database is the project's own loop
+  over the worst path, because OpenROAD's `repair_timing -sequence vt_swap`
+  crashed on the routed database (runs/ser_bank_eco.rst).
 - Four surviving mutants are argued equivalent by hand, not by a tool
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
@@ -131,7 +134,8 @@ failed steps (16 steps passed on a clean clone with an empty HOME at 0b61f32, in
 | `make ir-split`, `make ir-split-bad` | both levels' IR drop against their shares of the 3% budget, from their whole sign-off runs; the same on two reports over their shares, which must fail |
 | `make flat-timing`, `make flat-timing-bad` | both levels' final netlists and parasitics from their whole sign-off runs, timed flat in sta, top and partition paths apart; three bad cases, which must fail |
 | `make eco-rtl`, `make eco-count`, `make eco-bench`, `make eco-bench-base` | the ECO's patched RTL copy, its synthesized cell count, and its bench on the patched RTL (must pass) and on the base (must fail) |
-| `make eco-patch`, `make eco-bank`, `make eco-bank-views`, `make eco-top` | the netlist ECO on the routed base partition: the proved patch, the placed and routed ECO database with its final files, and its views; the ECO top's database and GDS from the base top's |
+| `make eco-patch`, `make eco-bank`, `make eco-bank-views`, `make eco-top` | the netlist ECO on the routed base partition: the proved patch, the placed and routed ECO database with its threshold swap and final files, and its views; the ECO top's database and GDS from the base top's |
+| `make bank-picture`, `make eco-bank-picture` | pictures of the routed base and ECO partitions |
 | `make handoff`, `make handoff-check-bad` | GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC of both modes for each revision and level in `build/handoff/`; the listing check on a spoiled copy, which must fail |
 | `make signoff` | every level to GDS, the sign-off runs and the project's own checks (hours) |
 
