@@ -21,12 +21,14 @@ integration is in `doc/integration.rst`, and the run history is in `runs/`
 
 ## State
 
-Neither revision is signed off. The figures come from commit 1094f81 and
-the records that follow it, and from the earlier runs that they name:
+Neither revision is signed off. The partitions' figures come from runs
+made on a new machine from an empty build folder at commits a48fbc4 to
+9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank); the top's come from
+the earlier runs that they name (s15 at 4263da5, s17 at 1094f81):
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
-  run say SIGNOFF PASS (s16 on b8, rel_bank on b7; b8 rebuilt b7 from an
-  empty folder byte for byte).
+  run say SIGNOFF PASS (s18 and rel_bank on b9, which rebuilt b7 and b8
+  with the same figures).
 - **Base, `zither_ser`: open.** r12 E, made by an earlier version of the
   flow, is routed to GDS; its sign-off run s15 is SIGNOFF OPEN and its
   release run rel_top SIGNOFF FAIL on hold, one setup endpoint, clock skew
@@ -37,7 +39,10 @@ the records that follow it, and from the earlier runs that they name:
   (162 ps) and signal slew to 66 pins, but setup is -323.2 ps, because the
   repair's hold cells were legalized 45 to 55 um from the intake's full pin
   area, and 88 router markers in one spot beside `u_bank2` fail DRC and
-  LVS.
+  LVS. On the new machine the top was rebuilt with the committed flow
+  (r14): its figures up to global route repeat r13's, and its first
+  detailed route stood at 10 markers for 40 passes and was not finished
+  in this session, so the top has no sign-off run at this commit.
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
@@ -48,7 +53,8 @@ the records that follow it, and from the earlier runs that they name:
   base top's final DEF with the ECO partition's abstract and GDS. Its
   sign-off run sz1 (on r13, with e10's partition) passes the frozen check
   and the patched top bench, and is SIGNOFF FAIL with the base top's misses
-  of s17 and the partition's failed run.
+  of s17 and the partition's failed run; these stand in `signoff/pending`
+  as `zither_ser-eco` rows.
 
 Release 1.0 is recorded in `runs/release.rst`.
 
@@ -103,8 +109,10 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   (runs/bench.rst).
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
-- `make signoff` from a clean checkout was not run at this commit, so no
-  release run stands for it; `runs/release.rst` records the last one.
+- `make signoff` from a clean checkout was not run as one command: the top
+  takes longer than a session. The release runs of both partitions were
+  made on builds from an empty folder; the top has none at this commit
+  (`runs/release.rst`).
 
 ## Test command
 
