@@ -273,6 +273,10 @@ eco-tb: $(ECO_TOP_TB)
 # partition's outline, pins and pin order, so the top is neither placed nor
 # routed again), and its GDS streamed again from that DEF with the ECO
 # partition's GDS merged in. ECO_TOP_BASE is the base top's build folder.
+# make reads this file ahead of the top's, and a rule's prerequisites are
+# expanded as it is read, so the top's folder gets its default here as well
+# (without it the prerequisite read /9_final.def).
+TOP_BUILD ?= build/zither_ser
 ECO_TOP_BASE ?= $(TOP_BUILD)
 ECO_TOP = $(ECO_BUILD)/top
 

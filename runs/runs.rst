@@ -689,3 +689,23 @@ Liberty, so all of them are estimates.
      - 0 markers after 9 passes; se12 routing, DRC and LVS pass
      - 1,307 cells added or moved; se12 fails only on its two stale pending rows (removed), eco_cells and record open
      - ser_bank_eco.rst
+   * - rel_eco_bank
+     - ser_bank, ECO revision
+     - release run on e12
+     - +22.3
+     - 0
+     - +3.7 ps fast
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF FAIL, 28 passed; failed goals (eco_cells 1,307) and record
+     - release.rst
+   * - r14
+     - zither_ser
+     - r13's flow rebuilt on a new machine on b9's views, through the first detailed route
+     - +23.8 (global route)
+     - 0
+     - -62.6 ps fast (global route)
+     - as r13
+     - stopped for time at 10 markers after 58 passes
+     - figures up to global route equal to r13's
+     - zither_ser_route.rst

@@ -554,6 +554,13 @@ macros, power, gatesim (18 of 18), rtl, IR, DRC and mutants. Hold is
 +3.7 ps at the fast corner. What is open is the cell limit (1,307 against
 300) and with it the record.
 
+The release run rel_eco_bank (``signoff run signoff/ser_bank-eco.toml
+--release -j 4 --out build/signoff/rel_eco_bank``), with the two rows
+removed, says ``SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed;
+failed: goals, record``; a release run fails on a pending row rather than
+leaving it open. ``make handoff-eco-ser_bank`` built the ECO partition's
+hand-off folder from e12 (11 of 11 files).
+
 The ECO revision's top (sz1)
 ----------------------------
 
