@@ -4,8 +4,10 @@ Release 1.0
 Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
-follows from it. Neither revision of the top has a release run at this
-commit.
+follows from it. Both revisions of the top fail theirs on the classes that
+stand in ``signoff/pending``; the top judged is its first route, rebuilt
+at this commit (r14), without the repair stage, which did not fit in the
+session.
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
@@ -36,17 +38,19 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - none at this commit
-     - ``signoff run signoff/zither_ser.toml --release``
-     - not run: r14, the top rebuilt on the new machine, was still in its
-       first detailed route (runs/zither_ser_route.rst); the last release
-       run, rel_top on r12 E (commit 4263da5), said SIGNOFF FAIL with 23
-       passed
+     - rel_top2 on r14's first route, without the repair stage (commit 911688a)
+     - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
+     - SIGNOFF FAIL zither_ser (not signed off): 21 passed; failed: equiv,
+       rtl, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
    * - ECO, ``zither_ser``
-     - none at this commit
-     - ``signoff run signoff/zither_ser-eco.toml --release``
-     - not run: it needs the base top's final database; sz1 (whole run, on
-       r13) said SIGNOFF FAIL with the base top's misses
+     - rel_eco_top on r14 with e12's partition (commit 911688a)
+     - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
+     - not ended when this record was committed: every check but DRC, levels
+       and record had
+       run; it failed slack, clocks, electrical, routing, equiv and rtl with
+       the base top's figures, and LVS on the stale row
+       ``zither_ser-eco:lvs`` (LVS itself passes on r14); frozen (7 of 7),
+       bench (16 of 16), gatesim, coverage, IR and the rest passed
 
 What passed
 -----------
@@ -61,6 +65,12 @@ clock tree kept), equivalence of the final netlist to the patched RTL, the
 ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
+
+The top's base revision on r14 passes lock, design, size, structure,
+bench, crossings, coverage, parasitics, corners, placement, grid, gate
+simulation, macros, power, exceptions, constraints, sdc, IR, mutants, DRC
+and LVS; the last two fail only on the pending rows of s17 that nothing
+fails under here.
 
 What is open and why
 --------------------
@@ -82,15 +92,26 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - s15 on r12 E: setup -11.9 ps, hold -96.3 ps slow and -50.0 ps
-       fast, port registers 122.6 ps from their mean, 438 ps of clock-pin
-       slew, 112 slew pins, 3 router markers, 32 ``scan_in`` pins; s17 on
-       r13: setup -323.2 ps, 88 markers
+     - rel_top2 on r14: setup -2.6 ps (1 endpoint), hold -125.8 ps slow and
+       -78.7 ps fast, port registers 150.6 ps from their mean, 454.6 ps of
+       clock-pin slew (141 pins), 311 slew pins, 8 router markers, 32
+       ``scan_in`` pins. Best figures elsewhere: s15 on r12 E (setup -11.9
+       ps, hold -96.3 and -50.0 ps, 122.6 ps, 3 markers), s17 on r13 (2
+       clock-slew pins, 66 slew pins)
      - Every class stands in ``signoff/pending`` with its best figure and
-       its cause; runs/zither_ser_route.rst has the attempts.
+       its cause; runs/zither_ser_route.rst has the attempts. LVS and DRC
+       pass on r14, so the ``zither_ser:lvs`` and ``zither_ser:drc`` rows
+       (s17's shorts and markers) fail this run.
    * - ECO top
-     - sz1 on r13: the base top's misses, and the partition's own run
+     - rel_eco_top on r14: the base top's misses, and the ECO partition's
+       run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 
 The base partition is signed off. The ECO partition is not signed off, on
 the cell limit alone. Neither revision of the top is signed off.
+
+Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
+partition folders (11 of 11 files each) and ``make handoff-check-bad``
+saw the listing reject its spoiled copy. ``make handoff-base-zither_ser
+handoff-eco-zither_ser`` built both top folders from r14 (11 of 11 files
+each), and ``make handoff-check`` lists all four folders complete.

@@ -13,8 +13,8 @@ boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r13, after its repair stage (88 router markers
-left beside `u_bank2`). The specification is
+The top as routed in run r14, its first route without the repair stage
+(8 router markers). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, chip
 integration is in `doc/integration.rst`, and the run history is in `runs/`
 (table in `runs/runs.rst`).
@@ -23,7 +23,8 @@ integration is in `doc/integration.rst`, and the run history is in `runs/`
 
 Neither revision is signed off. The partitions' figures come from runs
 made on a new machine from an empty build folder at commits a48fbc4 to
-9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank); the top's come from
+9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank), the top's release
+runs at 911688a (r14: rel_top2, rel_eco_top), and the best top figures from
 the earlier runs that they name (s15 at 4263da5, s17 at 1094f81):
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
@@ -40,9 +41,11 @@ the earlier runs that they name (s15 at 4263da5, s17 at 1094f81):
   repair's hold cells were legalized 45 to 55 um from the intake's full pin
   area, and 88 router markers in one spot beside `u_bank2` fail DRC and
   LVS. On the new machine the top was rebuilt with the committed flow
-  (r14): its figures up to global route repeat r13's, and its first
-  detailed route stood at 10 markers for 40 passes and was not finished
-  in this session, so the top has no sign-off run at this commit.
+  (r14): its first route repeats r13's figure for figure. Its release run
+  rel_top2, on that first route without the repair stage (which did not fit
+  in the session), is SIGNOFF FAIL on setup (-2.6 ps, one clock-gate
+  enable), hold, clock skew and slew, signal slew, 8 router markers and
+  equivalence; DRC and LVS pass.
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
@@ -54,20 +57,21 @@ the earlier runs that they name (s15 at 4263da5, s17 at 1094f81):
   sign-off run sz1 (on r13, with e10's partition) passes the frozen check
   and the patched top bench, and is SIGNOFF FAIL with the base top's misses
   of s17 and the partition's failed run; these stand in `signoff/pending`
-  as `zither_ser-eco` rows.
+  as `zither_ser-eco` rows. Its release run rel_eco_top on r14 fails with
+  the base top's misses and the partition's cell limit.
 
 Release 1.0 is recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13) | ECO `ser_bank` | run |
+| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13; rel_top2 on r14) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints | +22.3 ps | s18; s15, s17; se12 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow | +3.7 ps fast | s18, flat on s14 + s15; s15, s17; se12 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow | met | s18; s15, s17; se12 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins) | met | s18; s15, s17; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66 | met, every port behind a buffer | s18; s15, s17; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail | 0 markers, DRC and LVS pass | s18; s15, s17; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints; -2.6 ps, 1 endpoint | +22.3 ps | s18; s15, s17, rel_top2; se12 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow; -78.7 ps fast, -125.8 ps slow | +3.7 ps fast | s18, flat on s14 + s15; s15, s17, rel_top2; se12 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 150.6 ps slow | met | s18; s15, s17, rel_top2; se12 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 454.6 ps (141 pins) | met | s18; s15, s17, rel_top2; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 311 and 5 capacitance pins | met, every port behind a buffer | s18; s15, s17, rel_top2; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 8 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top2; se12 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
 | equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17) | passed, final netlist against the patched RTL | s18; s15, s17; se12 |
@@ -110,8 +114,8 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
 - `make signoff` from a clean checkout was not run as one command: the top
-  takes longer than a session. The release runs of both partitions were
-  made on builds from an empty folder; the top has none at this commit
+  takes longer than a session. Every release run was made on builds from
+  an empty folder, the top's on its first route without the repair stage
   (`runs/release.rst`).
 
 ## Test command
@@ -124,7 +128,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 0b61f32, in 30 minutes beside a sign-off run).
+failed steps (16 steps passed on a clean clone with an empty HOME at 911688a, in 37 minutes beside two sign-off runs, on a new machine).
 
 ## Build
 
