@@ -6,13 +6,13 @@ The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
 stand in ``signoff/pending``; the top judged is its first route, rebuilt
-at this commit (r14), without the repair stage, which did not fit in the
-session.
+at this commit (r14), without the repair stage, which was left out for
+time.
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
-``make signoff`` was not run as one command: the top alone takes longer
-than a session (first route about 2.5 to 3 hours, repair stage about
+``make signoff`` was not run as one command: the top alone takes about
+six hours (first route about 2.5 to 3 hours, repair stage about
 3 hours more). The machine was new and its build folders empty, so every
 run below was built from an empty ``build/`` by make at the commits named,
 and the release runs judged those builds.

@@ -42,8 +42,8 @@ the earlier runs that they name (s15 at 4263da5, s17 at 1094f81):
   area, and 88 router markers in one spot beside `u_bank2` fail DRC and
   LVS. On the new machine the top was rebuilt with the committed flow
   (r14): its first route repeats r13's figure for figure. Its release run
-  rel_top2, on that first route without the repair stage (which did not fit
-  in the session), is SIGNOFF FAIL on setup (-2.6 ps, one clock-gate
+  rel_top2, on that first route without the repair stage (left out for
+  time), is SIGNOFF FAIL on setup (-2.6 ps, one clock-gate
   enable), hold, clock skew and slew, signal slew, 8 router markers and
   equivalence; DRC and LVS pass.
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
@@ -114,7 +114,7 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
 - `make signoff` from a clean checkout was not run as one command: the top
-  takes longer than a session. Every release run was made on builds from
+  alone takes about six hours on this machine. Every release run was made on builds from
   an empty folder, the top's on its first route without the repair stage
   (`runs/release.rst`).
 
