@@ -136,7 +136,14 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/6_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/7_cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc
 TOP_DROUTE_INPUTS = $(TOP_BUILD)/8_grt.odb $(TOP_FLOW)/droute.tcl $(TOP_COMMON)
 TOP_DROUTE_SETTINGS =
-TOP_REPAIR ?= 1
+# The repair stage is off by default. Its three tries on r13 repaired hold
+# to -56.1 ps at the slow corner but broke setup (-323.2 ps) where its hold
+# cells were legalized up to 55 um from the intake's pins, and its second
+# detailed route left 88 markers and 11 shorts (s17, DRC and LVS fail). The
+# first route with the threshold swap (vt.tcl) keeps every wire of the
+# first route, whose DRC and LVS pass (rel_top2 on r14). TOP_REPAIR=1 runs
+# the stage as r13 did.
+TOP_REPAIR ?= 0
 # 1 keeps the routed wires of the clock nets that the repair left unchanged
 TOP_REPAIR_KEEP_CLOCK_WIRES ?= 0
 # clock leaves with a register clock pin over this slew (ps, slow corner) are split; 0 splits none
@@ -169,7 +176,10 @@ TOP_REPAIR_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) $(TOP_BANK_LIB_SLOW) \
   constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(TOP_REPAIR_HOLD_DELAY_CELLS) $(TOP_REPAIR_ROUTE_PASSES) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
-TOP_FINISH_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
+TOP_VT_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/vt.tcl $(TOP_COMMON) \
+  constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
+TOP_VT_SETTINGS = $(TOP_VT) $(TOP_VT_SETUP_MARGIN_PS) $(TOP_VT_HOLD_GUARD_PS)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ALLOW_CONGESTION) $(TOP_ROUTE_REPAIR)
@@ -203,7 +213,9 @@ $(TOP_BUILD)/stamps/droute: $(TOP_BUILD)/8_grt.odb FORCE
 	$(call top_stamp,DROUTE)
 $(TOP_BUILD)/stamps/repair: $(TOP_BUILD)/8_route.odb FORCE
 	$(call top_stamp,REPAIR)
-$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_repair.odb FORCE
+$(TOP_BUILD)/stamps/vt: $(TOP_BUILD)/8_repair.odb FORCE
+	$(call top_stamp,VT)
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_vt.odb FORCE
 	$(call top_stamp,FINISH)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -220,7 +232,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/stamps/droute
 	$(call top_run,8_route,$(top_openroad) $(TOP_FLOW)/droute.tcl)
 
 # Timing repair on the routed database (the ECO of the ECO revision is the
-# partition's functional change, flow/eco.mk). With TOP_REPAIR=1 (the
+# partition's functional change, flow/eco.mk). With TOP_REPAIR=1 (not the
 # default), slew, capacitance and hold are repaired on its extracted
 # parasitics. With TOP_REPAIR_INCREMENTAL=1 (the default) the touched nets
 # get guides from a whole global route and the others keep those of their
@@ -255,6 +267,21 @@ $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 endif
 
+# Threshold swap on the routed database (vt.tcl): drivers of signal pins over
+# their slew limit and cells on setup paths under TOP_VT_SETUP_MARGIN_PS take
+# the faster flavour of the same cell, with the same footprint and pin shapes,
+# so no wire changes; a cell whose output hold slack is under
+# TOP_VT_HOLD_GUARD_PS keeps its own. The margin allows for the difference
+# between the stage's parasitics and sign-off's: 16.1 ps on r14's worst
+# endpoint (flow +13.5 ps, rel_top2 -2.6 ps). TOP_VT=0 passes the database on.
+TOP_VT ?= 1
+TOP_VT_SETUP_MARGIN_PS ?= 30
+TOP_VT_HOLD_GUARD_PS ?= 20
+$(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/vt
+	$(call top_run,8_vt,env VT=$(TOP_VT) VT_SETUP_MARGIN_PS=$(TOP_VT_SETUP_MARGIN_PS) VT_HOLD_GUARD_PS=$(TOP_VT_HOLD_GUARD_PS) \
+	  $(top_openroad) $(TOP_FLOW)/vt.tcl)
+	@grep -v '^  ' $(TOP_BUILD)/reports/vt.rpt | grep -v '^reason'
+
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
 # the partition's own.
 TOP_EMPTY_MACROS = fakeram_256x64|fakeram7_256x32|fakeregfile_64x64
@@ -280,11 +307,12 @@ $(TOP_BUILD)/8_route_judge.odb: $(TOP_BUILD)/stamps/route
 	  ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) ROUTE_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
 	  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(top_openroad) $(TOP_FLOW)/route.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-judge top-repair top-finish top-gds
+.PHONY: top-cts top-grt top-route top-route-judge top-repair top-vt top-finish top-gds
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route-judge: $(TOP_BUILD)/8_route_judge.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-repair: $(TOP_BUILD)/8_repair.odb
+top-vt: $(TOP_BUILD)/8_vt.odb
 top-finish: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds

@@ -61,7 +61,8 @@ for {set iteration 0} {$iteration < 60} {incr iteration} {
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {![regexp {^(.*)_ASAP7_75t_(R|SL)$} [$master getName] -> cell flavor]} continue
+    # RVT only: LVT is the flavour taken, and SLVT is faster still
+    if {![regexp {^(.*)_ASAP7_75t_R$} [$master getName] -> cell]} continue
     # registers, clock gates and the clock tree keep their cells
     if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell] || [on_clock_net $inst]} continue
     set faster [$db findMaster ${cell}_ASAP7_75t_L]
