@@ -273,8 +273,9 @@ set counts {}
 foreach swap $swaps {
   dict incr counts [lindex $swap 0]
 }
-puts $handle [format "threshold swap: %d cells (%s) in %d setup rounds, margin %.1f ps; refused: %d for a hold slack under %.1f ps, %d clock gates or latches, %d on clock nets, %d already SLVT or without a faster flavour, %d for other pin shapes" \
-  [llength $swaps] $counts $setup_rounds $setup_margin $refused(hold) $hold_guard \
+set cells [llength [lsort -unique [lmap swap $swaps {lindex $swap 1}]]]
+puts $handle [format "threshold swap: %d swaps (%s) on %d cells in %d setup rounds, margin %.1f ps; refused: %d for a hold slack under %.1f ps, %d clock gates or latches, %d on clock nets, %d already SLVT or without a faster flavour, %d for other pin shapes" \
+  [llength $swaps] $counts $cells $setup_rounds $setup_margin $refused(hold) $hold_guard \
   $refused(sequential) $refused(clock) $refused(flavour) $refused(shapes)]
 puts $handle "reason instance from to hold-slack-before-ps"
 foreach swap $swaps {
