@@ -89,8 +89,8 @@ The places were read from the pin stage of run r12. In the functional mode
 ``scan_en`` and ``scan_mode`` are held low. While ``scan_mode`` is high the
 handshake outputs stay inactive, so the unit takes and offers nothing. The
 scan chains are 36 on ``clk`` and one (``scan_in[36]``) on ``ring_clk``.
-Setup on ``intake_valid`` and the port registers' spread are still open in
-run s15 (see Open items).
+Setup on every port path is met after the threshold swap (rel_top4 on
+r14v); the port registers' clock spread is still open (see Open items).
 
 Clocks
 ------
@@ -284,16 +284,15 @@ layout does.
        parasitics and written by ``write_sdc``, so that its port delays name
        their reference register and it needs no other script
 
-The base revision's 22 files were built from the partition of run b7 and
-the top of run r12 E. The partition's Liberty and LEF in them match its own
-views apart from comments and dates, and each written SDC times the same as
-the committed one at every corner and in both modes.
+The folders at the release commit were built from the partitions of runs
+b9 (base) and e12 (ECO) and from the top of run r14v: r14's first route
+with the threshold swap of ``flow/zither_ser/vt.tcl``, which keeps every
+wire, without the repair stage. ``make handoff-check`` lists all 44 files.
 
-The partition's views come from run b7 (b8, rebuilt from an empty folder,
-is identical), whose sign-off runs s14 and s16 and release run rel_bank say
-SIGNOFF PASS. The top's come from run r12 E, the repair stage's second
-route, extracted. Its sign-off run s15 is SIGNOFF OPEN, so it is not signed
-off.
+The partition's views come from run b9 (a rebuild of b7 and b8 from an
+empty folder, with their figures), whose sign-off run s18 and release run
+rel_bank say SIGNOFF PASS. The top's release run on r14v, rel_top4, is
+SIGNOFF FAIL, so the top is not signed off; its figures are below.
 
 The three SRAM masters ship no layout, so they are empty cells in the GDS,
 and every timing view rests on their typical-only Liberty. How the notch
@@ -325,15 +324,20 @@ writing a nonzero threshold and reading it back.
 
 The revision must keep the base's macros, pins and clock tree, so the chip
 places and connects both revisions in the same way. The netlist ECO is
-placed and globally routed on the routed base partition (run e3), with
-1,299 cells added against the limit of 300 and none moved, and it is
-equivalent there to the patched RTL. Its detailed route did not finish, so
-it has no GDS, views or sign-off run yet (the Zither-SER ECO run record).
+placed, routed, finished and given its views on a copy of the routed base
+partition (run e12): 1,304 cells added and 3 moved against the limit of
+300, equivalent to the patched RTL in sign-off's own check, setup +22.3 ps
+and hold +3.7 ps. Its release run rel_eco_bank fails only on that cell
+limit and on the record that follows from it. The ECO top is the base
+top's layout with the ECO partition's abstract and GDS (``make eco-top``);
+its release run rel_eco_top2 fails with the base top's misses and the ECO
+partition's unsigned run.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` as follows.
+These stand in ``signoff/pending`` as follows; the earlier best figure of
+each class is there too.
 
 .. list-table::
    :header-rows: 1
@@ -342,34 +346,40 @@ These stand in ``signoff/pending`` as follows.
      - figure
      - run
    * - ``zither_ser:slack``
-     - Setup -11.9 ps at the slow corner on one endpoint (``intake_valid``
-       to ``u_intake/batch_taken_reg/D``). Hold -96.3 ps at the slow corner
-       (158 of 9,882 endpoints), -63.6 ps typical and -50.0 ps fast (316).
-     - s15 on r12 E
+     - Hold -125.8 ps at the slow corner (382 of 9,882 endpoints), -83.2 ps
+       typical and -78.7 ps fast (544); in the shift mode -52.0 ps slow and
+       -38.5 ps fast. Setup met, +17.3 ps at the slow corner.
+     - rel_top4 on r14v
    * - ``zither_ser:clocks``
-     - Port registers 122.6 ps from their mean at the slow corner (62.5
-       allowed, 193 of 729), 83.9 ps typical, 63.7 ps fast. Clock pin slew
-       438 ps at the typical corner (60 allowed, 151 of 4,438 pins).
-     - s15 on r12 E
+     - Port registers 150.6 ps from their mean at the slow corner (62.5
+       allowed, 193 of 729), 105.4 ps typical, 81.5 ps fast. Clock pin slew
+       454.6 ps at the typical corner (60 allowed, 141 of 4,438 pins, on
+       ``ring_clk``'s bridge leaf).
+     - rel_top4 on r14v
    * - ``zither_ser:electrical``
-     - 112 pins over the 0.32 ns slew limit at the slow corner, 9 clock pins
-       at the typical and fast corners. Capacitance met.
-     - s15 on r12 E
+     - 113 pins over the 0.32 ns slew limit at the slow corner, worst
+       ``ring_clk``'s root buffer input (0.647 ns); 5 pins over capacitance
+       (27.3 fF against 23.04).
+     - rel_top4 on r14v
    * - ``zither_ser:routing``
-     - three spacing markers of the detailed router (M3 at bank 1, M4 and
-       M2 at a partition's edge)
-     - s15 on r12 E
+     - 8 spacing markers of the detailed router where crossbar nets meet a
+       partition's obstruction (3 on M2, 5 on M4)
+     - rel_top4 on r14v
    * - ``zither_ser:equiv``
      - 32 partition ``scan_in`` pins driven by the top's chain flops rather
        than by the ports as in the synthesized netlist
-     - r9, still so in s15
+     - r9, still so in rel_top4
    * - ``zither_ser:rtl``
-     - the same 32 pins, and with them the next states of 6 intake
+     - the same 32 pins, and with them the next states of 9 intake
        registers undecided
-     - s15 on r12 E
+     - rel_top4 on r14v
    * - ``zither_ser:record``
      - no signed-off figures to record yet
      -
-   * - ``eco_cells``
-     - 1,299 cells added against 300, none moved, 63 flops against 5
-     - e3, frozen check se0b
+   * - ``ser_bank-eco:goals:eco_cells``
+     - 1,307 cells added or moved against 300 (1,304 added, 3 moved)
+     - se12 and rel_eco_bank on e12
+   * - ``zither_ser-eco:*``
+     - the base top's misses above, and the ECO partition's run, which is
+       not signed off
+     - rel_eco_top2 on r14v

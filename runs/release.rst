@@ -5,17 +5,18 @@ Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
-stand in ``signoff/pending``; the top judged is its first route, rebuilt
-at this commit (r14), without the repair stage, which was left out for
-time.
+stand in ``signoff/pending``; the top judged is r14v, the first route
+rebuilt at commit a48fbc4's flow (r14) with the threshold swap of commit
+8094aff, which is the committed flow's default (the repair stage is off).
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
-``make signoff`` was not run as one command: the top alone takes about
-six hours (first route about 2.5 to 3 hours, repair stage about
-3 hours more). The machine was new and its build folders empty, so every
-run below was built from an empty ``build/`` by make at the commits named,
-and the release runs judged those builds.
+``make signoff`` was not run as one command: the top's first detailed
+route alone took 11,372 s (r14), and the whole command is longer than a
+working session on this machine. The machine was new and its build folders
+empty, so every run below was built from an empty ``build/`` by the make
+targets that ``make signoff`` calls, at the commits named, and the release
+runs judged those builds.
 
 Verdicts
 --------
@@ -38,19 +39,46 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - rel_top2 on r14's first route, without the repair stage (commit 911688a)
+     - rel_top4 on r14v: r14's first route with the threshold swap (build at
+       8094aff, run at 6de2082)
      - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
-     - SIGNOFF FAIL zither_ser (not signed off): 21 passed; failed: equiv,
-       rtl, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
+       rtl, routing, slack, clocks, electrical, record; not applicable:
+       frozen, antenna, rebuilt, faults
    * - ECO, ``zither_ser``
-     - rel_eco_top on r14 with e12's partition (commit 911688a)
+     - rel_eco_top2 on r14v with e12's partition (run at 6de2082)
      - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
-     - not ended when this record was committed: every check but DRC, levels
-       and record had
-       run; it failed slack, clocks, electrical, routing, equiv and rtl with
-       the base top's figures, and LVS on the stale row
-       ``zither_ser-eco:lvs`` (LVS itself passes on r14); frozen (7 of 7),
-       bench (16 of 16), gatesim, coverage, IR and the rest passed
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
+       equiv, rtl, routing, slack, clocks, electrical, levels, record; not
+       applicable: antenna, rebuilt, faults
+
+Earlier release runs of the top, on builds that the flow no longer makes
+as its default or with pending rows since corrected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, build
+     - verdict line
+     - what differs
+   * - rel_top3 on r14v (run at b58fcd5)
+     - SIGNOFF FAIL zither_ser (not signed off): 21 passed; failed: equiv,
+       rtl, routing, drc, lvs, slack, clocks, electrical, record
+     - DRC and LVS pass and fail only on the pending rows of s17, removed
+       at 6de2082; every figure as rel_top4
+   * - rel_top2 on r14, before the threshold swap (run at 911688a)
+     - SIGNOFF FAIL zither_ser (not signed off): 21 passed; failed: equiv,
+       rtl, routing, drc, lvs, slack, clocks, electrical, record
+     - setup -2.6 ps (``desc_ready`` to a clock gate's enable), 311 slew
+       pins; DRC and LVS as rel_top3
+   * - rel_eco_top on r14 with e12's partition (run at 911688a, ended after
+       that commit)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 21 passed; failed:
+       equiv, rtl, routing, drc, lvs, slack, clocks, electrical, levels,
+       record
+     - the base top's misses of rel_top2; DRC (3,584 s) and LVS pass and
+       fail only on the stale ``zither_ser-eco`` rows; frozen 7 of 7, bench
+       16 of 16
 
 What passed
 -----------
@@ -66,11 +94,13 @@ ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
 
-The top's base revision on r14 passes lock, design, size, structure,
+The top's base revision on r14v passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
 simulation, macros, power, exceptions, constraints, sdc, IR, mutants, DRC
-and LVS; the last two fail only on the pending rows of s17 that nothing
-fails under here.
+and LVS, and setup at every corner and mode (+17.3 ps at the slow corner).
+The ECO top passes the same and the frozen check (7 of 7: ports, netlist,
+clock tree, placement, pins, pin order and outline of the base top) and
+the patched top bench (16 of 16).
 
 What is open and why
 --------------------
@@ -92,18 +122,17 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - rel_top2 on r14: setup -2.6 ps (1 endpoint), hold -125.8 ps slow and
-       -78.7 ps fast, port registers 150.6 ps from their mean, 454.6 ps of
-       clock-pin slew (141 pins), 311 slew pins, 8 router markers, 32
-       ``scan_in`` pins. Best figures elsewhere: s15 on r12 E (setup -11.9
-       ps, hold -96.3 and -50.0 ps, 122.6 ps, 3 markers), s17 on r13 (2
-       clock-slew pins, 66 slew pins)
-     - Every class stands in ``signoff/pending`` with its best figure and
-       its cause; runs/zither_ser_route.rst has the attempts. LVS and DRC
-       pass on r14, so the ``zither_ser:lvs`` and ``zither_ser:drc`` rows
-       (s17's shorts and markers) fail this run.
+     - rel_top4 on r14v: hold -125.8 ps slow and -78.7 ps fast, port
+       registers 150.6 ps from their mean, 454.6 ps of clock-pin slew (141
+       pins), 113 slew and 5 capacitance pins, 8 router markers, 32
+       ``scan_in`` pins. Best figures elsewhere: s15 on r12 E (hold -96.3
+       and -50.0 ps, 122.6 ps, 3 markers), s17 on r13 (2 clock-slew pins,
+       66 slew pins)
+     - Every class stands in ``signoff/pending`` with its figure and its
+       cause; runs/zither_ser_route.rst has the attempts. Setup is met
+       since the threshold swap (r14v).
    * - ECO top
-     - rel_eco_top on r14: the base top's misses, and the ECO partition's
+     - rel_eco_top2 on r14v: the base top's misses, and the ECO partition's
        run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 
@@ -112,6 +141,6 @@ the cell limit alone. Neither revision of the top is signed off.
 
 Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
 partition folders (11 of 11 files each) and ``make handoff-check-bad``
-saw the listing reject its spoiled copy. ``make handoff-base-zither_ser
-handoff-eco-zither_ser`` built both top folders from r14 (11 of 11 files
-each), and ``make handoff-check`` lists all four folders complete.
+saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14v (11 of 11 files
+each), and ``make handoff-check`` lists all four folders complete (44
+files).

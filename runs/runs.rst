@@ -701,11 +701,41 @@ Liberty, so all of them are estimates.
      - release.rst
    * - r14
      - zither_ser
-     - r13's flow rebuilt on a new machine on b9's views, through the first detailed route
-     - +23.8 (global route)
+     - r13's flow rebuilt on a new machine on b9's views, through the first detailed route, finished without the repair stage
+     - +23.8 (global route); +13.5 extracted
      - 0
-     - -62.6 ps fast (global route)
+     - -62.6 ps fast (global route); -75.9 ps fast, -125.8 ps slow extracted
      - as r13
-     - stopped for time at 10 markers after 58 passes
+     - 8 markers after 11,372 s
      - figures up to global route equal to r13's
      - zither_ser_route.rst
+   * - rel_top2, rel_eco_top
+     - zither_ser, both revisions
+     - release runs on r14
+     - -2.6 (1 endpoint)
+     - -2.6
+     - -125.8 ps slow, -78.7 ps fast
+     - routed
+     - 8 markers; DRC and LVS pass (failing only on stale pending rows)
+     - SIGNOFF FAIL, 21 passed (both)
+     - zither_ser_route.rst, release.rst
+   * - r14v
+     - zither_ser
+     - threshold swap on r14's routed database (193 swaps on 126 cells, no wire changed), finished
+     - +33.5 (flow, extracted)
+     - 0
+     - -75.9 ps fast, -125.8 ps slow, unchanged
+     - routed
+     - 8 markers, as r14; slew 113 pins (311 before)
+     - same layout as r14
+     - zither_ser_route.rst
+   * - rel_top3, rel_top4, rel_eco_top2
+     - zither_ser, both revisions
+     - release runs on r14v
+     - +17.3
+     - 0
+     - -125.8 ps slow, -78.7 ps fast
+     - routed
+     - 8 markers; DRC and LVS pass
+     - rel_top4 and rel_eco_top2: SIGNOFF FAIL, 23 passed; rel_top3: 21 passed (DRC and LVS failing on stale rows)
+     - zither_ser_route.rst, release.rst
