@@ -530,6 +530,33 @@ report without the line of ``u_bank5``. It took 4 min 50 s::
     FLAT TIMING FAIL: no hold line for u_bank5 in tests/cases/flat_sections_bad/shift.fast.rpt
     flat-timing-bad: the report check rejected the missing line
 
+The project's checks on r14v
+----------------------------
+
+On the release build r14v (the top with its threshold swap, b9's
+partition), with the sign-off outputs of rel_bank and rel_top4:
+
+- ``make top-check``: ``check_top: all targets met`` (SLVT 15.4% of 22,078
+  cells against at most 35%; layers up to M7).
+- ``make scan-sim-top`` on the final databases: ``SCAN SHIFT PASS: 37
+  chains``, 4,438 scan flops, all on chains, 32 block chains passed (608 s
+  of simulation).
+- ``make ir-split``: ``IR SPLIT PASS`` (VSS at the top 1.8653% of 2.0%,
+  together 2.7676% of 3.0%).
+- ``make flat-timing``: FAIL, on the top's hold misses, which sign-off
+  reports too::
+
+    FLAT TIMING FAIL: func slow setup worst 17.3 ps (top 17.3 ps, inside the partitions 135.1 ps), hold worst -125.8 ps (top -125.8 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: func fast hold worst -78.7 ps (top -78.7 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift slow setup worst 651.6 ps (top 651.6 ps, inside the partitions 8885.1 ps), hold worst -57.9 ps (top -57.9 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift fast hold worst -40.5 ps (top -40.5 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+
+  Flat setup and functional hold equal sign-off's (+17.3, -125.8 and
+  -78.7 ps). Shift-mode hold reads 5.9 ps (slow) and 2.0 ps (fast) worse
+  flat than in sign-off's run with the partition's views (-52.0 and -38.5
+  ps); the cause was not traced. Inside the partitions, hold is +4.1 ps at
+  the fast corner, against +4.7 ps for the partition alone.
+
 Not checked
 -----------
 

@@ -97,6 +97,10 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   `SDFHx1` registers that are already SLVT or held by its 20 ps hold
   guard, wire buffers already SLVT, and `ring_clk`'s root wire, which
   needs a buffer and so a new route.
+- The project's own checks on r14v: `make top-check`, the scan shift
+  simulation and the IR split pass; flat timing fails on the top's hold
+  misses, and its shift-mode hold reads 2.0 to 5.9 ps worse than sign-off's
+  for a cause not traced (runs/checks.rst).
 - Top routing: the first route's 8 markers are spacing to a partition's
   obstruction on M2 and M4 (rel_top4). The rows stop 1.08 um from each
   partition; no routing keep-out along the partitions' edges was tried.
