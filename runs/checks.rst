@@ -554,8 +554,17 @@ partition), with the sign-off outputs of rel_bank and rel_top4:
   Flat setup and functional hold equal sign-off's (+17.3, -125.8 and
   -78.7 ps). Shift-mode hold reads 5.9 ps (slow) and 2.0 ps (fast) worse
   flat than in sign-off's run with the partition's views (-52.0 and -38.5
-  ps); the cause was not traced. Inside the partitions, hold is +4.1 ps at
-  the fast corner, against +4.7 ps for the partition alone.
+  ps). The flat worst paths start inside a partition and end on a top
+  register: ``u_bank5/u_remap/lk_ptr[16]_reg`` to
+  ``u_remap_lookup/remap_rsp_ptr[236]_reg/D`` at the slow corner reads
+  -57.9 ps flat and -46.1 ps in rel_top4's shift-mode report, and
+  ``u_bank3/u_remap/lk_ptr[2]_reg`` to ``remap_rsp_ptr[134]_reg/D`` at the
+  fast corner -40.5 ps flat and -35.8 ps there. So the difference is the
+  partition's Liberty view, which is optimistic on hold at its outputs by
+  11.8 ps (slow) and 4.7 ps (fast) on these paths, more than the 6.1 ps
+  seen before; a hold fix at the top must take its figures from flat
+  timing. Inside the partitions, hold is +4.1 ps at the fast corner,
+  against +4.7 ps for the partition alone.
 
 Not checked
 -----------
