@@ -173,13 +173,19 @@ TOP_REPAIR_HOLD_DELAY_CELLS ?= 1
 # passes of the repair's detailed route; 0 leaves the router's default (64)
 TOP_REPAIR_ROUTE_PASSES ?= 20
 TOP_REPAIR_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/clock_leaves.tcl \
+  $(TOP_FLOW)/clock_wire.tcl \
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) $(TOP_BANK_LIB_SLOW) \
   constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
 TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(TOP_REPAIR_HOLD_DELAY_CELLS) $(TOP_REPAIR_ROUTE_PASSES) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
 TOP_VT_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/vt.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_VT_SETTINGS = $(TOP_VT) $(TOP_VT_SETUP_MARGIN_PS) $(TOP_VT_HOLD_GUARD_PS)
-TOP_FINISH_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
+TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.tcl $(TOP_FLOW)/clock_wire.tcl $(TOP_FLOW)/clock_units.tcl \
+  $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_COMMON) \
+  constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
+TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
+  $(TOP_ROUTE_ITERATIONS)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ALLOW_CONGESTION) $(TOP_ROUTE_REPAIR)
@@ -215,7 +221,9 @@ $(TOP_BUILD)/stamps/repair: $(TOP_BUILD)/8_route.odb FORCE
 	$(call top_stamp,REPAIR)
 $(TOP_BUILD)/stamps/vt: $(TOP_BUILD)/8_repair.odb FORCE
 	$(call top_stamp,VT)
-$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_vt.odb FORCE
+$(TOP_BUILD)/stamps/drv: $(TOP_BUILD)/8_vt.odb FORCE
+	$(call top_stamp,DRV)
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_drv.odb FORCE
 	$(call top_stamp,FINISH)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -282,6 +290,32 @@ $(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/vt
 	  $(top_openroad) $(TOP_FLOW)/vt.tcl)
 	@grep -v '^  ' $(TOP_BUILD)/reports/vt.rpt | grep -v '^reason'
 
+# Design-rule repair on the routed database (drv.tcl): ring_clk's root wire
+# gets a buffer every 120 um, repair_design mends signal slew and
+# capacitance, and every unchanged cell is held in place. The nets with a
+# pin on a new, resized or moved cell and those at the first route's markers
+# get guides from a whole global route, every other net keeps its first
+# route's guides, and the detailed router routes every net again in them
+# (8_drv_grt.odb, 8_drv_route.odb; reports drv.rpt and drv_route_*).
+# TOP_DRV=0 passes 8_vt.odb on.
+TOP_DRV ?= 1
+# passes of the stage's detailed route; 0 leaves the router's default (64)
+TOP_DRV_ROUTE_PASSES ?= 20
+# 1 keeps the wires of the untouched nets; 0 (the default) removes them after
+# the guides are set, and every net is routed again in detail
+TOP_DRV_KEEP_WIRES ?= 0
+ifeq ($(TOP_DRV),1)
+$(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
+	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
+	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
+	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	$(call top_run,8_drv,env DRV_STEP=report DRV_INPUT=$(TOP_BUILD)/8_drv_route.odb $(top_openroad) $(TOP_FLOW)/drv.tcl)
+	@grep -v '^  ' $(TOP_BUILD)/reports/drv.rpt | grep -v '^nets touched'
+else
+$(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
+	cp $(TOP_BUILD)/8_vt.odb $@
+endif
+
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
 # the partition's own.
 TOP_EMPTY_MACROS = fakeram_256x64|fakeram7_256x32|fakeregfile_64x64
@@ -307,12 +341,13 @@ $(TOP_BUILD)/8_route_judge.odb: $(TOP_BUILD)/stamps/route
 	  ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) ROUTE_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
 	  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(top_openroad) $(TOP_FLOW)/route.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-judge top-repair top-vt top-finish top-gds
+.PHONY: top-cts top-grt top-route top-route-judge top-repair top-vt top-drv top-finish top-gds
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route-judge: $(TOP_BUILD)/8_route_judge.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/8_route.odb
 top-repair: $(TOP_BUILD)/8_repair.odb
 top-vt: $(TOP_BUILD)/8_vt.odb
+top-drv: $(TOP_BUILD)/8_drv.odb
 top-finish: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds
