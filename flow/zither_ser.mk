@@ -181,9 +181,10 @@ TOP_VT_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/v
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_VT_SETTINGS = $(TOP_VT) $(TOP_VT_SETUP_MARGIN_PS) $(TOP_VT_HOLD_GUARD_PS)
 TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.tcl $(TOP_FLOW)/clock_wire.tcl $(TOP_FLOW)/clock_units.tcl \
+  $(TOP_FLOW)/clock_leaves.tcl \
   $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
-TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
+TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
   $(TOP_ROUTE_ITERATIONS)
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
@@ -290,8 +291,10 @@ $(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/vt
 	  $(top_openroad) $(TOP_FLOW)/vt.tcl)
 	@grep -v '^  ' $(TOP_BUILD)/reports/vt.rpt | grep -v '^reason'
 
-# Design-rule repair on the routed database (drv.tcl): ring_clk's root wire
-# gets a buffer every 120 um, repair_design mends signal slew and
+# Design-rule repair on the routed database (drv.tcl): weak clock gates may
+# take ICGx3 and long clock leaves may be split by their routed slew (both
+# off by default), ring_clk's root wire gets a buffer every 120 um,
+# repair_design mends signal slew and
 # capacitance, and every unchanged cell is held in place. The nets with a
 # pin on a new, resized or moved cell and those at the first route's markers
 # get guides from a whole global route, every other net keeps its first
@@ -304,9 +307,18 @@ TOP_DRV_ROUTE_PASSES ?= 20
 # 1 keeps the wires of the untouched nets; 0 (the default) removes them after
 # the guides are set, and every net is routed again in detail
 TOP_DRV_KEEP_WIRES ?= 0
+# clock leaves with a register clock pin over this slew (ps, slow corner) are
+# split, and clock gates whose output slew (ps, slow corner) is over
+# TOP_DRV_GATE_SLEW_PS take ICGx3; 0 changes none. At 60 and 150 (run r14e:
+# 33 leaves split, 3 gates resized) the clock-pin slew fell from 434.9 ps on
+# 148 pins to 179.4 ps on 2 and the markers from 6 to 4, but hold at the
+# slow corner fell from -125.2 to -188.0 ps, so both are off by default and
+# the release build is r14d (runs/zither_ser_route.rst).
+TOP_DRV_LEAF_SLEW_PS ?= 0
+TOP_DRV_GATE_SLEW_PS ?= 0
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
-	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
+	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
 	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_drv,env DRV_STEP=report DRV_INPUT=$(TOP_BUILD)/8_drv_route.odb $(top_openroad) $(TOP_FLOW)/drv.tcl)

@@ -578,3 +578,41 @@ power-up sequence, with ``rst_n`` released 0.43 ns before ``ring_rst_n``.
 Resets during traffic are left to the testbench, which starts from random
 known values rather than unknown ones. The partition's timing after the fix
 was seen only at placement.
+
+The project's checks on r14d
+----------------------------
+
+On r14d (the top after its design-rule stage, b9's partition), with the
+sign-off outputs of rel_bank and rel_top5:
+
+- ``make top-check TOP_CHECK_DB=build/zither_ser/9_final.odb``:
+  ``check_top: all targets met`` (SLVT 12.7% of 28,725 cells of the final
+  database against at most 35%; layers up to M7).
+- ``make scan-sim-top`` on the final databases: ``SCAN SHIFT PASS: 37
+  chains``, 4,438 scan flops, all on chains, 32 block chains passed (934 s
+  of simulation). The stage's buffers on scan hops shift as they should.
+- ``make ir-split``: ``IR SPLIT PASS`` (VSS at the top 1.8657% of 2.0%,
+  together 2.7680% of 3.0%).
+- ``make flat-timing``: FAIL, on the top's hold misses::
+
+    FLAT TIMING FAIL: func slow setup worst 10.2 ps (top 10.2 ps, inside the partitions 135.1 ps), hold worst -125.2 ps (top -125.2 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: func fast hold worst -89.7 ps (top -89.7 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift slow setup worst 648.5 ps (top 648.5 ps, inside the partitions 8885.1 ps), hold worst -53.8 ps (top -53.8 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift fast hold worst -37.9 ps (top -37.9 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+
+  Setup and functional hold equal sign-off's (+10.2, -125.2 and -89.7 ps);
+  shift-mode hold reads 2.0 ps (slow) and 2.5 ps (fast) worse flat than in
+  rel_top5 (-51.8 and -35.4 ps).
+
+The first ``make scan-sim-top`` and ``make top-check`` of this build were
+started without the partition's views and GDS on the command line
+(``TOP_BANK_VIEWS``, ``TOP_BANK_GDS``). Since the final database is their
+prerequisite, make redid the top's stages from synthesis on the stand-in
+views until it was stopped, and redid the finish stage. The stages up to
+global route were put back from a copy of the build folder taken before
+(the same files, and make then redid nothing up to 8_drv.odb), and the
+finish stage was run again with the right settings. Both release runs had
+copied their inputs before. The scan simulation above was run afterwards
+with the views named, and the floorplan check above again afterwards on a
+copy of the final database (``scripts/check_top.tcl`` with ``CHECK_DB``
+set), with the same lines.

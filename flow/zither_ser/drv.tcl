@@ -1,14 +1,19 @@
 # zither_ser design-rule repair on the routed database
 #
-# After the threshold swap (vt.tcl) the first route still breaks two design
+# After the threshold swap (vt.tcl) the first route still breaks design
 # rules that a faster flavour of the same cell cannot mend:
 # - ring_clk's root wire: the last buffer of the wire from the pin drives
-#   the tree's root buffer (clkbuf_0_ring_clk) from the L's vertical arm,
-#   and its slew there (0.647 ns at the slow corner in rel_top4) is passed
-#   down to the ring bridge's leaf, whose clock pins stand at up to 455 ps
-#   at the typical corner against 60 (141 pins). The wire gets a BUFx16f
-#   every 120 um along a path inside the L (clock_wire.tcl), as r13's
-#   repair stage did, which took the clock-pin slew to 162 ps on 2 pins.
+#   the tree's root buffer (clkbuf_0_ring_clk) over 530 um from the L's
+#   vertical arm, 0.647 ns of slew at the slow corner in rel_top4. The wire
+#   gets a BUFx16f every 120 um along a path inside the L (clock_wire.tcl,
+#   the procedure of r13's repair stage).
+# - clock-pin slew: with the root wire buffered (run r14d) the ring bridge's
+#   clock pins still read 435 ps at the typical corner, since leaf buffers
+#   drive sinks up to 143 ps of wire away and an ICGx1 drives the bridge's
+#   tree. With DRV_GATE_SLEW_PS and DRV_LEAF_SLEW_PS set, weak clock gates
+#   take ICGx3 and long clock leaves are split by their routed slew
+#   (clock_leaves.tcl), as in r13's repair stage. Run r14e did so; hold at
+#   the slow corner then fell by 63 ps, so both are off by default.
 # - signal slew and capacitance: nets whose driver is too weak for the wire,
 #   mostly scan hops from SDFHx1 registers, get buffers or larger drivers
 #   (repair_design, scan controls free, 10% margins).
@@ -120,6 +125,62 @@ set net_terms_before {}
 foreach net [$block getNets] {
   dict set net_terms_before [$net getName] [net_terms_of $net]
 }
+
+# Clock gates: with DRV_GATE_SLEW_PS over 0, a gate whose output slew is
+# over it at the slow corner takes ICGx3, as in the repair stage (150 ps
+# there). rel_top5 read 148 ps at the fast corner at the GCLK of
+# u_ring_bridge/_1202_ (ICGx1), whose tree feeds the ring bridge's input
+# registers. 0 resizes none.
+set gate_slew_limit [expr {[info exists ::env(DRV_GATE_SLEW_PS)] ? $::env(DRV_GATE_SLEW_PS) : 0}]
+set resized_gates {}
+foreach inst [$block getInsts] {
+  if {$gate_slew_limit <= 0} break
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} $master -> flavor]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set slew [get_property [get_pins $name/GCLK] slew_max]
+  if {$slew > $gate_slew_limit} {
+    replace_cell [get_cells $name] ICGx3_ASAP7_75t_$flavor
+    lappend resized_gates [format "%s (%.0f ps)" $name $slew]
+  }
+}
+set handle [open $report a]
+puts $handle "clock gates resized to ICGx3: [llength $resized_gates] [join $resized_gates {, }]"
+close $handle
+
+# Long clock leaves (clock_leaves.tcl): a leaf with a register clock pin over
+# DRV_LEAF_SLEW_PS of slew at the slow corner on the routed parasitics is
+# split in two, and each half again while its sinks span more than 50 um.
+# rel_top5 read 435 ps at the typical corner on u_ring_bridge/in_word[13]_reg,
+# 143 ps of wire delay from its leaf buffer, which drives 10 sinks and
+# 65 fF; 148 clock pins were over the typical corner's 60 ps. 0 splits none.
+source $::env(TOP_FLOW)/clock_leaves.tcl
+set leaf_slew_limit [expr {[info exists ::env(DRV_LEAF_SLEW_PS)] ? $::env(DRV_LEAF_SLEW_PS) : 0}]
+set split_drivers {}
+if {$leaf_slew_limit > 0} {
+  set leaf_names {}
+  foreach driver [leaf_drivers] {
+    dict set leaf_names [$driver getName] $driver
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $leaf_slew_limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $leaf_names [[$iterm getInst] getName]]} {
+        dict set split_drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+set leaf_buffers 0
+dict for {name driver} $split_drivers {
+  incr leaf_buffers [split_leaf $driver 50.0 1]
+}
+set handle [open $report a]
+puts $handle [format "clock leaves over %s ps of slew split: %d, with %d buffers added" \
+  $leaf_slew_limit [dict size $split_drivers] $leaf_buffers]
+close $handle
 
 # ring_clk's root wire
 set ring_root [$block findInst clkbuf_0_ring_clk]
