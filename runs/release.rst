@@ -5,9 +5,10 @@ Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
-stand in ``signoff/pending``; the top judged is r14v, the first route
+stand in ``signoff/pending``; the top judged is r14d, the first route
 rebuilt at commit a48fbc4's flow (r14) with the threshold swap of commit
-8094aff, which is the committed flow's default (the repair stage is off).
+8094aff (r14v) and the design-rule stage of commit de4e30e, which the
+committed flow's defaults rebuild (the repair stage is off).
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
@@ -39,14 +40,14 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - rel_top4 on r14v: r14's first route with the threshold swap (build at
-       8094aff, run at 6de2082)
+     - rel_top5 on r14d: r14v with the design-rule stage (build and run at
+       de4e30e; the folder renamed ``rel_top5`` after the run)
      - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
      - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
        rtl, routing, slack, clocks, electrical, record; not applicable:
        frozen, antenna, rebuilt, faults
    * - ECO, ``zither_ser``
-     - rel_eco_top2 on r14v with e12's partition (run at 6de2082)
+     - rel_eco_top3 on r14d with e12's partition (run at de4e30e)
      - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
      - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
        equiv, rtl, routing, slack, clocks, electrical, levels, record; not
@@ -61,6 +62,16 @@ as its default or with pending rows since corrected:
    * - run, build
      - verdict line
      - what differs
+   * - rel_top4 on r14v (run at 6de2082)
+     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
+       rtl, routing, slack, clocks, electrical, record
+     - before the design-rule stage: setup +17.3 ps, hold -125.8 ps slow
+       and -78.7 ps fast, 113 slew and 5 capacitance pins, clock-pin slew
+       454.6 ps on 141 pins, 8 router markers
+   * - rel_eco_top2 on r14v (run at 6de2082)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
+       equiv, rtl, routing, slack, clocks, electrical, levels, record
+     - the base top's misses of rel_top4; frozen 7 of 7, bench 16 of 16
    * - rel_top3 on r14v (run at b58fcd5)
      - SIGNOFF FAIL zither_ser (not signed off): 21 passed; failed: equiv,
        rtl, routing, drc, lvs, slack, clocks, electrical, record
@@ -94,10 +105,11 @@ ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
 
-The top's base revision on r14v passes lock, design, size, structure,
+The top's base revision on r14d passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
 simulation, macros, power, exceptions, constraints, sdc, IR, mutants, DRC
-and LVS, and setup at every corner and mode (+17.3 ps at the slow corner).
+(3,394 s) and LVS, setup at every corner and mode (+10.2 ps at the slow
+corner) and capacitance.
 The ECO top passes the same and the frozen check (7 of 7: ports, netlist,
 clock tree, placement, pins, pin order and outline of the base top) and
 the patched top bench (16 of 16).
@@ -122,17 +134,18 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - rel_top4 on r14v: hold -125.8 ps slow and -78.7 ps fast, port
-       registers 150.6 ps from their mean, 454.6 ps of clock-pin slew (141
-       pins), 113 slew and 5 capacitance pins, 8 router markers, 32
-       ``scan_in`` pins. Best figures elsewhere: s15 on r12 E (hold -96.3
-       and -50.0 ps, 122.6 ps, 3 markers), s17 on r13 (2 clock-slew pins,
-       66 slew pins)
+     - rel_top5 on r14d: hold -125.2 ps slow and -89.7 ps fast, port
+       registers 149.3 ps from their mean, 434.9 ps of clock-pin slew (148
+       pins), 13 slew pins, 6 router markers, 32 ``scan_in`` pins. Best
+       figures elsewhere: s15 on r12 E (hold -96.3 and -50.0 ps, 122.6 ps,
+       3 markers), s17 on r13 (162 ps of clock-pin slew on 2 pins), r14e
+       (179.4 ps on 2 pins, 9 slew pins, 4 markers, but hold -188.0 ps
+       slow; partial run)
      - Every class stands in ``signoff/pending`` with its figure and its
        cause; runs/zither_ser_route.rst has the attempts. Setup is met
        since the threshold swap (r14v).
    * - ECO top
-     - rel_eco_top2 on r14v: the base top's misses, and the ECO partition's
+     - rel_eco_top3 on r14d: the base top's misses, and the ECO partition's
        run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 

@@ -739,3 +739,33 @@ Liberty, so all of them are estimates.
      - 8 markers; DRC and LVS pass
      - rel_top4 and rel_eco_top2: SIGNOFF FAIL, 23 passed; rel_top3: 21 passed (DRC and LVS failing on stale rows)
      - zither_ser_route.rst, release.rst
+   * - r14d
+     - zither_ser
+     - design-rule stage on r14v's database (``drv.tcl``: ``ring_clk`` root wire buffered, ``repair_design``, 166 cells added, every net routed again in its guides; a first try with the untouched wires kept stood at about 4,950 markers), finished
+     - +28.8 (flow, extracted)
+     - 0
+     - -75.3 ps fast, -125.2 ps slow
+     - routed
+     - 6 markers after 4,515 s; slew 13 pins, capacitance 0
+     - same placement as r14
+     - zither_ser_route.rst
+   * - rel_top5, rel_eco_top3
+     - zither_ser, both revisions
+     - release runs on r14d
+     - +10.2
+     - 0
+     - -125.2 ps slow, -89.7 ps fast
+     - routed
+     - 6 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 23 passed (both)
+     - zither_ser_route.rst, release.rst
+   * - r14e
+     - zither_ser
+     - r14d's stage with 3 clock gates resized and 33 leaves split (settings off by default since)
+     - +16.2 (sign-off, partial run)
+     - 0
+     - -88.2 ps fast, -188.0 ps slow
+     - routed
+     - 4 markers; clock-pin slew 179.4 ps on 2 pins
+     - same placement as r14
+     - zither_ser_route.rst

@@ -13,8 +13,9 @@ boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r14, its first route (8 router markers); r14v,
-the same layout with a threshold swap, looks the same. The specification is
+The top as routed in run r14d, the release build: r14's first route with
+a threshold swap (r14v) and the design-rule stage, which routed every net
+again (6 router markers). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, chip
 integration is in `doc/integration.rst`, and the run history is in `runs/`
 (table in `runs/runs.rst`).
@@ -24,9 +25,10 @@ integration is in `doc/integration.rst`, and the run history is in `runs/`
 Neither revision is signed off. The partitions' figures come from runs
 made on a new machine from an empty build folder at commits a48fbc4 to
 9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank), the top's release
-runs at 6de2082 (r14v: rel_top4, rel_eco_top2; rel_top3 at b58fcd5), and
-the best earlier top figures from the runs that they name (s15 at 4263da5,
-s17 at 1094f81):
+runs at de4e30e (r14d: rel_top5, rel_eco_top3), the trial r14e at bc2a9fe's
+flow with its two clock settings on (a partial run), and the best earlier
+top figures from the runs that they name (s15 at 4263da5, s17 at 1094f81,
+rel_top4 at 6de2082):
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
   run say SIGNOFF PASS (s18 and rel_bank on b9, which rebuilt b7 and b8
@@ -34,13 +36,16 @@ s17 at 1094f81):
 - **Base, `zither_ser`: open.** The committed flow builds the top's first
   route (r14, which repeats r13's first route figure for figure) and then
   swaps the threshold flavour of weak drivers and of cells on setup-critical
-  paths, which keeps every wire (r14v, `flow/zither_ser/vt.tcl`). The
-  repair stage of r13 is off by default, since its second route broke
-  setup (-323.2 ps), DRC and LVS (s17). The release runs on r14v (rel_top3,
-  rel_top4) meet setup (+17.3 ps) and pass DRC and LVS, and fail on hold
-  (-125.8 ps slow, -78.7 ps fast), the port registers' clock spread (150.6
-  ps) and clock-pin slew (454.6 ps, 141 pins), 113 signal-slew and 5
-  capacitance pins, 8 router markers at the partitions' obstruction and
+  paths, which keeps every wire (r14v, `flow/zither_ser/vt.tcl`), and
+  then buffers `ring_clk`'s root wire, mends signal slew and capacitance
+  with every other cell held, and routes every net again in its first
+  route's guides (r14d, `flow/zither_ser/drv.tcl`). The repair stage of
+  r13 is off by default, since its second route broke setup (-323.2 ps),
+  DRC and LVS (s17). The release run on r14d (rel_top5) meets setup
+  (+10.2 ps) and capacitance and passes DRC and LVS, and fails on hold
+  (-125.2 ps slow, -89.7 ps fast), the port registers' clock spread (149.3
+  ps) and clock-pin slew (434.9 ps, 148 pins), 13 signal-slew pins, 6
+  router markers at the edge of the obstruction over the L's notch and
   equivalence (32 partition `scan_in` pins).
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
@@ -50,7 +55,7 @@ s17 at 1094f81):
   Setup is +22.3 ps, hold +3.7 ps, equivalence to the patched RTL passes.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS. Its
-  release run rel_eco_top2 on r14v passes the frozen check (7 of 7) and the
+  release run rel_eco_top3 on r14d passes the frozen check (7 of 7) and the
   patched top bench, and fails with the base top's misses and the ECO
   partition's run, which is not signed off; these stand in
   `signoff/pending` as `zither_ser-eco` rows.
@@ -59,17 +64,17 @@ Release 1.0 is recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13; rel_top4 on r14v) | ECO `ser_bank` | run |
+| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13; rel_top5 on r14d) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints; +17.3 ps (-2.6 ps before the threshold swap, rel_top2) | +22.3 ps | s18; s15, s17, rel_top4; se12 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow; -78.7 ps fast, -125.8 ps slow | +3.7 ps fast | s18, flat on s14 + s15; s15, s17, rel_top4; se12 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 150.6 ps slow | met | s18; s15, s17, rel_top4; se12 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 454.6 ps (141 pins) | met | s18; s15, s17, rel_top4; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 113 (311 before the threshold swap) and 5 capacitance pins | met, every port behind a buffer | s18; s15, s17, rel_top4; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 8 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top4; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints; +10.2 ps (+17.3 ps on r14v, rel_top4; -2.6 ps before the threshold swap, rel_top2) | +22.3 ps | s18; s15, s17, rel_top5; se12 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow; -89.7 ps fast, -125.2 ps slow (-78.7 ps fast on r14v) | +3.7 ps fast | s18, flat on s14 + s15; s15, s17, rel_top5; se12 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 149.3 ps slow | met | s18; s15, s17, rel_top5; se12 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 434.9 ps (148 pins), 179.4 ps (2 pins) on r14e with hold -188.0 ps slow | met | s18; s15, s17, rel_top5, r14e; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 13 slew pins, capacitance met (113 and 5 on r14v) | met, every port behind a buffer | s18; s15, s17, rel_top5; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5; se12 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top4) | passed, final netlist against the patched RTL | s18; s15, s17; se12 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top5) | passed, final netlist against the patched RTL | s18; s15, s17, rel_top5; se12 |
 | ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
 | batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15; `make eco-bench`, se12 |
 | mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se12 |
@@ -82,8 +87,8 @@ Slack rests on the SRAMs' typical-only views.
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Top hold: -125.8 ps slow, -78.7 ps fast on the first route (rel_top4).
-  r13's repair stage reached -56.1 ps slow, but its hold cells found no
+- Top hold: -125.2 ps slow, -89.7 ps fast on r14d (rel_top5); -78.7 ps
+  fast before the design-rule stage (rel_top4). r13's repair stage reached -56.1 ps slow, but its hold cells found no
   free site beside the intake's pins, which the tree stage's hold chains
   fill (1,502 `BUFx2` on the intake's input ports), were legalized up to
   55 um away (setup -323.2 ps), and its second detailed route left 88
@@ -93,18 +98,30 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   was run (runs/zither_ser_route.rst).
 - The threshold swap (r14v) meets setup with a 30 ps margin on the flow's
   own parasitics, set from one endpoint's gap to sign-off (16.1 ps; 16.2 ps
-  after the swap). It leaves 113 slew pins: scan hops driven straight from
-  `SDFHx1` registers that are already SLVT or held by its 20 ps hold
-  guard, wire buffers already SLVT, and `ring_clk`'s root wire, which
-  needs a buffer and so a new route.
-- The project's own checks on r14v: `make top-check`, the scan shift
+  after the swap). The design-rule stage's new route then lost 7.1 ps
+  (+10.2 ps in rel_top5, +28.8 ps in the flow), a gap of 18.6 ps.
+- The design-rule stage routes every net again in its first route's
+  guides: with the other wires kept the router stood at about 4,950
+  markers (r14d, first try), as r13's repair did at about 50,000. The new
+  route moved hold at the fast corner from -78.7 to -89.7 ps (the ring
+  bridge's input ports).
+- Clock-pin slew: buffering `ring_clk`'s root wire (r14d) did not reach the
+  ring bridge's clock pins, which sit on long leaves behind an `ICGx1`.
+  Resizing the weak gates and splitting 33 long leaves (r14e) took the
+  clock-pin slew to 179.4 ps on 2 pins and the markers to 4, but hold at
+  the slow corner to -188.0 ps, so those settings are off by default.
+- The project's own checks on r14d: `make top-check`, the scan shift
   simulation and the IR split pass; flat timing fails on the top's hold
   misses (runs/checks.rst).
-- Top routing: the first route's 8 markers are spacing to a partition's
-  obstruction on M2 and M4 (rel_top4). The rows stop 1.08 um from each
-  partition; no routing keep-out along the partitions' edges was tried.
-- Port budgets rest on taps padded at the slow corner; the spread is 150.6
-  ps on the first route (rel_top4) and was 146.9 ps in s17. A matched tree structure was not attempted.
+- Top routing: the 6 markers of r14d (8 on r14's first route) are all
+  spacing to the edge of the obstruction over the L's notch (x = 76.9 um),
+  not to a partition's, as earlier records said. The arms' vertical
+  traffic passes through the 10.8 um between bank 2 and the notch, whose
+  gcells overflow in the first global route. Routing the marker nets
+  again moved the markers along that edge; a wider channel or less
+  traffic through it was not tried.
+- Port budgets rest on taps padded at the slow corner; the spread is 149.3
+  ps on r14d (rel_top5) and was 146.9 ps in s17. A matched tree structure was not attempted.
 - 225 top registers behind clock gates whose enable `scan_mode` holds low
   get no clock in the shift mode, so their shift paths are timed neither in
   sign-off nor in flat timing (runs/checks.rst).
@@ -152,7 +169,7 @@ failed steps (16 steps passed on a clean clone with an empty HOME at 6a5511b, in
 | `make bank-check` | the floorplan and scan targets held against the placed partition |
 | `make bank-gds`, `make bank-views` | the partition's clock tree, routing, final files and GDS; its routed abstract and timing models for the top |
 | `make bank-views-placed` | views of the placed partition, for CI |
-| `make top-place top-cts top-grt top-route top-repair top-vt top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | the top from synthesis to GDS in `build/zither_ser`; every stage is redone when its inputs' content changes. `top-repair` is the timing repair on the routed database, off unless `TOP_REPAIR=1` (settings `TOP_REPAIR_*` in `flow/zither_ser.mk`); `top-vt` the threshold swap that keeps every wire (`TOP_VT_*`) |
+| `make top-place top-cts top-grt top-route top-repair top-vt top-drv top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | the top from synthesis to GDS in `build/zither_ser`; every stage is redone when its inputs' content changes. `top-repair` is the timing repair on the routed database, off unless `TOP_REPAIR=1` (settings `TOP_REPAIR_*` in `flow/zither_ser.mk`); `top-vt` the threshold swap that keeps every wire (`TOP_VT_*`); `top-drv` the design-rule stage that routes every net again (`TOP_DRV_*`). Any make that reaches the top's databases (the checks on them included) needs the two settings above, or it rebuilds the top on the stand-in views |
 | `make top-picture-final` | the picture of the top's final database |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
 | `make top-check`, `make top-check-bad` | the top's outline vertices, partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
