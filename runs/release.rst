@@ -154,6 +154,6 @@ the cell limit alone. Neither revision of the top is signed off.
 
 Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
 partition folders (11 of 11 files each) and ``make handoff-check-bad``
-saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14v (11 of 11 files
-each), and ``make handoff-check`` lists all four folders complete (44
-files).
+saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14d (11 of 11 files
+each), and its listing check says ``handoff check: all 44 files
+present``.
