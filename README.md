@@ -121,7 +121,12 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   again moved the markers along that edge; a wider channel or less
   traffic through it was not tried.
 - Port budgets rest on taps padded at the slow corner; the spread is 149.3
-  ps on r14d (rel_top5) and was 146.9 ps in s17. A matched tree structure was not attempted.
+  ps on r14d (rel_top5) and was 146.9 ps in s17. Read from rel_top5: the
+  late group is the intake's port registers, behind tap `clk_gate_30`'s 8
+  `BUFx2` pads (about 310 ps) and the intake's gated tree, and the same
+  late clock makes the worst hold path (a scan hop into them, -125.2 ps).
+  Fewer pads on that tap was not tried (runs/zither_ser_route.rst). A
+  matched tree structure was not attempted.
 - 225 top registers behind clock gates whose enable `scan_mode` holds low
   get no clock in the shift mode, so their shift paths are timed neither in
   sign-off nor in flat timing (runs/checks.rst).
