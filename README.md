@@ -164,7 +164,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 6a5511b, in 26 minutes; later commits change records and docs only).
+failed steps (16 steps passed on a clean clone with an empty HOME at bc2a9fe, the last commit that changes the flow, in 21 minutes; later commits change records and docs only).
 
 ## Build
 
