@@ -184,7 +184,7 @@ TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.
   $(TOP_FLOW)/clock_leaves.tcl \
   $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
-TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
+TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_DRV_TAP_TRIM_PS) $(TOP_DRV_HOLD_MARGIN_PS) $(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
   $(TOP_ROUTE_ITERATIONS)
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
@@ -316,9 +316,19 @@ TOP_DRV_KEEP_WIRES ?= 0
 # the release build is r14d (runs/zither_ser_route.rst).
 TOP_DRV_LEAF_SLEW_PS ?= 0
 TOP_DRV_GATE_SLEW_PS ?= 0
+# taps whose registers arrive on average more than this (ps, slow corner,
+# extracted first route) after the mean of clk's registers lose pads from the
+# start of their chain; 0 trims none
+TOP_DRV_TAP_TRIM_PS ?= 0
+# hold repair with this margin (ps) on the extracted first route, hold
+# buffers allowed, setup kept over TOP_DRV_HOLD_SETUP_MARGIN_PS; below 0
+# repairs no hold
+TOP_DRV_HOLD_MARGIN_PS ?= -1
+TOP_DRV_HOLD_SETUP_MARGIN_PS ?= 20
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
-	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
+	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) \
+	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
 	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_drv,env DRV_STEP=report DRV_INPUT=$(TOP_BUILD)/8_drv_route.odb $(top_openroad) $(TOP_FLOW)/drv.tcl)

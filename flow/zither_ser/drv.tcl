@@ -17,6 +17,11 @@
 # - signal slew and capacitance: nets whose driver is too weak for the wire,
 #   mostly scan hops from SDFHx1 registers, get buffers or larger drivers
 #   (repair_design, scan controls free, 10% margins).
+# - late taps (DRV_TAP_TRIM_PS): a tap whose registers arrive well after
+#   the mean of clk's registers loses pads from its chain (below).
+# - hold (DRV_HOLD_MARGIN_PS): register inputs under the hold margins get
+#   chains of hold cells sized here (below), not by repair_timing; r13's
+#   three tries with repair_timing are recorded in runs/zither_ser_route.rst.
 # Only the cells that these edits add or resize move: every other cell is
 # LOCKED while the new cells are legalized. The nets with a pin on a new,
 # resized or moved cell, and the nets at the first route's router markers,
@@ -24,8 +29,6 @@
 # guides that its first route was made in. The detailed router (droute.tcl)
 # then routes every net again in those guides (DRV_KEEP_WIRES=0, the
 # default), since with the other wires kept it did not converge (below).
-# Hold repair is left out: its three tries on r13 are recorded in
-# runs/zither_ser_route.rst.
 #
 # DRV_STEP=edit reads 8_vt.odb with the parasitics of its route
 # (repair.spef, whose wires the swap kept) and writes 8_drv_grt.odb.
@@ -70,6 +73,77 @@ proc net_terms_of {net} {
   lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
+# Input ports' hold budgets. The SDC counts an input's delay from the
+# register clock pin that at_mean_arrival picks: the one nearest the mean
+# arrival at every corner loaded. Sign-off loads one corner at a time and
+# picks the pin nearest that corner's mean; this session loads two and picks
+# one pin for both. For ring_clk, whose registers arrive in two groups, the
+# two picks differ by 288 ps at the fast corner on r14d (in_word[19]_reg at
+# 661.6 ps here, out_word[30]_reg at 373.6 ps in rel_top5), so the ring
+# bridge's inputs met hold here by 198 ps and missed it by 89.7 ps in
+# sign-off. The SDC had also been read before the parasitics, so that it
+# picked on timing without wires. Hold needs of paths from input ports are
+# read against the corner's own pick.
+proc reference_pick {clock {corner ""}} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set best ""
+  set best_off 1e30
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0.0
+    dict for {at time} [dict get $rising $name] {
+      if {$corner ne "" && $at ne $corner} continue
+      set off [expr {max($off, abs($time - [dict get $means $at]))}]
+    }
+    if {$off < $best_off} {
+      set best_off $off
+      set best $pin
+    }
+  }
+  if {$best eq ""} {
+    error "no register clock pin of $clock to count input delays from"
+  }
+  return $best
+}
+proc early_arrival {pin clock corner} {
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+  set key [list $clock $corner rise]
+  if {![dict exists $found $key]} {
+    error "no early $clock arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [dict get $found $key]
+}
+# The shift (ps) of a corner's own pick against this session's
+proc reference_shift {clock corner session_pin} {
+  set own [reference_pick $clock $corner]
+  expr {([early_arrival $session_pin $clock $corner] - [early_arrival $own $clock $corner]) * 1e12}
+}
+
+# Hold need (ps) of each register input under the margin at a corner, of
+# every clock or of the one named; a path from an input port is read
+# against the corner's own reference pin (shifts: clock -> ps)
+proc hold_needs {corner margin {clock ""} {shifts {}}} {
+  set needs {}
+  foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max [expr {($margin + 400.0) * 1e-12}]] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set target [get_name [$path target_clk]]
+    if {$clock ne "" && $target ne $clock} continue
+    set slack [expr {[$path slack] * 1e12}]
+    if {[[get_property $path startpoint] is_top_level_port] && [dict exists $shifts $target]} {
+      set slack [expr {$slack - [dict get $shifts $target]}]
+    }
+    if {$slack < $margin} {
+      dict set needs [get_full_name $pin] [expr {$margin - $slack}]
+    }
+  }
+  return $needs
+}
+
 if {$step eq "report"} {
   read_db $::env(DRV_INPUT)
   set ::clock_tree_built 1
@@ -107,15 +181,51 @@ read_db $build/8_vt.odb
 set block [ord::get_db_block]
 set_placement_padding -global -left 1 -right 1
 set ::clock_tree_built 1
+# The parasitics come before the SDC, whose input delays count from the
+# register clock pin nearest the mean arrival as timed when it is read
+# (below, input ports' hold budgets).
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/repair.spef
+}
 read_constraints $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/repair.spef
-}
 report_line "before, on the first route's extracted parasitics"
+
+# Hold settings (used below). ring_clk's inputs are judged on this timing,
+# before the edits: the root wire's new buffers below get nets without
+# wires in this session, which make ring_clk early here and hid the ring
+# bridge's input misses (-89.7 ps at the fast corner in rel_top5) in the
+# stage's first trial on r14d.
+set hold_margin [expr {[info exists ::env(DRV_HOLD_MARGIN_PS)] ? $::env(DRV_HOLD_MARGIN_PS) : -1}]
+set hold_slow_margin [expr {[info exists ::env(DRV_HOLD_SLOW_MARGIN_PS)] ? $::env(DRV_HOLD_SLOW_MARGIN_PS) : 5}]
+set hold_setup_margin [expr {[info exists ::env(DRV_HOLD_SETUP_MARGIN_PS)] ? $::env(DRV_HOLD_SETUP_MARGIN_PS) : 20}]
+set ring_fast_before {}
+set ring_slow_before {}
+set session_picks {}
+if {$hold_margin >= 0} {
+  foreach clock {clk ring_clk} {
+    set keys [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $keys] != 1} {
+      error "the SDC's reference pin for $clock: [llength $keys] found, one expected"
+    }
+    dict set session_picks $clock $::clock_arrival::chosen([lindex $keys 0])
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set shifts {}
+  foreach clock {clk ring_clk} {
+    dict set shifts $clock [reference_shift $clock fast [dict get $session_picks $clock]]
+  }
+  set ring_fast_before [hold_needs fast $hold_margin ring_clk $shifts]
+  set shifts {}
+  foreach clock {clk ring_clk} {
+    dict set shifts $clock [reference_shift $clock slow [dict get $session_picks $clock]]
+  }
+  set ring_slow_before [hold_needs slow $hold_slow_margin ring_clk $shifts]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
 
 set before {}
 foreach inst [$block getInsts] {
@@ -194,11 +304,184 @@ set handle [open $report a]
 puts $handle [format "ring_clk root wire: %.1f um, %d buffers" $ring_length $ring_count]
 close $handle
 
+# Late taps: with DRV_TAP_TRIM_PS over 0, a tap whose registers arrive on
+# average more than that after the mean of all of clk's registers (slow
+# corner, the first route's extracted parasitics) loses pads from the start
+# of its chain, as many as bring its excess nearest to zero, each pad's
+# delay read from the same timing. The tree stage sized the pads on the
+# placement estimate; in rel_top5 tap clk_gate_30's registers arrived
+# 131 ps after the mean, behind 8 pads of 26 to 58 ps routed against the
+# 18.7 ps that the tree stage learned, and the same late clock made the
+# port registers' spread (149.3 ps) and the worst slow-corner hold paths
+# (into its port registers' scan inputs). Setting the delay of its first
+# four pads to zero in a scratch timing session on rel_top5's parasitics
+# gave a spread of 58.2 ps, hold -51.8 ps (slow) and setup +15.8 ps
+# (runs/zither_ser_route.rst). 0 trims none.
+set trim_limit [expr {[info exists ::env(DRV_TAP_TRIM_PS)] ? $::env(DRV_TAP_TRIM_PS) : 0}]
+set trimmed {}
+if {$trim_limit > 0} {
+  set arrivals [register_arrivals slow]
+  if {![dict size $arrivals]} {
+    error "tap trim: no register arrivals of clk"
+  }
+  set all_mean [mean [dict values $arrivals]]
+  set late_taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clk_(gate|tap|port_tap)_\d+$} $name]} continue
+    set values {}
+    foreach leaf [clock_leaves [[$inst findITerm Y] getNet]] {
+      if {[dict exists $arrivals $leaf]} {
+        lappend values [dict get $arrivals $leaf]
+      }
+    }
+    if {![llength $values]} continue
+    set excess [expr {[mean $values] - $all_mean}]
+    if {$excess > $trim_limit} {
+      lappend late_taps [list $inst $excess [llength $values]]
+    }
+  }
+  foreach entry $late_taps {
+    lassign $entry tap excess count
+    set tap_name [$tap getName]
+    # The chain of pads from the tree to the tap, nearest the tree first
+    set chain {}
+    set current $tap
+    while 1 {
+      set driver [net_driver [[$current findITerm A] getNet]]
+      if {$driver eq "" || ![string match ${tap_name}_pad_* [$driver getName]]} break
+      set chain [linsert $chain 0 $driver]
+      set current $driver
+    }
+    if {![llength $chain]} continue
+    set previous [pin_arrival [[lindex $chain 0] getName]/A slow]
+    set removed_delay 0.0
+    set best_count 0
+    set best_error [expr {abs($excess)}]
+    set delays {}
+    foreach pad $chain {
+      set at [pin_arrival [$pad getName]/Y slow]
+      lappend delays [expr {$at - $previous}]
+      set removed_delay [expr {$removed_delay + $at - $previous}]
+      set previous $at
+      if {abs($excess - $removed_delay) < $best_error} {
+        set best_error [expr {abs($excess - $removed_delay)}]
+        set best_count [llength $delays]
+      }
+    }
+    if {!$best_count} continue
+    set first [lindex $chain 0]
+    set tree_net [[$first findITerm A] getNet]
+    set next_pin [expr {$best_count < [llength $chain] ? [[lindex $chain $best_count] findITerm A] : [$tap findITerm A]}]
+    $next_pin disconnect
+    $next_pin connect $tree_net
+    set taken 0.0
+    foreach pad [lrange $chain 0 [expr {$best_count - 1}]] delay [lrange $delays 0 [expr {$best_count - 1}]] {
+      set out_net [[$pad findITerm Y] getNet]
+      odb::dbInst_destroy $pad
+      if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+        odb::dbNet_destroy $out_net
+      }
+      set taken [expr {$taken + $delay}]
+    }
+    lappend trimmed [format "%s (%d registers, %.1f ps late, %d of %d pads off, %.1f ps)" \
+      $tap_name $count $excess $best_count [llength $chain] $taken]
+  }
+}
+set handle [open $report a]
+puts $handle [format "taps over %s ps late trimmed: %d %s" $trim_limit [llength $trimmed] [join $trimmed {, }]]
+close $handle
+if {[llength $trimmed]} {
+  report_line "after the tap trim (removed pads' wires not counted)"
+}
+
 # Slew and capacitance, with the scan controls free so that the scan hops
 # are judged as in the shift mode
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Hold: with DRV_HOLD_MARGIN_PS of 0 or more, every register input whose
+# hold slack is under the margin at the fast corner, or under
+# DRV_HOLD_SLOW_MARGIN_PS at the slow corner (scan controls free, the first
+# route's extracted parasitics), gets a chain of HB4xp67 hold cells in
+# front of it, as many as the larger need asks at 36 ps a cell (fast) and
+# 73 ps (slow), the Liberty delay at a small load; for ring_clk's inputs the
+# need is the larger of those read before and after the edits (above).
+# A data input keeps its chain only as far as its setup slack (slow corner, scan_en low) stays over
+# DRV_HOLD_SETUP_MARGIN_PS. The flow's extraction read hold 14.4 ps better
+# at the fast corner and setup 18.6 ps better than sign-off on r14d (drv.rpt
+# against rel_top5), which the margins cover. repair_timing -hold was tried
+# first on this session's parasitics: the nets that it cut keep their old
+# extracted parasitics and it added 2,944 cells for 331 endpoints and broke
+# setup (-74.8 ps), so the chains are sized here instead. A hold cell that
+# the legalization below moves more than 10 um from where it was put is
+# taken out again: r13's repair broke setup by 323 ps with such cells
+# (runs/zither_ser_route.rst). Below 0 (the default) hold is not repaired.
+set hold_new {}
+if {$hold_margin >= 0} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set shift_text {}
+  foreach corner {fast slow} {
+    set shifts {}
+    foreach clock {clk ring_clk} {
+      dict set shifts $clock [reference_shift $clock $corner [dict get $session_picks $clock]]
+      lappend shift_text [format "%s %s %.1f ps" $clock $corner [dict get $shifts $clock]]
+    }
+    set ${corner}_needs [hold_needs $corner [expr {$corner eq "fast" ? $hold_margin : $hold_slow_margin}] "" $shifts]
+  }
+  set handle [open $report a]
+  puts $handle "input delays' reference pin, each corner's own against this session's: [join $shift_text {, }]"
+  close $handle
+  foreach {needs ring_before} [list fast_needs $ring_fast_before slow_needs $ring_slow_before] {
+    dict for {name need} $ring_before {
+      if {![dict exists [set $needs] $name] || [dict get [set $needs] $name] < $need} {
+        dict set $needs $name $need
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set pins [lsort -unique [concat [dict keys $fast_needs] [dict keys $slow_needs]]]
+  set plan {}
+  set short_of_setup 0
+  foreach name $pins {
+    set fast_need [expr {[dict exists $fast_needs $name] ? [dict get $fast_needs $name] : 0.0}]
+    set slow_need [expr {[dict exists $slow_needs $name] ? [dict get $slow_needs $name] : 0.0}]
+    set count [expr {max(int(ceil($fast_need / 36.0)), int(ceil($slow_need / 73.0)))}]
+    set pin [get_pins $name]
+    set setup_paths [sta::find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $setup_paths]} {
+      set setup [expr {[[lindex $setup_paths 0] slack] * 1e12}]
+      set fits [expr {max(0, int(floor(($setup - $hold_setup_margin) / 83.0)))}]
+      if {$fits < $count} {
+        set count $fits
+        incr short_of_setup
+      }
+    }
+    if {$count > 0} {
+      dict set plan $name $count
+    }
+  }
+  set hold_index 0
+  dict for {name count} $plan {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set i 0} {$i < $count} {incr i} {
+      incr hold_index
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name drv_hold_$hold_index -net_name drv_hold_net_$hold_index
+      lappend hold_new drv_hold_$hold_index
+    }
+  }
+  set handle [open $report a]
+  puts $handle [format "hold chains (margin %s ps fast, %s ps slow, setup kept over %s ps): %d inputs under the margins (%d fast, %d slow; ring_clk's from before the edits: %d fast, %d slow), %d given chains of %d HB4xp67 cells in all, %d held short by their setup slack" \
+    $hold_margin $hold_slow_margin $hold_setup_margin [llength $pins] [dict size $fast_needs] [dict size $slow_needs] \
+    [dict size $ring_fast_before] [dict size $ring_slow_before] [dict size $plan] [llength $hold_new] $short_of_setup]
+  close $handle
+  report_line "after the hold chains (new nets without wires)"
+}
 
 # Every unchanged cell is held while the new and resized ones are legalized
 set locked {}
@@ -222,6 +505,29 @@ if {[catch {detailed_placement -max_displacement 50} message]} {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# Hold cells moved far from where they were timed are taken out again
+set hold_far {}
+foreach name $hold_new {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $intended $name]} continue
+  lassign [$inst getLocation] x y
+  set place [dict get $intended $name]
+  set moved [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 10.0} {
+    lappend hold_far $name
+  }
+}
+# remove_buffers takes instance names: with no instance, or with objects
+# (whose names it does not find), it removes every buffer of the design
+# (16,252 in this stage's first trial)
+if {[llength $hold_far]} {
+  remove_buffers {*}$hold_far
+}
+if {$hold_margin >= 0} {
+  set handle [open $report a]
+  puts $handle "hold cells moved over 10 um by the legalization and taken out again: [llength $hold_far]"
+  close $handle
 }
 set far 0
 set farthest 0.0

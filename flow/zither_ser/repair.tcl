@@ -374,9 +374,11 @@ if {$hold_replace} {
       lappend replaced $name
     }
   }
-  # remove_buffers with no instance would remove every buffer
+  # remove_buffers takes instance names: with no instance, or with objects
+  # (whose names it does not find), it removes every buffer of the design
+  # (16,252 in a trial of the design-rule stage on r14d)
   if {[llength $replaced]} {
-    remove_buffers [get_cells $replaced]
+    remove_buffers {*}$replaced
   }
   set left 0
   foreach name $replaced {
