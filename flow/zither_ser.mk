@@ -293,9 +293,10 @@ $(TOP_BUILD)/8_vt.odb: $(TOP_BUILD)/stamps/vt
 
 # Design-rule repair on the routed database (drv.tcl): weak clock gates may
 # take ICGx3 and long clock leaves may be split by their routed slew (both
-# off by default), ring_clk's root wire gets a buffer every 120 um,
-# repair_design mends signal slew and
-# capacitance, and every unchanged cell is held in place. The nets with a
+# off by default), ring_clk's root wire gets a buffer every 120 um, late
+# taps lose pads, repair_design mends signal slew and capacitance, register
+# inputs under the hold margins get hold-cell chains, and every unchanged
+# cell is held in place. The nets with a
 # pin on a new, resized or moved cell and those at the first route's markers
 # get guides from a whole global route, every other net keeps its first
 # route's guides, and the detailed router routes every net again in them
@@ -318,12 +319,14 @@ TOP_DRV_LEAF_SLEW_PS ?= 0
 TOP_DRV_GATE_SLEW_PS ?= 0
 # taps whose registers arrive on average more than this (ps, slow corner,
 # extracted first route) after the mean of clk's registers lose pads from the
-# start of their chain; 0 trims none
-TOP_DRV_TAP_TRIM_PS ?= 0
-# hold repair with this margin (ps) on the extracted first route, hold
-# buffers allowed, setup kept over TOP_DRV_HOLD_SETUP_MARGIN_PS; below 0
-# repairs no hold
-TOP_DRV_HOLD_MARGIN_PS ?= -1
+# start of their chain; 0 trims none. 20 in run r14i (5 taps, 10 pads off);
+# r14d had 0.
+TOP_DRV_TAP_TRIM_PS ?= 20
+# register inputs under this hold margin (ps, fast corner; 5 ps at the slow
+# corner) get chains of HB4xp67 hold cells, setup kept over
+# TOP_DRV_HOLD_SETUP_MARGIN_PS; below 0 adds none. 15 in run r14i (233
+# cells); r14d had -1.
+TOP_DRV_HOLD_MARGIN_PS ?= 15
 TOP_DRV_HOLD_SETUP_MARGIN_PS ?= 20
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
