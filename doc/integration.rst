@@ -89,8 +89,9 @@ The places were read from the pin stage of run r12. In the functional mode
 ``scan_en`` and ``scan_mode`` are held low. While ``scan_mode`` is high the
 handshake outputs stay inactive, so the unit takes and offers nothing. The
 scan chains are 36 on ``clk`` and one (``scan_in[36]``) on ``ring_clk``.
-Setup on every port path is met (rel_top5 on r14d); the port registers'
-clock spread is still open (see Open items).
+Setup on every port path is met, and the port registers arrive within
+48.5 ps of the mean clock arrival at the slow corner, 62.5 ps being
+allowed (rel_top6 on r14i).
 
 Clocks
 ------
@@ -285,16 +286,17 @@ layout does.
        their reference register and it needs no other script
 
 The folders at the release commit were built from the partitions of runs
-b9 (base) and e12 (ECO) and from the top of run r14d: r14's first route
+b9 (base) and e12 (ECO) and from the top of run r14i: r14's first route
 with the threshold swap of ``flow/zither_ser/vt.tcl`` and the design-rule
 stage of ``flow/zither_ser/drv.tcl``, which buffers ``ring_clk``'s root
-wire, mends signal slew and capacitance and routes every net again in its
+wire, takes pads off the clock taps that arrive late, mends signal slew
+and capacitance, adds hold-cell chains and routes every net again in its
 first route's guides, without the repair stage. ``make handoff-check``
 lists all 44 files.
 
 The partition's views come from run b9 (a rebuild of b7 and b8 from an
 empty folder, with their figures), whose sign-off run s18 and release run
-rel_bank say SIGNOFF PASS. The top's release run on r14d, rel_top5, is
+rel_bank say SIGNOFF PASS. The top's release run on r14i, rel_top6, is
 SIGNOFF FAIL, so the top is not signed off; its figures are below.
 
 The three SRAM masters ship no layout, so they are empty cells in the GDS,
@@ -333,7 +335,7 @@ partition (run e12): 1,304 cells added and 3 moved against the limit of
 and hold +3.7 ps. Its release run rel_eco_bank fails only on that cell
 limit and on the record that follows from it. The ECO top is the base
 top's layout with the ECO partition's abstract and GDS (``make eco-top``);
-its release run rel_eco_top3 fails with the base top's misses and the ECO
+its release run rel_eco_top4 fails with the base top's misses and the ECO
 partition's unsigned run.
 
 Open items
@@ -349,32 +351,34 @@ each class is there too.
      - figure
      - run
    * - ``zither_ser:slack``
-     - Hold -125.2 ps at the slow corner (344 of 9,882 endpoints), -82.2 ps
-       typical and -89.7 ps fast (531); in the shift mode -51.8 ps slow and
-       -35.4 ps fast. Setup met, +10.2 ps at the slow corner.
-     - rel_top5 on r14d
+     - Hold -12.1 ps at the slow corner (6 of 9,882 endpoints), -11.9 ps
+       typical (6) and -12.6 ps fast (40), worst a ``ring_clk`` scan hop in
+       the ring bridge; in the shift mode the same -12.1 ps slow and -12.6
+       ps fast. Setup met, +24.2 ps at the slow corner.
+     - rel_top6 on r14i
    * - ``zither_ser:clocks``
-     - Port registers 149.3 ps from their mean at the slow corner (62.5
-       allowed, 193 of 729), 103.8 ps typical, 79.6 ps fast. Clock pin slew
-       434.9 ps at the typical corner (60 allowed, 148 of 4,438 pins, worst
-       on the ring bridge's long leaves behind an ``ICGx1``).
-     - rel_top5 on r14d
+     - Clock pin slew 448.2 ps at the typical corner (60 allowed, 131 of
+       4,438 pins, worst on the ring bridge's long leaves behind an
+       ``ICGx1``). The port registers pass: 48.5 ps from their mean at the
+       slow corner, 36.7 ps typical and fast.
+     - rel_top6 on r14i
    * - ``zither_ser:electrical``
-     - 13 pins over the 0.32 ns slew limit at the slow corner, worst a ring
-       bridge register's clock pin (0.446 ns); capacitance met.
-     - rel_top5 on r14d
+     - 24 pins over the 0.32 ns slew limit at the slow corner, worst a ring
+       bridge register's clock pin (0.459 ns); capacitance met.
+     - rel_top6 on r14i
    * - ``zither_ser:routing``
-     - 6 spacing markers of the detailed router where wires meet the
-       obstruction over the L's notch at x = 76.9 um (1 on M2, 5 on M4)
-     - rel_top5 on r14d
+     - 7 markers of the detailed router: 6 where wires meet the obstruction
+       over the L's notch at x = 76.9 um (3 on M2, 3 on M4), 1 on M3 at
+       ``u_bank1``'s edge
+     - rel_top6 on r14i
    * - ``zither_ser:equiv``
      - 32 partition ``scan_in`` pins driven by the top's chain flops rather
        than by the ports as in the synthesized netlist
-     - r9, still so in rel_top5
+     - r9, still so in rel_top6
    * - ``zither_ser:rtl``
-     - the same 32 pins, and with them the next states of 9 intake
+     - the same 32 pins, and with them the next states of 6 intake
        registers undecided
-     - rel_top5 on r14d
+     - rel_top6 on r14i
    * - ``zither_ser:record``
      - no signed-off figures to record yet
      -
@@ -384,4 +388,4 @@ each class is there too.
    * - ``zither_ser-eco:*``
      - the base top's misses above, and the ECO partition's run, which is
        not signed off
-     - rel_eco_top3 on r14d
+     - rel_eco_top4 on r14i

@@ -616,3 +616,19 @@ copied their inputs before. The scan simulation above was run afterwards
 with the views named, and the floorplan check above again afterwards on a
 copy of the final database (``scripts/check_top.tcl`` with ``CHECK_DB``
 set), with the same lines.
+
+The project's checks on r14i
+----------------------------
+
+On r14i (the top after the design-rule stage with its taps trimmed and 233
+hold cells added, b9's partition), with the sign-off outputs of rel_bank
+and rel_top6, every make given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
+
+- ``make top-check TOP_CHECK_DB=build/zither_ser/9_final.odb``:
+  ``check_top: all targets met`` (SLVT 12.6% of 28,948 cells against at
+  most 35%; layers up to M7).
+- ``make scan-sim-top CHECK_TOP_DB=build/zither_ser/9_final.odb
+  CHECK_BANK_DB=build/ser_bank/final.odb``: ``SCAN SHIFT PASS: 37
+  chains``, 4,438 scan flops, all on chains, 32 block chains passed (656 s
+  of simulation). The hold chains that the stage put on scan inputs shift
+  as they should.

@@ -5,10 +5,12 @@ Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
-stand in ``signoff/pending``; the top judged is r14d, the first route
+stand in ``signoff/pending``; the top judged is r14i, the first route
 rebuilt at commit a48fbc4's flow (r14) with the threshold swap of commit
-8094aff (r14v) and the design-rule stage of commit de4e30e, which the
-committed flow's defaults rebuild (the repair stage is off).
+8094aff (r14v) and the design-rule stage of commit dda8e6b with the
+settings that commit c74e028 makes its defaults (late taps trimmed, hold
+chains), which the committed flow's defaults rebuild (the repair stage is
+off).
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
@@ -40,18 +42,16 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - rel_top5 on r14d: r14v with the design-rule stage (build and run at
-       de4e30e; the folder renamed ``rel_top5`` after the run)
+     - rel_top6 on r14i: r14d's stages up to the threshold swap with the
+       design-rule stage run again (build at dda8e6b with c74e028's
+       defaults, run at c74e028; the folder renamed ``rel_top6`` after the
+       run)
      - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
-     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
-       rtl, routing, slack, clocks, electrical, record; not applicable:
-       frozen, antenna, rebuilt, faults
+     - VERDICT_TOP6
    * - ECO, ``zither_ser``
-     - rel_eco_top3 on r14d with e12's partition (run at de4e30e)
+     - rel_eco_top4 on r14i with e12's partition (run at c74e028)
      - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
-     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
-       equiv, rtl, routing, slack, clocks, electrical, levels, record; not
-       applicable: antenna, rebuilt, faults
+     - VERDICT_ECO4
 
 Earlier release runs of the top, on builds that the flow no longer makes
 as its default or with pending rows since corrected:
@@ -62,6 +62,17 @@ as its default or with pending rows since corrected:
    * - run, build
      - verdict line
      - what differs
+   * - rel_top5 on r14d (run at de4e30e)
+     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
+       rtl, routing, slack, clocks, electrical, record
+     - before the taps were trimmed and the hold chains added: setup +10.2
+       ps, hold -125.2 ps slow and -89.7 ps fast, port registers 149.3 ps
+       from their mean, 13 slew pins, clock-pin slew 434.9 ps on 148 pins,
+       6 router markers; DRC (3,394 s) and LVS pass
+   * - rel_eco_top3 on r14d (run at de4e30e)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
+       equiv, rtl, routing, slack, clocks, electrical, levels, record
+     - the base top's misses of rel_top5; frozen 7 of 7, bench 16 of 16
    * - rel_top4 on r14v (run at 6de2082)
      - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
        rtl, routing, slack, clocks, electrical, record
@@ -105,11 +116,12 @@ ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
 
-The top's base revision on r14d passes lock, design, size, structure,
+The top's base revision on r14i passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
-simulation, macros, power, exceptions, constraints, sdc, IR, mutants, DRC
-(3,394 s) and LVS, setup at every corner and mode (+10.2 ps at the slow
-corner) and capacitance.
+simulation, macros, power, exceptions, constraints, sdc, IR, mutants,
+DRC_TEXT and LVS, setup at every corner and mode (+24.2 ps at the slow
+corner), the port registers' window (48.5 ps against 62.5 ps) and
+capacitance.
 The ECO top passes the same and the frozen check (7 of 7: ports, netlist,
 clock tree, placement, pins, pin order and outline of the base top) and
 the patched top bench (16 of 16).
@@ -134,18 +146,18 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - rel_top5 on r14d: hold -125.2 ps slow and -89.7 ps fast, port
-       registers 149.3 ps from their mean, 434.9 ps of clock-pin slew (148
-       pins), 13 slew pins, 6 router markers, 32 ``scan_in`` pins. Best
-       figures elsewhere: s15 on r12 E (hold -96.3 and -50.0 ps, 122.6 ps,
-       3 markers), s17 on r13 (162 ps of clock-pin slew on 2 pins), r14e
-       (179.4 ps on 2 pins, 9 slew pins, 4 markers, but hold -188.0 ps
-       slow; partial run)
+     - rel_top6 on r14i: hold -12.1 ps slow (6 endpoints) and -12.6 ps
+       fast (40), 448.2 ps of clock-pin slew (131 pins), 24 slew pins, 7
+       router markers, 32 ``scan_in`` pins. Best figures elsewhere: r14g
+       (121.0 ps of clock-pin slew on 14 pins, 4 markers; partial run), s17
+       on r13 (162 ps on 2 pins), r14e (179.4 ps on 2 pins, 9 slew pins),
+       s15 on r12 E (3 markers)
      - Every class stands in ``signoff/pending`` with its figure and its
        cause; runs/zither_ser_route.rst has the attempts. Setup is met
-       since the threshold swap (r14v).
+       since the threshold swap (r14v), the port registers' window since
+       the taps were trimmed (r14i).
    * - ECO top
-     - rel_eco_top3 on r14d: the base top's misses, and the ECO partition's
+     - rel_eco_top4 on r14i: the base top's misses, and the ECO partition's
        run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 
@@ -154,6 +166,6 @@ the cell limit alone. Neither revision of the top is signed off.
 
 Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
 partition folders (11 of 11 files each) and ``make handoff-check-bad``
-saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14d (11 of 11 files
+saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14i (11 of 11 files
 each), and its listing check says ``handoff check: all 44 files
 present``.

@@ -769,3 +769,23 @@ Liberty, so all of them are estimates.
      - 4 markers; clock-pin slew 179.4 ps on 2 pins
      - same placement as r14
      - zither_ser_route.rst
+   * - r14f
+     - zither_ser
+     - r14d's stage with late taps trimmed (5 taps, 10 pads) and 184 hold cells, SDC before the parasitics (partial sign-off run r14f_partial)
+     - +26.3 (sign-off, partial run)
+     - 0
+     - -88.8 ps fast (``ring_in_data``), -12.7 ps slow
+     - routed
+     - 7 markers; port registers 49.5 ps (met); clock-pin slew 446.4 ps on 133 pins; 19 slew pins
+     - same placement as r14
+     - zither_ser_route.rst
+   * - r14g
+     - zither_ser
+     - r14f's stage corrected for input budgets, with r14e's clock settings; every net routed again from a new global route by a fault (partial sign-off run r14g_partial)
+     - +28.8 (sign-off, partial run)
+     - 0
+     - -39.2 ps fast, -42.8 ps slow
+     - routed
+     - 4 markers; port registers 66.9 ps slow (4 over); clock-pin slew 121.0 ps on 14 pins; 55 slew pins
+     - same placement as r14
+     - zither_ser_route.rst

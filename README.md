@@ -13,9 +13,10 @@ boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r14d, the release build: r14's first route with
-a threshold swap (r14v) and the design-rule stage, which routed every net
-again (6 router markers). The specification is
+The top as routed in run r14i, the release build: r14's first route with
+a threshold swap (r14v) and the design-rule stage, which trims the late
+clock taps, adds hold-cell chains and routes every net again (7 router
+markers). The specification is
 `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, chip
 integration is in `doc/integration.rst`, and the run history is in `runs/`
 (table in `runs/runs.rst`).
@@ -25,28 +26,31 @@ integration is in `doc/integration.rst`, and the run history is in `runs/`
 Neither revision is signed off. The partitions' figures come from runs
 made on a new machine from an empty build folder at commits a48fbc4 to
 9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank), the top's release
-runs at de4e30e (r14d: rel_top5, rel_eco_top3), the trial r14e at bc2a9fe's
-flow with its two clock settings on (a partial run), and the best earlier
-top figures from the runs that they name (s15 at 4263da5, s17 at 1094f81,
-rel_top4 at 6de2082):
+runs at c74e028 (r14i, built at dda8e6b's flow with the settings that
+c74e028 makes the defaults: rel_top6, rel_eco_top4), the trials r14e to
+r14g (partial runs), and the best earlier top figures from the runs that
+they name (s15 at 4263da5, s17 at 1094f81, rel_top5 at de4e30e):
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
   run say SIGNOFF PASS (s18 and rel_bank on b9, which rebuilt b7 and b8
   with the same figures).
 - **Base, `zither_ser`: open.** The committed flow builds the top's first
-  route (r14, which repeats r13's first route figure for figure) and then
-  swaps the threshold flavour of weak drivers and of cells on setup-critical
-  paths, which keeps every wire (r14v, `flow/zither_ser/vt.tcl`), and
-  then buffers `ring_clk`'s root wire, mends signal slew and capacitance
-  with every other cell held, and routes every net again in its first
-  route's guides (r14d, `flow/zither_ser/drv.tcl`). The repair stage of
-  r13 is off by default, since its second route broke setup (-323.2 ps),
-  DRC and LVS (s17). The release run on r14d (rel_top5) meets setup
-  (+10.2 ps) and capacitance and passes DRC and LVS, and fails on hold
-  (-125.2 ps slow, -89.7 ps fast), the port registers' clock spread (149.3
-  ps) and clock-pin slew (434.9 ps, 148 pins), 13 signal-slew pins, 6
-  router markers at the edge of the obstruction over the L's notch and
-  equivalence (32 partition `scan_in` pins).
+  route (r14, which repeats r13's first route figure for figure), swaps
+  the threshold flavour of weak drivers and of cells on setup-critical
+  paths, which keeps every wire (r14v, `flow/zither_ser/vt.tcl`), and then
+  runs the design-rule stage (`flow/zither_ser/drv.tcl`): it buffers
+  `ring_clk`'s root wire, takes pads off the clock taps that arrive over
+  20 ps after the mean (5 taps, 10 pads; the intake's tap was 131 ps
+  late), mends signal slew and capacitance, gives the register inputs
+  under its hold margins chains of hold cells (233), holds every other
+  cell, and routes every net again in its first route's guides (r14i).
+  The release run on r14i (rel_top6) meets setup (+24.2 ps), the port
+  registers' window (48.5 ps against 62.5) and capacitance, and passes
+  LVS and IR; it fails on hold (-12.1 ps slow, 6 endpoints; -12.6 ps fast,
+  40), clock-pin slew (448.2 ps, 131 pins), 24 signal-slew pins, 7 router
+  markers and equivalence (32 partition `scan_in` pins). On r14d, the
+  release build before, hold was -125.2 and -89.7 ps and the port
+  registers 149.3 ps from their mean (rel_top5).
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
@@ -55,7 +59,7 @@ rel_top4 at 6de2082):
   Setup is +22.3 ps, hold +3.7 ps, equivalence to the patched RTL passes.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS. Its
-  release run rel_eco_top3 on r14d passes the frozen check (7 of 7) and the
+  release run rel_eco_top4 on r14i passes the frozen check (7 of 7) and the
   patched top bench, and fails with the base top's misses and the ECO
   partition's run, which is not signed off; these stand in
   `signoff/pending` as `zither_ser-eco` rows.
@@ -64,17 +68,17 @@ Release 1.0 is recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13; rel_top5 on r14d) | ECO `ser_bank` | run |
+| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; s17 on r13; rel_top5 on r14d; rel_top6 on r14i) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints; +10.2 ps (+17.3 ps on r14v, rel_top4; -2.6 ps before the threshold swap, rel_top2) | +22.3 ps | s18; s15, s17, rel_top5; se12 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow; -89.7 ps fast, -125.2 ps slow (-78.7 ps fast on r14v) | +3.7 ps fast | s18, flat on s14 + s15; s15, s17, rel_top5; se12 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 149.3 ps slow | met | s18; s15, s17, rel_top5; se12 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 434.9 ps (148 pins), 179.4 ps (2 pins) on r14e with hold -188.0 ps slow | met | s18; s15, s17, rel_top5, r14e; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 13 slew pins, capacitance met (113 and 5 on r14v) | met, every port behind a buffer | s18; s15, s17, rel_top5; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; -323.2 ps, 87 endpoints; +10.2 ps; +24.2 ps | +22.3 ps | s18; s15, s17, rel_top5, rel_top6; se12 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -130.3 ps fast, -56.1 ps slow; -89.7 ps fast, -125.2 ps slow; -12.6 ps fast (40 endpoints), -12.1 ps slow (6) | +3.7 ps fast | s18, flat on s14 + s15; s15, s17, rel_top5, rel_top6; se12 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 149.3 ps slow; met, 48.5 ps | met | s18; s15, s17, rel_top5, rel_top6; se12 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 434.9 ps (148 pins); 448.2 ps (131 pins); 179.4 ps (2 pins) on r14e with hold -188.0 ps slow | met | s18; s15, s17, rel_top5, rel_top6, r14e; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 13 slew pins, capacitance met; 24 slew pins, capacitance met | met, every port behind a buffer | s18; s15, s17, rel_top5, rel_top6; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass; 7 markers, DRC_RESULT, LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5, rel_top6; se12 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top5) | passed, final netlist against the patched RTL | s18; s15, s17, rel_top5; se12 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top5, rel_top6) | passed, final netlist against the patched RTL | s18; s15, s17, rel_top5, rel_top6; se12 |
 | ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
 | batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15; `make eco-bench`, se12 |
 | mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se12 |
@@ -87,46 +91,48 @@ Slack rests on the SRAMs' typical-only views.
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Top hold: -125.2 ps slow, -89.7 ps fast on r14d (rel_top5); -78.7 ps
-  fast before the design-rule stage (rel_top4). r13's repair stage reached -56.1 ps slow, but its hold cells found no
-  free site beside the intake's pins, which the tree stage's hold chains
-  fill (1,502 `BUFx2` on the intake's input ports), were legalized up to
-  55 um away (setup -323.2 ps), and its second detailed route left 88
-  markers and 11 shorts (s17). The stage is kept (`TOP_REPAIR=1`) and off
-  by default. Hold cells belong in the tree stage's hold repair, with setup
-  repaired on the global route's parasitics after legalization; neither
-  was run (runs/zither_ser_route.rst).
+- Top hold: -12.1 ps slow (6 endpoints) and -12.6 ps fast (40) on r14i
+  (rel_top6), mostly `ring_clk` scan hops in the ring bridge, from -125.2
+  and -89.7 ps on r14d (rel_top5). The design-rule stage sizes its hold
+  chains on the first route's single extraction; why it read these inputs
+  as over its margins was not traced. Its report step still reads its SDC
+  before its parasitics (below).
+- Every stage of the top's flow but the design-rule stage's edit reads its
+  SDC before its parasitics, so the SDC's input and output delays count
+  from a register clock pin picked on timing without wires. For `ring_clk`,
+  whose registers arrive in two groups, that pin was 288 ps later at the
+  fast corner than sign-off's, and the ring bridge's input misses (-89.7
+  ps) never showed in the flow. The tree stage's hold repair of the input
+  ports (1,502 `BUFx2` on the intake's) was made on such budgets. Fixing
+  the other stages needs a new first route (runs/zither_ser_route.rst).
+- The tree stage sizes its tap pads on the placement estimate and legalizes
+  them apart afterwards: tap `clk_gate_30`'s 8 pads stood 14 to 21 um from
+  it and arrived 131 ps late once routed. The design-rule stage takes the
+  excess off on the routed database; holding the pads beside their tap and
+  balancing again after the repairs is the fix at the tree stage, not yet
+  made.
+- Clock-pin slew: 448.2 ps on 131 pins (rel_top6), on the ring bridge's
+  long leaves behind an `ICGx1`. Resizing the weak gates and splitting 33
+  long leaves in the design-rule stage took it to 179.4 ps on 2 pins (r14e)
+  and 121.0 ps on 14 (r14g), but the split leaves' new nets have no wires
+  in the stage's timing, so its hold chains missed (r14g: 326 hold misses),
+  and the settings stay off.
 - The threshold swap (r14v) meets setup with a 30 ps margin on the flow's
-  own parasitics, set from one endpoint's gap to sign-off (16.1 ps; 16.2 ps
-  after the swap). The design-rule stage's new route then lost 7.1 ps
-  (+10.2 ps in rel_top5, +28.8 ps in the flow), a gap of 18.6 ps.
+  own parasitics; on r14i setup is +24.2 ps in sign-off.
 - The design-rule stage routes every net again in its first route's
   guides: with the other wires kept the router stood at about 4,950
-  markers (r14d, first try), as r13's repair did at about 50,000. The new
-  route moved hold at the fast corner from -78.7 to -89.7 ps (the ring
-  bridge's input ports).
-- Clock-pin slew: buffering `ring_clk`'s root wire (r14d) did not reach the
-  ring bridge's clock pins, which sit on long leaves behind an `ICGx1`.
-  Resizing the weak gates and splitting 33 long leaves (r14e) took the
-  clock-pin slew to 179.4 ps on 2 pins and the markers to 4, but hold at
-  the slow corner to -188.0 ps, so those settings are off by default.
-- The project's own checks on r14d: `make top-check`, the scan shift
-  simulation and the IR split pass; flat timing fails on the top's hold
-  misses (runs/checks.rst).
-- Top routing: the 6 markers of r14d (8 on r14's first route) are all
-  spacing to the edge of the obstruction over the L's notch (x = 76.9 um),
-  not to a partition's, as earlier records said. The arms' vertical
-  traffic passes through the 10.8 um between bank 2 and the notch, whose
-  gcells overflow in the first global route. Routing the marker nets
-  again moved the markers along that edge; a wider channel or less
-  traffic through it was not tried.
-- Port budgets rest on taps padded at the slow corner; the spread is 149.3
-  ps on r14d (rel_top5) and was 146.9 ps in s17. Read from rel_top5: the
-  late group is the intake's port registers, behind tap `clk_gate_30`'s 8
-  `BUFx2` pads (about 310 ps) and the intake's gated tree, and the same
-  late clock makes the worst hold path (a scan hop into them, -125.2 ps).
-  Fewer pads on that tap was not tried (runs/zither_ser_route.rst). A
-  matched tree structure was not attempted.
+  markers (r14d, first try), as r13's repair did at about 50,000. Its
+  detailed route ran at 14 threads for r14i; whether the router repeats at
+  another thread count was not checked.
+- The project's own checks on r14i: `make top-check`, the scan shift
+  simulation (37 chains) and the IR split pass; flat timing FLAT_RESULT
+  (runs/checks.rst).
+- Top routing: 6 of r14i's 7 markers are spacing to the edge of the
+  obstruction over the L's notch (x = 76.9 um), where the arms' vertical
+  traffic passes the 10.8 um between bank 2 and the notch, whose gcells
+  overflow in the first global route; one is on M3 at `u_bank1`'s edge.
+  Routing the marker nets again moved the markers along that edge; a wider
+  channel or less traffic through it was not tried.
 - 225 top registers behind clock gates whose enable `scan_mode` holds low
   get no clock in the shift mode, so their shift paths are timed neither in
   sign-off nor in flat timing (runs/checks.rst).
@@ -151,8 +157,10 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - `make signoff` from a clean checkout was not run as one command: with
   the repair stage off, the top's first detailed route alone took 11,372 s
   (r14), and the whole command is longer than a working session on this
-  machine. Every release run was made on builds from an empty folder by the
-  make targets that `make signoff` calls (`runs/release.rst`).
+  machine. Every release run was made on builds made by the make targets
+  that `make signoff` calls; r14i's stages up to the threshold swap are
+  r14d's, built from an empty folder, and its design-rule stage ran on a
+  copy of them (`runs/release.rst`).
 
 ## Test command
 
@@ -164,7 +172,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at bc2a9fe, the last commit that changes the flow, in 21 minutes; later commits change records and docs only).
+failed steps (16 steps passed on a clean clone with an empty HOME at dda8e6b, the last commit that changes a flow script, in 23.5 minutes; later commits change the top's design-rule defaults, which CI does not reach, pending rows, records and docs).
 
 ## Build
 
