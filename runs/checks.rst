@@ -632,3 +632,19 @@ and rel_top6, every make given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
   chains``, 4,438 scan flops, all on chains, 32 block chains passed (656 s
   of simulation). The hold chains that the stage put on scan inputs shift
   as they should.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/rel_bank
+  FLAT_TOP_OUT=build/signoff/rel_top6``: ``IR SPLIT PASS`` (VSS at the top
+  1.8706% of 2.0%, together 2.7729% of 3.0%).
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/rel_bank
+  FLAT_TOP_OUT=build/signoff/rel_top6 FLAT_OUT=build/flat_r14i``: FAIL, on
+  the top's hold misses::
+
+    FLAT TIMING FAIL: func slow setup worst 24.2 ps (top 24.2 ps, inside the partitions 135.1 ps), hold worst -12.1 ps (top -12.1 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: func fast hold worst -12.6 ps (top -12.6 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift slow setup worst 649.1 ps (top 649.1 ps, inside the partitions 8885.1 ps), hold worst -12.1 ps (top -12.1 ps, inside the partitions 19.4 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING FAIL: shift fast hold worst -12.6 ps (top -12.6 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+
+  Setup and hold in both modes equal sign-off's (rel_top6: +24.2, -12.1
+  and -12.6 ps). The shift-mode gap of rel_top5 (2.0 and 2.5 ps worse
+  flat) does not show here: the worst shift paths are now the same
+  ``ring_clk`` scan hops as in the functional mode.

@@ -47,11 +47,15 @@ Verdicts
        defaults, run at c74e028; the folder renamed ``rel_top6`` after the
        run)
      - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
-     - VERDICT_TOP6
+     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
+       rtl, routing, slack, clocks, electrical, record; not applicable:
+       frozen, antenna, rebuilt, faults
    * - ECO, ``zither_ser``
      - rel_eco_top4 on r14i with e12's partition (run at c74e028)
      - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
-     - VERDICT_ECO4
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
+       equiv, rtl, routing, slack, clocks, electrical, levels, record; not
+       applicable: antenna, rebuilt, faults
 
 Earlier release runs of the top, on builds that the flow no longer makes
 as its default or with pending rows since corrected:
@@ -119,12 +123,12 @@ mutants.
 The top's base revision on r14i passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
 simulation, macros, power, exceptions, constraints, sdc, IR, mutants,
-DRC_TEXT and LVS, setup at every corner and mode (+24.2 ps at the slow
+DRC (2,717 s) and LVS, setup at every corner and mode (+24.2 ps at the slow
 corner), the port registers' window (48.5 ps against 62.5 ps) and
 capacitance.
-The ECO top passes the same and the frozen check (7 of 7: ports, netlist,
-clock tree, placement, pins, pin order and outline of the base top) and
-the patched top bench (16 of 16).
+The ECO top passes the same (DRC 3,280 s) and the frozen check (7 of 7:
+ports, netlist, clock tree, placement, pins, pin order and outline of the
+base top) and the patched top bench (16 of 16).
 
 What is open and why
 --------------------

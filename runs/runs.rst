@@ -789,3 +789,23 @@ Liberty, so all of them are estimates.
      - 4 markers; port registers 66.9 ps slow (4 over); clock-pin slew 121.0 ps on 14 pins; 55 slew pins
      - same placement as r14
      - zither_ser_route.rst
+   * - r14i
+     - zither_ser
+     - r14d's first route with the design-rule stage, late taps trimmed (5 taps, 10 pads) and 233 hold cells, every net routed again in its guides (7 markers after 3,350 s at 14 threads); the release build
+     - +24.2 (sign-off)
+     - 0
+     - -12.6 ps fast (40), -12.1 ps slow (6)
+     - routed
+     - 7 markers; port registers 48.5 ps (met); clock-pin slew 448.2 ps on 131 pins; 24 slew pins
+     - same placement as r14
+     - zither_ser_route.rst
+   * - rel_top6, rel_eco_top4
+     - zither_ser, both revisions
+     - release runs on r14i
+     - +24.2
+     - 0
+     - -12.1 ps slow, -12.6 ps fast
+     - routed
+     - 7 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 23 passed (both)
+     - zither_ser_route.rst, release.rst

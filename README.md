@@ -75,7 +75,7 @@ Release 1.0 is recorded in `runs/release.rst`.
 | port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; 146.9 ps slow; 149.3 ps slow; met, 48.5 ps | met | s18; s15, s17, rel_top5, rel_top6; se12 |
 | clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 434.9 ps (148 pins); 448.2 ps (131 pins); 179.4 ps (2 pins) on r14e with hold -188.0 ps slow | met | s18; s15, s17, rel_top5, rel_top6, r14e; se12 |
 | signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 13 slew pins, capacitance met; 24 slew pins, capacitance met | met, every port behind a buffer | s18; s15, s17, rel_top5, rel_top6; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass; 7 markers, DRC_RESULT, LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5, rel_top6; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass; 7 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5, rel_top6; se12 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
 | equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top5, rel_top6) | passed, final netlist against the patched RTL | s18; s15, s17, rel_top5, rel_top6; se12 |
@@ -125,8 +125,9 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   detailed route ran at 14 threads for r14i; whether the router repeats at
   another thread count was not checked.
 - The project's own checks on r14i: `make top-check`, the scan shift
-  simulation (37 chains) and the IR split pass; flat timing FLAT_RESULT
-  (runs/checks.rst).
+  simulation (37 chains) and the IR split pass; flat timing fails on the top's hold misses,
+  which it reads as sign-off does (-12.1 ps slow, -12.6 ps fast;
+  runs/checks.rst).
 - Top routing: 6 of r14i's 7 markers are spacing to the edge of the
   obstruction over the L's notch (x = 76.9 um), where the arms' vertical
   traffic passes the 10.8 um between bank 2 and the notch, whose gcells
