@@ -46,7 +46,7 @@ they name (s15 at 4263da5, s17 at 1094f81, rel_top5 at de4e30e):
   cell, and routes every net again in its first route's guides (r14i).
   The release run on r14i (rel_top6) meets setup (+24.2 ps), the port
   registers' window (48.5 ps against 62.5) and capacitance, and passes
-  LVS and IR; it fails on hold (-12.1 ps slow, 6 endpoints; -12.6 ps fast,
+  DRC, LVS and IR; it fails on hold (-12.1 ps slow, 6 endpoints; -12.6 ps fast,
   40), clock-pin slew (448.2 ps, 131 pins), 24 signal-slew pins, 7 router
   markers and equivalence (32 partition `scan_in` pins). On r14d, the
   release build before, hold was -125.2 and -89.7 ps and the port
@@ -76,7 +76,7 @@ Release 1.0 is recorded in `runs/release.rst`.
 | clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 162 ps (2 pins); 434.9 ps (148 pins); 448.2 ps (131 pins); 179.4 ps (2 pins) on r14e with hold -188.0 ps slow | met | s18; s15, s17, rel_top5, rel_top6, r14e; se12 |
 | signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 66; 13 slew pins, capacitance met; 24 slew pins, capacitance met | met, every port behind a buffer | s18; s15, s17, rel_top5, rel_top6; se12 |
 | routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 88 markers, DRC and LVS fail; 6 markers, DRC and LVS pass; 7 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, s17, rel_top5, rel_top6; se12 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17 | passes | s5; s13ir, s17; se12 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 2.93% together; passes in s17; 1.93% VDD, 1.87% VSS, 2.77% together | passes | s5; s13ir, s17, rel_top6 (`make ir-split`); se12 |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`); se12 |
 | equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, s17, rel_top5, rel_top6) | passed, final netlist against the patched RTL | s18; s15, s17, rel_top5, rel_top6; se12 |
 | ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
