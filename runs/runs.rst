@@ -789,6 +789,16 @@ Liberty, so all of them are estimates.
      - 4 markers; port registers 66.9 ps slow (4 over); clock-pin slew 121.0 ps on 14 pins; 55 slew pins
      - same placement as r14
      - zither_ser_route.rst
+   * - r14h
+     - zither_ser
+     - r14g's stage without the clock settings, with the same fault; stopped in its first detailed pass once the fault was found
+     - not read
+     - not read
+     - not read
+     - detailed route, stopped
+     - not read
+     - same placement as r14
+     - zither_ser_route.rst
    * - r14i
      - zither_ser
      - r14d's first route with the design-rule stage, late taps trimmed (5 taps, 10 pads) and 233 hold cells, every net routed again in its guides (7 markers after 3,350 s at 14 threads); the release build
