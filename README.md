@@ -94,9 +94,11 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 - Top hold: -12.1 ps slow (6 endpoints) and -12.6 ps fast (40) on r14i
   (rel_top6), mostly `ring_clk` scan hops in the ring bridge, from -125.2
   and -89.7 ps on r14d (rel_top5). The design-rule stage sizes its hold
-  chains on the first route's single extraction; why it read these inputs
-  as over its margins was not traced. Its report step still reads its SDC
-  before its parasitics (below).
+  chains on the first route's extraction, where these paths were over its
+  margins; the flow's extraction of r14i's final database reads the worst
+  one as sign-off does (-12.6 ps fast), so its own new route moved them.
+  A margin for that move, or a last round of chains on the routed
+  database, was not tried.
 - Every stage of the top's flow but the design-rule stage's edit reads its
   SDC before its parasitics, so the SDC's input and output delays count
   from a register clock pin picked on timing without wires. For `ring_clk`,
