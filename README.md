@@ -175,7 +175,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at dda8e6b, the last commit that changes a flow script, in 23.5 minutes; later commits change the top's design-rule defaults, which CI does not reach, pending rows, records and docs).
+failed steps (16 steps passed on a clean clone with an empty HOME at ada3924 in 21 minutes, and at dda8e6b, the last commit that changes a flow script, in 23.5 minutes; later commits change records, docs and the pending rows' texts).
 
 ## Build
 
