@@ -182,11 +182,18 @@ TOP_VT_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/v
 TOP_VT_SETTINGS = $(TOP_VT) $(TOP_VT_SETUP_MARGIN_PS) $(TOP_VT_HOLD_GUARD_PS)
 TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.tcl $(TOP_FLOW)/clock_wire.tcl $(TOP_FLOW)/clock_units.tcl \
   $(TOP_FLOW)/clock_leaves.tcl \
-  $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_COMMON) \
+  $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/hold_budget.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_DRV_TAP_TRIM_PS) $(TOP_DRV_HOLD_MARGIN_PS) $(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
-  $(TOP_ROUTE_ITERATIONS)
-TOP_FINISH_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
+  $(TOP_ROUTE_ITERATIONS) $(TOP_DRV_NOTCH_KEEPOUT_UM)
+# the swap stage reads the design-rule stage's extraction, or the repair
+# stage's where the design-rule stage is off
+TOP_SWAP_SPEF = $(TOP_BUILD)/$(if $(filter 1,$(TOP_DRV)),drv.spef,repair.spef)
+TOP_SWAP_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_SWAP_SPEF) $(TOP_FLOW)/swap.tcl $(TOP_FLOW)/hold_budget.tcl \
+  $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
+TOP_SWAP_SETTINGS = $(TOP_SWAP) $(TOP_SWAP_HOLD_MARGIN_PS) $(TOP_SWAP_HOLD_SLOW_MARGIN_PS) $(TOP_SWAP_SETUP_MARGIN_PS) \
+  $(TOP_SWAP_HOLD_GUARD_PS)
+TOP_FINISH_INPUTS = $(TOP_BUILD)/8_swap.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ALLOW_CONGESTION) $(TOP_ROUTE_REPAIR)
@@ -224,7 +231,9 @@ $(TOP_BUILD)/stamps/vt: $(TOP_BUILD)/8_repair.odb FORCE
 	$(call top_stamp,VT)
 $(TOP_BUILD)/stamps/drv: $(TOP_BUILD)/8_vt.odb FORCE
 	$(call top_stamp,DRV)
-$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_drv.odb FORCE
+$(TOP_BUILD)/stamps/swap: $(TOP_BUILD)/8_drv.odb FORCE
+	$(call top_stamp,SWAP)
+$(TOP_BUILD)/stamps/finish: $(TOP_BUILD)/8_swap.odb FORCE
 	$(call top_stamp,FINISH)
 
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -328,10 +337,15 @@ TOP_DRV_TAP_TRIM_PS ?= 20
 # cells); r14d had -1.
 TOP_DRV_HOLD_MARGIN_PS ?= 15
 TOP_DRV_HOLD_SETUP_MARGIN_PS ?= 20
+# width (um) of a routing obstruction on M2 to M4 inside the L along the
+# notch's vertical edge, whose spacing the first routes broke (r14i: 6 of 7
+# markers); 0 sets none
+TOP_DRV_NOTCH_KEEPOUT_UM ?= 0
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) \
-	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
+	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) \
+	  DRV_NOTCH_KEEPOUT_UM=$(TOP_DRV_NOTCH_KEEPOUT_UM) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
 	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_drv,env DRV_STEP=report DRV_INPUT=$(TOP_BUILD)/8_drv_route.odb $(top_openroad) $(TOP_FLOW)/drv.tcl)
@@ -340,6 +354,25 @@ else
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	cp $(TOP_BUILD)/8_vt.odb $@
 endif
+
+# Threshold swap on the routed database (swap.tcl), without a wire changed:
+# drivers of signal pins over the slew limit take a faster flavour, and
+# cells on the worst paths into register inputs under the hold margins (ps;
+# fast, slow) a slower one, setup kept over TOP_SWAP_SETUP_MARGIN_PS
+# (reports/swap.rpt). The flow's extraction of r14i's routed database read
+# its worst hold path as sign-off did (-12.6 ps at the fast corner), so the
+# margins need only cover the swaps' own estimate. TOP_SWAP=0 passes
+# 8_drv.odb on.
+TOP_SWAP ?= 1
+TOP_SWAP_HOLD_MARGIN_PS ?= 5
+TOP_SWAP_HOLD_SLOW_MARGIN_PS ?= 5
+TOP_SWAP_SETUP_MARGIN_PS ?= 15
+TOP_SWAP_HOLD_GUARD_PS ?= 10
+$(TOP_BUILD)/8_swap.odb: $(TOP_BUILD)/stamps/swap
+	$(call top_run,8_swap,env SWAP=$(TOP_SWAP) SWAP_SPEF=$(TOP_SWAP_SPEF) SWAP_HOLD_MARGIN_PS=$(TOP_SWAP_HOLD_MARGIN_PS) \
+	  SWAP_HOLD_SLOW_MARGIN_PS=$(TOP_SWAP_HOLD_SLOW_MARGIN_PS) SWAP_SETUP_MARGIN_PS=$(TOP_SWAP_SETUP_MARGIN_PS) \
+	  SWAP_HOLD_GUARD_PS=$(TOP_SWAP_HOLD_GUARD_PS) $(top_openroad) $(TOP_FLOW)/swap.tcl)
+	@grep -v '^  ' $(TOP_BUILD)/reports/swap.rpt
 
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in
 # the partition's own.
@@ -366,7 +399,7 @@ $(TOP_BUILD)/8_route_judge.odb: $(TOP_BUILD)/stamps/route
 	  ROUTE_SETUP_GATE_PS=$(TOP_ROUTE_SETUP_GATE_PS) ROUTE_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
 	  ROUTE_REPAIR=$(TOP_ROUTE_REPAIR) $(top_openroad) $(TOP_FLOW)/route.tcl)
 
-.PHONY: top-cts top-grt top-route top-route-judge top-repair top-vt top-drv top-finish top-gds
+.PHONY: top-cts top-grt top-route top-route-judge top-repair top-vt top-drv top-swap top-finish top-gds
 top-grt: $(TOP_BUILD)/8_grt.odb
 top-route-judge: $(TOP_BUILD)/8_route_judge.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
@@ -374,5 +407,6 @@ top-route: $(TOP_BUILD)/8_route.odb
 top-repair: $(TOP_BUILD)/8_repair.odb
 top-vt: $(TOP_BUILD)/8_vt.odb
 top-drv: $(TOP_BUILD)/8_drv.odb
+top-swap: $(TOP_BUILD)/8_swap.odb
 top-finish: $(TOP_BUILD)/9_final.odb
 top-gds: $(TOP_BUILD)/9_final.gds

@@ -73,52 +73,9 @@ proc net_terms_of {net} {
   lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
-# Input ports' hold budgets. The SDC counts an input's delay from the
-# register clock pin that at_mean_arrival picks: the one nearest the mean
-# arrival at every corner loaded. Sign-off loads one corner at a time and
-# picks the pin nearest that corner's mean; this session loads two and picks
-# one pin for both. For ring_clk, whose registers arrive in two groups, the
-# two picks differ by 288 ps at the fast corner on r14d (in_word[19]_reg at
-# 661.6 ps here, out_word[30]_reg at 373.6 ps in rel_top5), so the ring
-# bridge's inputs met hold here by 198 ps and missed it by 89.7 ps in
-# sign-off. The SDC had also been read before the parasitics, so that it
-# picked on timing without wires. Hold needs of paths from input ports are
-# read against the corner's own pick.
-proc reference_pick {clock {corner ""}} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set best ""
-  set best_off 1e30
-  dict for {pin corners} $pins {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} continue
-    set off 0.0
-    dict for {at time} [dict get $rising $name] {
-      if {$corner ne "" && $at ne $corner} continue
-      set off [expr {max($off, abs($time - [dict get $means $at]))}]
-    }
-    if {$off < $best_off} {
-      set best_off $off
-      set best $pin
-    }
-  }
-  if {$best eq ""} {
-    error "no register clock pin of $clock to count input delays from"
-  }
-  return $best
-}
-proc early_arrival {pin clock corner} {
-  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
-  set key [list $clock $corner rise]
-  if {![dict exists $found $key]} {
-    error "no early $clock arrival at [get_full_name $pin] at the $corner corner"
-  }
-  return [dict get $found $key]
-}
-# The shift (ps) of a corner's own pick against this session's
-proc reference_shift {clock corner session_pin} {
-  set own [reference_pick $clock $corner]
-  expr {([early_arrival $session_pin $clock $corner] - [early_arrival $own $clock $corner]) * 1e12}
-}
+# Input ports' hold budgets against each corner's own reference pin
+# (hold_budget.tcl)
+source $::env(TOP_FLOW)/hold_budget.tcl
 
 # Hold need (ps) of each register input under the margin at a corner, of
 # every clock or of the one named; a path from an input port is read
@@ -634,6 +591,74 @@ foreach net [$block getNets] {
     dict set kept_guides [$net getName] $guides
   }
 }
+# The notch's edge: with DRV_NOTCH_KEEPOUT_UM over 0, a routing obstruction
+# of that width on M2 to M4 runs inside the L along the notch's vertical
+# edge. odb puts its own obstruction on every layer over the notch, and the
+# first routes left wires within spacing of it on that edge (x = 76.896 um:
+# 6 of r14i's 7 markers, 3 on M2 and 3 on M4, which the router carried
+# unchanged through its last 17 passes); the GDS passes DRC there, since the
+# notch's obstruction is not drawn. The strip lies in the 0.54 um between
+# the core and the die edge, so no cell, row or rail is under it, and keeps
+# the wires a spacing from its own edge. M5 to M7 carry the supply straps
+# that run to the die edge, and had no marker there; the notch's horizontal
+# edge carries intake pins along its whole length and gets no strip.
+set keepout [expr {[info exists ::env(DRV_NOTCH_KEEPOUT_UM)] ? $::env(DRV_NOTCH_KEEPOUT_UM) : 0}]
+if {$keepout > 0} {
+  set die [$block getDieArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set notch {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set x [[$points get $i] getX]
+    set y [[$points get $i] getY]
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      lappend notch [list $x $y]
+    }
+  }
+  if {[llength $notch] != 1} {
+    error "notch keep-out: [llength $notch] inner corners in the die outline, one expected"
+  }
+  lassign [lindex $notch 0] corner_x corner_y
+  set width [ord::microns_to_dbu $keepout]
+  # Intake lanes 4 to 7 have their M4 pins on this edge above the corner
+  # (pins.tcl): on a layer with such pins the strip starts 1 um above the
+  # highest of them, on M2 and M3 at the corner. Narrower than the pins'
+  # 0.3 um, it leaves their inner half open to the router.
+  set tech [ord::get_db_tech]
+  set obstructions 0
+  set starts {}
+  foreach name {M2 M3 M4} {
+    set layer [$tech findLayer $name]
+    set start $corner_y
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer && [$box xMax] > $corner_x - $width && [$box xMin] < $corner_x} {
+            set start [expr {max($start, [$box yMax] + [ord::microns_to_dbu 1.0])}]
+          }
+        }
+      }
+    }
+    set strip [list [expr {$corner_x - $width}] $start $corner_x [$die yMax]]
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lassign $strip x0 y0 x1 y1
+          if {[$box getTechLayer] eq $layer && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            error "notch keep-out: pin [$bterm getName] lies in the strip on $name ($strip)"
+          }
+        }
+      }
+    }
+    odb::dbObstruction_create $block $layer {*}$strip
+    incr obstructions
+    lappend starts [format "%s from y = %.3f um" $name [ord::dbu_to_microns $start]]
+  }
+  set handle [open $report a]
+  puts $handle [format "notch keep-out: %d obstructions, %.3f um wide, along the vertical edge (inner corner at %.3f, %.3f um): %s" \
+    $obstructions $keepout [ord::dbu_to_microns $corner_x] [ord::dbu_to_microns $corner_y] [join $starts {, }]]
+  close $handle
+}
+
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment M4-M7 $::env(ROUTE_ADJUST_UPPER)

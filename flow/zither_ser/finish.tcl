@@ -2,7 +2,7 @@
 # the technology file for the GDS
 
 source $::env(TOP_FLOW)/load.tcl
-read_db $build/8_drv.odb
+read_db $build/8_swap.odb
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 source $platform_dir/setRC.tcl
