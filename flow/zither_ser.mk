@@ -337,10 +337,10 @@ TOP_DRV_TAP_TRIM_PS ?= 20
 # cells); r14d had -1.
 TOP_DRV_HOLD_MARGIN_PS ?= 15
 TOP_DRV_HOLD_SETUP_MARGIN_PS ?= 20
-# width (um) of a routing obstruction on M2 to M4 inside the L along the
+# width (um) of a routing obstruction on M2 to M7 inside the L along the
 # notch's vertical edge, whose spacing the first routes broke (r14i: 6 of 7
-# markers); 0 sets none
-TOP_DRV_NOTCH_KEEPOUT_UM ?= 0
+# markers; r14k with 0.15: none); 0 sets none (r14i)
+TOP_DRV_NOTCH_KEEPOUT_UM ?= 0.15
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) \
@@ -361,7 +361,8 @@ endif
 # fast, slow) a slower one, setup kept over TOP_SWAP_SETUP_MARGIN_PS
 # (reports/swap.rpt). The flow's extraction of r14i's routed database read
 # its worst hold path as sign-off did (-12.6 ps at the fast corner), so the
-# margins need only cover the swaps' own estimate. TOP_SWAP=0 passes
+# margins need only cover the swaps' own estimate. 2,167 s at 8 threads on
+# r14k, most of it in the clock buffers' trials. TOP_SWAP=0 passes
 # 8_drv.odb on.
 TOP_SWAP ?= 1
 TOP_SWAP_HOLD_MARGIN_PS ?= 5

@@ -819,3 +819,13 @@ Liberty, so all of them are estimates.
      - 7 markers; DRC and LVS pass
      - SIGNOFF FAIL, 23 passed (both)
      - zither_ser_route.rst, release.rst
+   * - r14s
+     - zither_ser
+     - r14i with the new swap stage (threshold flavours only, no wire changed): 188 cells slower on paths into 190 register inputs under 5 ps of hold, 9 drivers faster for slew, 22 clock pads and buffers swapped; partial sign-off r14s_partial
+     - +25.0 (sign-off)
+     - 0
+     - +1.6 ps fast, +2.6 ps slow: met
+     - routed
+     - 7 markers (r14i's wires); port registers 48.3 ps (met); clock-pin slew 448.2 ps on 131 pins; 8 slew pins
+     - same placement as r14
+     - zither_ser_route.rst

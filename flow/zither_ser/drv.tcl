@@ -79,7 +79,13 @@ source $::env(TOP_FLOW)/hold_budget.tcl
 
 # Hold need (ps) of each register input under the margin at a corner, of
 # every clock or of the one named; a path from an input port is read
-# against the corner's own reference pin (shifts: clock -> ps)
+# against the corner's own reference pin (shifts: clock -> ps).
+# Known weakness: the search's -slack_max is in the SDC's unit (ps) and is
+# given here in seconds, so only the inputs under 0 ps are found, and they
+# get chains sized to the margin; inputs between 0 and the margin get none
+# (found in the swap stage, runs/zither_ser_route.rst). The release builds
+# r14i and r14k were made so; the swap stage after this one mends what it
+# leaves, and correcting the limit changes this stage's edits and route.
 proc hold_needs {corner margin {clock ""} {shifts {}}} {
   set needs {}
   foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
@@ -592,16 +598,19 @@ foreach net [$block getNets] {
   }
 }
 # The notch's edge: with DRV_NOTCH_KEEPOUT_UM over 0, a routing obstruction
-# of that width on M2 to M4 runs inside the L along the notch's vertical
+# of that width on M2 to M7 runs inside the L along the notch's vertical
 # edge. odb puts its own obstruction on every layer over the notch, and the
 # first routes left wires within spacing of it on that edge (x = 76.896 um:
 # 6 of r14i's 7 markers, 3 on M2 and 3 on M4, which the router carried
 # unchanged through its last 17 passes); the GDS passes DRC there, since the
-# notch's obstruction is not drawn. The strip lies in the 0.54 um between
-# the core and the die edge, so no cell, row or rail is under it, and keeps
-# the wires a spacing from its own edge. M5 to M7 carry the supply straps
-# that run to the die edge, and had no marker there; the notch's horizontal
-# edge carries intake pins along its whole length and gets no strip.
+# notch's obstruction is not drawn. The markers are the line ends of
+# horizontal jogs to the vertical tracks nearest the edge: with the strip on
+# M2 to M4 only (run r14j) the router took the M5 tracks there instead and
+# left 14 markers on M4 and M6. The strip lies in the 0.54 um between the
+# core and the die edge, so no cell, row or rail is under it; the M6 supply
+# straps cross it, and the M5 and M7 straps stand clear of it. The notch's
+# horizontal edge carries intake pins along its whole length and gets no
+# strip.
 set keepout [expr {[info exists ::env(DRV_NOTCH_KEEPOUT_UM)] ? $::env(DRV_NOTCH_KEEPOUT_UM) : 0}]
 if {$keepout > 0} {
   set die [$block getDieArea]
@@ -621,12 +630,12 @@ if {$keepout > 0} {
   set width [ord::microns_to_dbu $keepout]
   # Intake lanes 4 to 7 have their M4 pins on this edge above the corner
   # (pins.tcl): on a layer with such pins the strip starts 1 um above the
-  # highest of them, on M2 and M3 at the corner. Narrower than the pins'
+  # highest of them, on the other layers at the corner. Narrower than the pins'
   # 0.3 um, it leaves their inner half open to the router.
   set tech [ord::get_db_tech]
   set obstructions 0
   set starts {}
-  foreach name {M2 M3 M4} {
+  foreach name {M2 M3 M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
     set start $corner_y
     foreach bterm [$block getBTerms] {

@@ -21,8 +21,9 @@
 #   slow one gets the slower flavour (SL to L, L to R) on cells of its worst
 #   path: the launching register and the cells between, the one with the
 #   most setup slack first, each kept only if the setup slack at its outputs
-#   (slow corner) stays over SWAP_SETUP_MARGIN_PS and, for a register, its
-#   own hold checks stay over the margin or do not get worse.
+#   (slow corner) stays over SWAP_SETUP_MARGIN_PS, no pin goes over the
+#   slew limit (r14k's first swap brought 9 pins over it) and, for a
+#   register, its own hold checks stay over the margin or do not get worse.
 # Clock gates, latches and cells on clock nets keep their cells, so the
 # clock arrivals do not move. The session reads the routed database
 # (8_drv.odb) with its extraction (SWAP_SPEF: drv.spef, or repair.spef where
@@ -145,7 +146,7 @@ proc pins_slack {inst property side} {
 }
 
 set swaps {}
-array set refused {flavour 0 sequential 0 clock 0 shapes 0 hold 0 setup 0}
+array set refused {flavour 0 sequential 0 clock 0 shapes 0 hold 0 setup 0 slew 0}
 
 report_line "before, on the routed database's extraction"
 if {!$enabled} {
@@ -222,12 +223,25 @@ foreach clock {clk ring_clk} {
   }
   dict set session_picks $clock $::clock_arrival::chosen([lindex $keys 0])
 }
-set shifts {}
+# Each corner's shift (ps) of its own reference pin against this session's.
+# A clock buffer's swap below moves the mean arrival, and with it the pin
+# that sign-off picks, so the shifts are read again after each one (r14k's
+# second swap left -5.7 ps at the slow corner on scan_in[5] with them read
+# once).
+proc read_shifts {} {
+  global session_picks
+  set found {}
+  foreach corner {fast slow} {
+    foreach clock {clk ring_clk} {
+      dict set found $corner $clock [reference_shift $clock $corner [dict get $session_picks $clock]]
+    }
+  }
+  return $found
+}
+set shifts [read_shifts]
 set shift_text {}
-foreach corner {fast slow} {
-  foreach clock {clk ring_clk} {
-    set shift [reference_shift $clock $corner [dict get $session_picks $clock]]
-    dict set shifts $corner $clock $shift
+dict for {corner clocks} $shifts {
+  dict for {clock shift} $clocks {
     lappend shift_text [format "%s %s %.1f ps" $clock $corner $shift]
   }
 }
@@ -312,6 +326,7 @@ proc path_cells {path} {
 
 array set hold_refused {}
 set unmet {}
+set slew_count [sta::max_slew_violation_count]
 for {set pass 0} {$pass < 3} {incr pass} {
   set endpoints [lsort -unique [concat [hold_endpoints fast $hold_margin] [hold_endpoints slow $hold_slow_margin]]]
   if {!$pass} {
@@ -367,6 +382,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
           set hold_refused([$inst getName]) 1
           continue
         }
+        # a slower driver must not bring a pin over the slew limit
+        set slew_after [sta::max_slew_violation_count]
+        if {$slew_after > $slew_count} {
+          $inst swapMaster [$db findMaster $from]
+          incr refused(slew)
+          set hold_refused([$inst getName]) 1
+          continue
+        }
         lappend swaps [list hold [$inst getName] $from [$slower getName] [format "%s %.1f ps short" $name [expr {-$room}]]]
         incr swapped
         set done 1
@@ -392,9 +415,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # input port the SDC's reference pin stands for the launching register. A
 # swap moves every register below its buffer, so it is kept only if the
 # input gains, the functional mode's setup slack (slow corner) stays over the
-# setup margin (or over its level before, where that was lower), and any
-# other register input that it brings under the hold margins keeps half of
-# its margin and more room than the input being mended.
+# setup margin (or over its level before, where that was lower), no pin goes
+# over the slew limit, and every other register input under the hold
+# margins keeps half of its margin or, where it had less than that, loses
+# none. r14k's first swap let a slower pad take 9 ps from an input already
+# under the margin (sign-off: -5.1 ps at the slow corner), since only the
+# inputs newly under it were judged.
 
 # The cells that drive a clock pin, from the pin back to the clock port
 proc clock_chain {inst} {
@@ -454,7 +480,17 @@ set still_unmet {}
 if {[llength $unmet]} {
   set setup_before [functional_setup]
   set setup_floor [expr {min($setup_margin, $setup_before)}]
-  set under_before [lsort -unique [concat [hold_endpoints fast $hold_margin] [hold_endpoints slow $hold_slow_margin]]]
+  # each register input under the margins, with its room (ps)
+  proc under_rooms {} {
+    global hold_margin hold_slow_margin
+    set rooms {}
+    foreach name [lsort -unique [concat [hold_endpoints fast $hold_margin] [hold_endpoints slow $hold_slow_margin]]] {
+      dict set rooms $name [hold_room $name]
+    }
+    return $rooms
+  }
+  set rooms_now [under_rooms]
+  set slew_count [sta::max_slew_violation_count]
   foreach entry $unmet {
     set name [lindex $entry 0]
     set pin [get_pins $name]
@@ -514,34 +550,40 @@ if {[llength $unmet]} {
         incr pad_trials
         set from [[$inst getMaster] getName]
         $inst swapMaster $next
+        set shifts_before $shifts
+        set shifts [read_shifts]
         set gain [expr {[hold_room $name] - $room}]
         set reason ""
         if {$gain < 0.2} {
           set reason "no gain"
         } else {
-          set under [lsort -unique [concat [hold_endpoints fast $hold_margin] [hold_endpoints slow $hold_slow_margin]]]
-          set new_under {}
-          foreach other $under {
-            if {$other ni $under_before} {
-              lappend new_under $other
+          # every other input under the margins keeps half its margin, or
+          # where it had less than that before, does not lose any
+          set rooms_after [under_rooms]
+          set worse {}
+          dict for {other after} $rooms_after {
+            if {$other eq $name} continue
+            set limit [expr {-$hold_margin / 2.0}]
+            if {[dict exists $rooms_now $other]} {
+              set limit [expr {min($limit, [dict get $rooms_now $other] - 0.05)}]
+            }
+            if {$after < $limit} {
+              lappend worse [format "%s %.1f ps short" $other [expr {-$after}]]
             }
           }
-          # an input newly under the margins may stand if it keeps half the
-          # margin and more room than the input that this swap mends
-          set target_room [hold_room $name]
-          set worst_new 1e9
-          foreach other $new_under {
-            set worst_new [expr {min($worst_new, [hold_room $other])}]
-          }
           set setup [functional_setup]
-          if {[llength $new_under] && ($worst_new < -$hold_margin / 2.0 || $worst_new < $target_room)} {
-            set reason [format "%d inputs newly under the margins, worst %.1f ps short" [llength $new_under] [expr {-$worst_new}]]
+          set slew_after [sta::max_slew_violation_count]
+          if {[llength $worse]} {
+            set reason "[llength $worse] other inputs under the margins lose: [join $worse {, }]"
           } elseif {$setup < $setup_floor} {
             set reason [format "setup %.1f ps" $setup]
+          } elseif {$slew_after > $slew_count} {
+            set reason "[expr {$slew_after - $slew_count}] more slew pins"
           }
         }
         if {$reason ne ""} {
           $inst swapMaster [$db findMaster $from]
+          set shifts $shifts_before
           lappend pad_swaps [list refused [$inst getName] $from [$next getName] $name $reason]
           # the other pads of the same chain move the same registers
           if {$reason ne "no gain" && [string match *_pad_* [$inst getName]]} {
@@ -550,6 +592,7 @@ if {[llength $unmet]} {
           continue
         }
         lappend pad_swaps [list clock [$inst getName] $from [$next getName] [format "%s %.1f ps gained" $name $gain]]
+        set rooms_now $rooms_after
         set kept 1
         break
       }
