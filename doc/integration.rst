@@ -90,8 +90,8 @@ The places were read from the pin stage of run r12. In the functional mode
 handshake outputs stay inactive, so the unit takes and offers nothing. The
 scan chains are 36 on ``clk`` and one (``scan_in[36]``) on ``ring_clk``.
 Setup on every port path is met, and the port registers arrive within
-48.5 ps of the mean clock arrival at the slow corner, 62.5 ps being
-allowed (rel_top6 on r14i).
+50.7 ps of the mean clock arrival at the slow corner, 62.5 ps being
+allowed (rel_top8 on r14k).
 
 Clocks
 ------
@@ -286,17 +286,18 @@ layout does.
        their reference register and it needs no other script
 
 The folders at the release commit were built from the partitions of runs
-b9 (base) and e12 (ECO) and from the top of run r14i: r14's first route
-with the threshold swap of ``flow/zither_ser/vt.tcl`` and the design-rule
+b9 (base) and e12 (ECO) and from the top of run r14k: r14's first route
+with the threshold swap of ``flow/zither_ser/vt.tcl``, the design-rule
 stage of ``flow/zither_ser/drv.tcl``, which buffers ``ring_clk``'s root
 wire, takes pads off the clock taps that arrive late, mends signal slew
-and capacitance, adds hold-cell chains and routes every net again in its
-first route's guides, without the repair stage. ``make handoff-check``
-lists all 44 files.
+and capacitance, adds hold-cell chains, keeps the wires off the notch's
+edge and routes every net again in its first route's guides, and the swap
+stage of ``flow/zither_ser/swap.tcl``, which changes threshold flavours
+only, without the repair stage. ``make handoff-check`` lists all 44 files.
 
 The partition's views come from run b9 (a rebuild of b7 and b8 from an
 empty folder, with their figures), whose sign-off run s18 and release run
-rel_bank say SIGNOFF PASS. The top's release run on r14i, rel_top6, is
+rel_bank say SIGNOFF PASS. The top's release run on r14k, rel_top8, is
 SIGNOFF FAIL, so the top is not signed off; its figures are below.
 
 The three SRAM masters ship no layout, so they are empty cells in the GDS,
@@ -350,35 +351,26 @@ each class is there too.
    * - item
      - figure
      - run
-   * - ``zither_ser:slack``
-     - Hold -12.1 ps at the slow corner (6 of 9,882 endpoints), -11.9 ps
-       typical (6) and -12.6 ps fast (40), worst a ``ring_clk`` scan hop in
-       the ring bridge; in the shift mode the same -12.1 ps slow and -12.6
-       ps fast. Setup met, +24.2 ps at the slow corner.
-     - rel_top6 on r14i
    * - ``zither_ser:clocks``
-     - Clock pin slew 448.2 ps at the typical corner (60 allowed, 131 of
+     - Clock pin slew 449.9 ps at the typical corner (60 allowed, 136 of
        4,438 pins, worst on the ring bridge's long leaves behind an
-       ``ICGx1``). The port registers pass: 48.5 ps from their mean at the
-       slow corner, 36.7 ps typical and fast.
-     - rel_top6 on r14i
+       ``ICGx1``). The port registers pass: 50.7 ps from their mean at the
+       slow corner. Setup (+28.4 ps) and hold (+2.3 ps fast, +3.1 ps slow)
+       are met in both modes.
+     - rel_top8 on r14k
    * - ``zither_ser:electrical``
-     - 24 pins over the 0.32 ns slew limit at the slow corner, worst a ring
-       bridge register's clock pin (0.459 ns); capacitance met.
-     - rel_top6 on r14i
-   * - ``zither_ser:routing``
-     - 7 markers of the detailed router: 6 where wires meet the obstruction
-       over the L's notch at x = 76.9 um (3 on M2, 3 on M4), 1 on M3 at
-       ``u_bank1``'s edge
-     - rel_top6 on r14i
+     - 7 pins over the 0.32 ns slew limit at the slow corner: 3 clock pins
+       of the ring bridge (worst 0.460 ns) and 4 on ``scan_en``'s tree;
+       capacitance met.
+     - rel_top8 on r14k
    * - ``zither_ser:equiv``
      - 32 partition ``scan_in`` pins driven by the top's chain flops rather
        than by the ports as in the synthesized netlist
-     - r9, still so in rel_top6
+     - r9, still so in rel_top8
    * - ``zither_ser:rtl``
      - the same 32 pins, and with them the next states of 6 intake
        registers undecided
-     - rel_top6 on r14i
+     - rel_top8 on r14k
    * - ``zither_ser:record``
      - no signed-off figures to record yet
      -
@@ -388,4 +380,4 @@ each class is there too.
    * - ``zither_ser-eco:*``
      - the base top's misses above, and the ECO partition's run, which is
        not signed off
-     - rel_eco_top4 on r14i
+     - rel_eco_top6 on r14k

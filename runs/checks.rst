@@ -648,3 +648,47 @@ and rel_top6, every make given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
   and -12.6 ps). The shift-mode gap of rel_top5 (2.0 and 2.5 ps worse
   flat) does not show here: the worst shift paths are now the same
   ``ring_clk`` scan hops as in the functional mode.
+
+The project's checks on r14k
+----------------------------
+
+On r14k (the release build: r14i's first route and threshold swap, the
+design-rule stage with the notch keep-out, and the swap stage; b9's
+partition), with the sign-off outputs of rel_bank and rel_top8, every make
+given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
+
+- ``make top-check TOP_CHECK_DB=build/zither_ser/9_final.odb``:
+  ``check_top: all targets met`` (SLVT 12.6% of 28,948 cells: L 11,138, R
+  14,161, SL 3,649; layers up to M7).
+- ``make scan-sim-top CHECK_TOP_DB=build/zither_ser/9_final.odb
+  CHECK_BANK_DB=build/ser_bank/final.odb``: ``SCAN SHIFT PASS: 37
+  chains``, 4,438 scan flops, all on chains, 32 block chains passed (579 s
+  of simulation). The swap stage changes no connection, only flavours.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/rel_bank
+  FLAT_TOP_OUT=build/signoff/rel_top8``: ``IR SPLIT PASS`` (VDD at the top
+  1.9317% of 2.0%, together 2.8974% of 3.0%; VSS 1.8703%, together
+  2.7726%).
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/rel_bank
+  FLAT_TOP_OUT=build/signoff/rel_top8 FLAT_OUT=build/flat_r14k``: FAIL, on
+  hold at the fast corner::
+
+    FLAT TIMING PASS: func slow setup worst 28.4 ps (top 28.4 ps, inside the partitions 135.1 ps), hold worst 3.1 ps (top 3.1 ps, inside the partitions 19.4 ps)
+    FLAT TIMING FAIL: func fast hold worst -0.7 ps (top -0.7 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING PASS: shift slow setup worst 644.5 ps (top 644.5 ps, inside the partitions 8885.1 ps), hold worst 3.1 ps (top 3.1 ps, inside the partitions 19.4 ps)
+    FLAT TIMING FAIL: shift fast hold worst -0.7 ps (top -0.7 ps, inside the partitions 4.1 ps), 0 unannotated nets, 0 clock gates passing no clock
+
+  Three paths from the top's registers into partition registers miss, by
+  0.7, 0.4 and 0.4 ps (``u_intake/bank_rec_ptr[50]_reg`` to
+  ``u_bank2/u_intake/in_ptr[6]_reg/D``, ``u_reset/bank_leaf_n[1]_reg`` to
+  ``u_bank1/u_intake/ring[35]_reg``, ``u_remap_xbar/bank_rw_ptr[121]_reg``
+  to ``u_bank5/u_remap/write_ptr_q[11]_reg``), which sign-off, timing the
+  partition by its Liberty view, passes (hold +2.3 ps at the fast corner
+  at worst). The swap stage slowed pads of the partitions' clock
+  (``clk_bank_1`` to ``_7`` and ``clk_bank_tree``) for paths out of the
+  partitions, and its hold search, like the design-rule stage's, skips the
+  partitions' input pins, so it did not judge these paths; the view's
+  optimism on them is the weakness recorded above (4 to 6 ps, as the
+  partition's own hold margin). Setup and hold at the slow corner equal
+  sign-off's (+28.4 and +3.1 ps). Not mended: it needs the stage to judge
+  the partitions' inputs, or a margin for the view, and a new run of the
+  stage and of sign-off.

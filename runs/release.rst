@@ -5,12 +5,12 @@ Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
-stand in ``signoff/pending``; the top judged is r14i, the first route
+stand in ``signoff/pending``; the top judged is r14k, the first route
 rebuilt at commit a48fbc4's flow (r14) with the threshold swap of commit
-8094aff (r14v) and the design-rule stage of commit dda8e6b with the
-settings that commit c74e028 makes its defaults (late taps trimmed, hold
-chains), which the committed flow's defaults rebuild (the repair stage is
-off).
+8094aff (r14v), the design-rule stage and the swap stage of commit
+960a66c with its defaults (late taps trimmed, hold chains, the notch
+keep-out; the repair stage off), which the committed flow's defaults
+rebuild.
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
@@ -42,20 +42,19 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - rel_top6 on r14i: r14d's stages up to the threshold swap with the
-       design-rule stage run again (build at dda8e6b with c74e028's
-       defaults, run at c74e028; the folder renamed ``rel_top6`` after the
-       run)
-     - ``signoff run signoff/zither_ser.toml --release -j 6 --out build/signoff/zither_ser``
-     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
-       rtl, routing, slack, clocks, electrical, record; not applicable:
-       frozen, antenna, rebuilt, faults
+     - rel_top8 on r14k: r14d's stages up to the threshold swap with the
+       design-rule stage and the swap stage run again (built and run at
+       960a66c; the folder renamed ``rel_top8`` after the run)
+     - ``signoff run signoff/zither_ser.toml --release -j 5 --out build/signoff/zither_ser``
+     - SIGNOFF FAIL zither_ser (not signed off): 25 passed; failed: equiv,
+       rtl, clocks, electrical, record; not applicable: frozen, antenna,
+       rebuilt, faults
    * - ECO, ``zither_ser``
-     - rel_eco_top4 on r14i with e12's partition (run at c74e028)
-     - ``signoff run signoff/zither_ser-eco.toml --release -j 5 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
-     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
-       equiv, rtl, routing, slack, clocks, electrical, levels, record; not
-       applicable: antenna, rebuilt, faults
+     - rel_eco_top6 on r14k with e12's partition (run at 960a66c)
+     - ``signoff run signoff/zither_ser-eco.toml --release -j 4 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 25 passed; failed:
+       equiv, rtl, clocks, electrical, levels, record; not applicable:
+       antenna, rebuilt, faults
 
 Earlier release runs of the top, on builds that the flow no longer makes
 as its default or with pending rows since corrected:
@@ -66,6 +65,27 @@ as its default or with pending rows since corrected:
    * - run, build
      - verdict line
      - what differs
+   * - rel_top7 on r14s (run at 57a176f)
+     - SIGNOFF FAIL zither_ser (not signed off): 24 passed; failed: equiv,
+       rtl, routing, clocks, electrical, record
+     - r14i with the swap stage's first version: slack met (setup +25.0
+       ps, hold +1.6 ps fast, +2.6 ps slow), 8 slew pins, clock-pin slew
+       448.2 ps on 131 pins, 7 router markers; DRC (2,886 s) and LVS pass
+   * - rel_eco_top5 on r14s (run at 57a176f)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 24 passed; failed:
+       equiv, rtl, routing, clocks, electrical, levels, record
+     - the base top's misses of rel_top7; slack met, frozen 7 of 7, bench
+       16 of 16
+   * - rel_top6 on r14i (run at c74e028)
+     - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
+       rtl, routing, slack, clocks, electrical, record
+     - before the swap stage and the notch keep-out: setup +24.2 ps, hold
+       -12.1 ps slow and -12.6 ps fast, 24 slew pins, clock-pin slew 448.2
+       ps on 131 pins, 7 router markers; DRC (2,717 s) and LVS pass
+   * - rel_eco_top4 on r14i (run at c74e028)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 23 passed; failed:
+       equiv, rtl, routing, slack, clocks, electrical, levels, record
+     - the base top's misses of rel_top6; frozen 7 of 7, bench 16 of 16
    * - rel_top5 on r14d (run at de4e30e)
      - SIGNOFF FAIL zither_ser (not signed off): 23 passed; failed: equiv,
        rtl, routing, slack, clocks, electrical, record
@@ -120,13 +140,13 @@ ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
 
-The top's base revision on r14i passes lock, design, size, structure,
+The top's base revision on r14k passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
 simulation, macros, power, exceptions, constraints, sdc, IR, mutants,
-DRC (2,717 s) and LVS, setup at every corner and mode (+24.2 ps at the slow
-corner), the port registers' window (48.5 ps against 62.5 ps) and
-capacitance.
-The ECO top passes the same (DRC 3,280 s) and the frozen check (7 of 7:
+routing (0 markers), DRC (2,844 s) and LVS, setup and hold at every
+corner and mode (setup +28.4 ps, hold +2.3 ps fast and +3.1 ps slow), the
+port registers' window (50.7 ps against 62.5 ps) and capacitance.
+The ECO top passes the same (DRC 3,633 s beside another release run), the frozen check (7 of 7:
 ports, netlist, clock tree, placement, pins, pin order and outline of the
 base top) and the patched top bench (16 of 16).
 
@@ -150,18 +170,18 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - rel_top6 on r14i: hold -12.1 ps slow (6 endpoints) and -12.6 ps
-       fast (40), 448.2 ps of clock-pin slew (131 pins), 24 slew pins, 7
-       router markers, 32 ``scan_in`` pins. Best figures elsewhere: r14g
-       (121.0 ps of clock-pin slew on 14 pins, 4 markers; partial run), s17
-       on r13 (162 ps on 2 pins), r14e (179.4 ps on 2 pins, 9 slew pins),
-       s15 on r12 E (3 markers)
+     - rel_top8 on r14k: 449.9 ps of clock-pin slew (136 pins), 7 slew
+       pins (3 on clock pins), 32 ``scan_in`` pins, 6 undecided
+       intake registers. Best figures elsewhere: r14g (121.0 ps of
+       clock-pin slew on 14 pins; partial run), s17 on r13 (162 ps on 2
+       pins), r14e (179.4 ps on 2 pins)
      - Every class stands in ``signoff/pending`` with its figure and its
        cause; runs/zither_ser_route.rst has the attempts. Setup is met
        since the threshold swap (r14v), the port registers' window since
-       the taps were trimmed (r14i).
+       the taps were trimmed (r14i), hold since the swap stage (r14s,
+       r14k) and routing since the notch keep-out (r14k).
    * - ECO top
-     - rel_eco_top4 on r14i: the base top's misses, and the ECO partition's
+     - rel_eco_top6 on r14k: the base top's misses, and the ECO partition's
        run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 
@@ -170,6 +190,6 @@ the cell limit alone. Neither revision of the top is signed off.
 
 Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
 partition folders (11 of 11 files each) and ``make handoff-check-bad``
-saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14i (11 of 11 files
+saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14k (11 of 11 files
 each), and its listing check says ``handoff check: all 44 files
 present``.

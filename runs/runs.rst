@@ -829,3 +829,43 @@ Liberty, so all of them are estimates.
      - 7 markers (r14i's wires); port registers 48.3 ps (met); clock-pin slew 448.2 ps on 131 pins; 8 slew pins
      - same placement as r14
      - zither_ser_route.rst
+   * - rel_top7, rel_eco_top5
+     - zither_ser, both revisions
+     - release runs on r14s (at 57a176f)
+     - +25.0
+     - 0
+     - +1.6 ps fast, +2.6 ps slow: met
+     - routed
+     - 7 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 24 passed (both); slack passes
+     - zither_ser_route.rst, release.rst
+   * - r14j
+     - zither_ser
+     - r14i's edits with a 0.15 um routing obstruction on M2 to M4 along the notch's vertical edge, every net routed again (2,698 s at 10 threads); not carried further
+     - +23.2 (flow, extracted)
+     - 0
+     - -13.3 ps fast, -27.9 ps slow (flow, before any swap)
+     - routed
+     - 14 markers (13 at the notch edge on M4 and M6)
+     - same placement as r14
+     - zither_ser_route.rst
+   * - r14k
+     - zither_ser
+     - r14j with the obstruction on M2 to M7 (route 2,879 s, 0 markers), then the swap stage (third version, 2,167 s); the release build
+     - +28.4 (sign-off)
+     - 0
+     - +2.3 ps fast, +3.1 ps slow: met
+     - routed
+     - 0 markers; port registers 50.7 ps (met); clock-pin slew 449.9 ps on 136 pins; 7 slew pins
+     - same placement as r14
+     - zither_ser_route.rst
+   * - rel_top8, rel_eco_top6
+     - zither_ser, both revisions
+     - release runs on r14k (at 960a66c)
+     - +28.4
+     - 0
+     - +2.3 ps fast, +3.1 ps slow: met
+     - routed
+     - 0 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 25 passed (base); ECO: SIGNOFF FAIL, 25 passed; slack and routing pass
+     - zither_ser_route.rst, release.rst
