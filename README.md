@@ -50,7 +50,9 @@ at c74e028):
   (rel_top8) meets setup, hold, the port registers' window, capacitance and
   the router's rules, and passes DRC, LVS and IR; it fails on clock-pin
   slew (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
-  equivalence (32 partition `scan_in` pins).
+  equivalence (32 partition `scan_in` pins). The project's flat timing
+  reads hold -0.7 ps at the fast corner on three paths from the top into
+  the partitions, which sign-off passes on the partition's views.
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
