@@ -192,7 +192,7 @@ TOP_SWAP_SPEF = $(TOP_BUILD)/$(if $(filter 1,$(TOP_DRV)),drv.spef,repair.spef)
 TOP_SWAP_INPUTS = $(TOP_BUILD)/8_drv.odb $(TOP_SWAP_SPEF) $(TOP_FLOW)/swap.tcl $(TOP_FLOW)/hold_budget.tcl \
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_SWAP_SETTINGS = $(TOP_SWAP) $(TOP_SWAP_HOLD_MARGIN_PS) $(TOP_SWAP_HOLD_SLOW_MARGIN_PS) $(TOP_SWAP_SETUP_MARGIN_PS) \
-  $(TOP_SWAP_HOLD_GUARD_PS)
+  $(TOP_SWAP_HOLD_GUARD_PS) $(TOP_SWAP_BLOCK_HOLD_MARGIN_PS)
 TOP_FINISH_INPUTS = $(TOP_BUILD)/8_swap.odb $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_BANK_LEF) \
   constraints/zither_ser_func.sdc $(TOP_BANK_GDS)
 TOP_ROUTE_SETTINGS = $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) $(TOP_ROUTE_SETUP_GATE_PS) \
@@ -369,10 +369,15 @@ TOP_SWAP_HOLD_MARGIN_PS ?= 5
 TOP_SWAP_HOLD_SLOW_MARGIN_PS ?= 5
 TOP_SWAP_SETUP_MARGIN_PS ?= 15
 TOP_SWAP_HOLD_GUARD_PS ?= 10
+# The partitions' input pins are judged against their own hold margin (ps,
+# both corners), which covers the timing view's optimism against flat timing
+# (9.0 ps on u_bank2/rec_ptr[6] on r14k: +8.3 ps in the view, -0.7 ps flat).
+TOP_SWAP_BLOCK_HOLD_MARGIN_PS ?= 10
 $(TOP_BUILD)/8_swap.odb: $(TOP_BUILD)/stamps/swap
 	$(call top_run,8_swap,env SWAP=$(TOP_SWAP) SWAP_SPEF=$(TOP_SWAP_SPEF) SWAP_HOLD_MARGIN_PS=$(TOP_SWAP_HOLD_MARGIN_PS) \
 	  SWAP_HOLD_SLOW_MARGIN_PS=$(TOP_SWAP_HOLD_SLOW_MARGIN_PS) SWAP_SETUP_MARGIN_PS=$(TOP_SWAP_SETUP_MARGIN_PS) \
-	  SWAP_HOLD_GUARD_PS=$(TOP_SWAP_HOLD_GUARD_PS) $(top_openroad) $(TOP_FLOW)/swap.tcl)
+	  SWAP_HOLD_GUARD_PS=$(TOP_SWAP_HOLD_GUARD_PS) SWAP_BLOCK_HOLD_MARGIN_PS=$(TOP_SWAP_BLOCK_HOLD_MARGIN_PS) \
+	  $(top_openroad) $(TOP_FLOW)/swap.tcl)
 	@grep -v '^  ' $(TOP_BUILD)/reports/swap.rpt
 
 # The SRAM masters ship no layout, so they stay empty cells in the GDS, as in

@@ -24,6 +24,13 @@
 #   (slow corner) stays over SWAP_SETUP_MARGIN_PS, no pin goes over the
 #   slew limit (r14k's first swap brought 9 pins over it) and, for a
 #   register, its own hold checks stay over the margin or do not get worse.
+#   A partition's input pin counts as a register input, against
+#   SWAP_BLOCK_HOLD_MARGIN_PS at both corners: the partition's timing view
+#   reads its hold more optimistically than flat timing of both netlists
+#   does (u_bank2/rec_ptr[6] on r14k: +8.3 ps in the view, in this stage and
+#   in sign-off; -0.7 ps flat at u_bank2/u_intake/in_ptr[6]_reg), and r14k's
+#   swap stage, which skipped these pins, slowed the partitions' clock pads
+#   into three such flat misses.
 # Clock gates, latches and cells on clock nets keep their cells, so the
 # clock arrivals do not move. The session reads the routed database
 # (8_drv.odb) with its extraction (SWAP_SPEF: drv.spef, or repair.spef where
@@ -51,6 +58,7 @@ set hold_margin [expr {[info exists ::env(SWAP_HOLD_MARGIN_PS)] ? $::env(SWAP_HO
 set hold_slow_margin [expr {[info exists ::env(SWAP_HOLD_SLOW_MARGIN_PS)] ? $::env(SWAP_HOLD_SLOW_MARGIN_PS) : 5.0}]
 set setup_margin [expr {[info exists ::env(SWAP_SETUP_MARGIN_PS)] ? $::env(SWAP_SETUP_MARGIN_PS) : 15.0}]
 set hold_guard [expr {[info exists ::env(SWAP_HOLD_GUARD_PS)] ? $::env(SWAP_HOLD_GUARD_PS) : 10.0}]
+set block_margin [expr {[info exists ::env(SWAP_BLOCK_HOLD_MARGIN_PS)] ? $::env(SWAP_BLOCK_HOLD_MARGIN_PS) : 10.0}]
 set scan_controls [get_ports {scan_en scan_mode}]
 
 proc report_line {label} {
@@ -267,24 +275,31 @@ proc worst_hold {pin corner} {
   list $path $slack
 }
 
-# Register inputs whose hold slack is under a margin at a corner. The
-# search's -slack_max is in the SDC's unit (ps here), while a path's slack
-# is in seconds: given in seconds, the limit found only the inputs under 0
-# (the design-rule stage's hold_needs still does so, below its margin).
+# The hold margin (ps) of a register input or a partition's input pin
+proc pin_margin {pin margin} {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    return $::block_margin
+  }
+  return $margin
+}
+
+# Register inputs and partition input pins whose hold slack is under their
+# margin at a corner. The search's -slack_max is in the SDC's unit (ps
+# here), while a path's slack is in seconds: given in seconds, the limit
+# found only the inputs under 0.
 proc hold_endpoints {corner margin} {
   set found {}
   foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-      -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {($margin + 400.0) * 1e-12}]]] {
+      -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {(max($margin, $::block_margin) + 400.0) * 1e-12}]]] {
     set pin [$path pin]
     if {[$pin is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
+    set margin_here [pin_margin $pin $margin]
     set slack [expr {[$path slack] * 1e12}]
     set target [get_name [$path target_clk]]
     if {[[get_property $path startpoint] is_top_level_port] && [dict exists $::shifts $corner $target]} {
       set slack [expr {$slack - [dict get $::shifts $corner $target]}]
     }
-    if {$slack < $margin} {
+    if {$slack < $margin_here} {
       lappend found [get_full_name $pin]
     }
   }
@@ -300,7 +315,7 @@ proc hold_room {name} {
   foreach corner {fast slow} margin [list $hold_margin $hold_slow_margin] {
     lassign [worst_hold $pin $corner] path slack
     if {$path ne ""} {
-      set room [expr {min($room, $slack - $margin)}]
+      set room [expr {min($room, $slack - [pin_margin $pin $margin])}]
     }
   }
   return $room
@@ -331,8 +346,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set endpoints [lsort -unique [concat [hold_endpoints fast $hold_margin] [hold_endpoints slow $hold_slow_margin]]]
   if {!$pass} {
     set handle [open $report a]
-    puts $handle [format "hold: %d register inputs under %s ps (fast) or %s ps (slow), scan controls free" \
-      [llength $endpoints] $hold_margin $hold_slow_margin]
+    puts $handle [format "hold: %d register inputs under %s ps (fast) or %s ps (slow), or partition input pins under %s ps, scan controls free" \
+      [llength $endpoints] $hold_margin $hold_slow_margin $block_margin]
     close $handle
   }
   set swapped 0
@@ -503,6 +518,7 @@ if {[llength $unmet]} {
       set start ""
       set worst_room 1e9
       foreach corner {fast slow} margin [list $hold_margin $hold_slow_margin] {
+        set margin [pin_margin $pin $margin]
         lassign [worst_hold $pin $corner] path slack
         if {$path ne "" && $slack - $margin < $worst_room} {
           set worst_room [expr {$slack - $margin}]
