@@ -59,6 +59,10 @@ $(TOP_BUILD)/stamps/pins: $(TOP_BUILD)/3_partitions.odb FORCE
 	$(call top_stamp,PINS)
 $(TOP_BUILD)/stamps/pdn: $(TOP_BUILD)/4_pins.odb FORCE
 	$(call top_stamp,PDN)
+# 1: the partitions' chains are entered straight from their scan_in ports
+# (place.tcl); off by default, and then no setting enters the stamp
+TOP_SCAN_PARTITION_FIRST ?= 0
+TOP_PLACE_SETTINGS = $(if $(filter 1,$(TOP_SCAN_PARTITION_FIRST)),scan_partition_first)
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/5_pdn.odb FORCE
 	$(call top_stamp,PLACE)
 
@@ -88,7 +92,7 @@ $(TOP_BUILD)/5_pdn.odb: $(TOP_BUILD)/stamps/pdn
 
 $(TOP_BUILD)/6_place.odb: $(TOP_BUILD)/stamps/place
 	/usr/bin/time -f "place %e s" -o $(TOP_BUILD)/logs/6_place.time \
-	  $(top_openroad) -log $(TOP_BUILD)/logs/6_place.log $(TOP_FLOW)/place.tcl
+	  env SCAN_PARTITION_FIRST=$(TOP_SCAN_PARTITION_FIRST) $(top_openroad) -log $(TOP_BUILD)/logs/6_place.log $(TOP_FLOW)/place.tcl
 
 top-picture: $(TOP_BUILD)/reports/place.png
 top-picture-final: $(TOP_BUILD)/reports/final.png

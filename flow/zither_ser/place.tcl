@@ -113,7 +113,12 @@ global_placement -density $density -skip_io
 # Entering each partition chain straight from its port, as the RTL joins
 # them, was tried so that the partitions' scan_in pins keep the synthesised
 # nets: the hop from the short end to bank 7 then missed setup by 176.8 ps at
-# global route (run r9), so the top's flops stay ahead of the partitions.
+# global route (run r9), so the top's flops stay ahead of the partitions by
+# default. TOP_SCAN_PARTITION_FIRST=1 (SCAN_PARTITION_FIRST here) enters them
+# from their ports again, with the top's flops after the partition from the
+# far end back (scan_chains.tcl): run r15c, in the design-rule stage with a
+# repeater every 90 um, met setup on that hop by 118 ps once routed, and
+# sign-off's equiv and rtl checks pass with the pins so joined.
 source $::env(TOP_FLOW)/outline.tcl
 source $::env(TOP_FLOW)/scan_chains.tcl
 set bank_master [[ord::get_db] findMaster ser_bank]
@@ -145,7 +150,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
 for {set index 32} {$index < 36} {incr index} {
   lappend core_chains [list "scan_in\[$index\]" "scan_out\[$index\]" 8 {}]
 }
-scan_stitch_along clk $core_chains along_l 20 *stage1* $reports/scan_chains.rpt
+set partition_first [expr {[info exists ::env(SCAN_PARTITION_FIRST)] && $::env(SCAN_PARTITION_FIRST) eq "1"}]
+scan_stitch_along clk $core_chains along_l 20 *stage1* $reports/scan_chains.rpt $partition_first
 scan_stitch_along ring_clk {{scan_in[36] scan_out[36] 1 {}}} along_l 20 *stage1* \
   $reports/scan_chains_ring.rpt
 

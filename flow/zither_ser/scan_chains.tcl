@@ -9,8 +9,13 @@
 # takes the lower half of its lane on the way out and the upper half on the
 # way back. A chain may pass through a partition's chain on the way, given as
 # {instance in_pin out_pin}, and then reaches exactly as far as that pin.
+# With partition_first at 1, a chain that passes through a partition enters
+# it straight from its scan_in port, as the RTL joins them, and then takes
+# its share of the top's flops from the far end back to the short end, band
+# by band, turning at each band; its port hop is one long net, which the
+# later repairs buffer.
 # Chains: a list of {scan_in scan_out weight through}.
-proc scan_stitch_along {clock chains position band_width avoid_end report} {
+proc scan_stitch_along {clock chains position band_width avoid_end report {partition_first 0}} {
   set block [ord::get_db_block]
   set band_dbu [ord::microns_to_dbu $band_width]
 
@@ -55,6 +60,7 @@ proc scan_stitch_along {clock chains position band_width avoid_end report} {
   }
   set outward {}
   set inward {}
+  set lanes {}
   foreach band [lsort -integer [dict keys $bands]] {
     set members [lsort -integer -index 2 [dict get $bands $band]]
     set middle [expr {($band + 0.5) * $band_dbu}]
@@ -89,6 +95,7 @@ proc scan_stitch_along {clock chains position band_width avoid_end report} {
     foreach index $sharing {
       set lane [lrange $members $start [expr {$start + [dict get $shares $index] - 1}]]
       incr start [dict get $shares $index]
+      dict lappend lanes $index [lmap entry $lane {lindex $entry 0}]
       set half [expr {([llength $lane] + 1) / 2}]
       foreach entry [lrange $lane 0 [expr {$half - 1}]] {
         dict lappend outward $index [lindex $entry 0]
@@ -107,6 +114,17 @@ proc scan_stitch_along {clock chains position band_width avoid_end report} {
     lassign [lindex $chains $index] input output weight through
     set out_flops [expr {[dict exists $outward $index] ? [dict get $outward $index] : {}}]
     set in_flops [expr {[dict exists $inward $index] ? [lreverse [dict get $inward $index]] : {}}]
+    if {$partition_first && [llength $through]} {
+      # the partition first, then every flop of the chain from the far band
+      # back, across each band's lane in turn
+      set out_flops {}
+      set in_flops {}
+      set turn 0
+      foreach lane [lreverse [expr {[dict exists $lanes $index] ? [dict get $lanes $index] : {}}]] {
+        set in_flops [concat $in_flops [expr {$turn ? [lreverse $lane] : $lane}]]
+        set turn [expr {!$turn}]
+      }
+    }
     if {![llength $through] && [llength $in_flops] == 0 && [llength $out_flops] == 0} {
       error "scan: chain $input has no flops"
     }
