@@ -91,7 +91,7 @@ handshake outputs stay inactive, so the unit takes and offers nothing. The
 scan chains are 36 on ``clk`` and one (``scan_in[36]``) on ``ring_clk``.
 Setup on every port path is met, and the port registers arrive within
 50.7 ps of the mean clock arrival at the slow corner, 62.5 ps being
-allowed (rel_top8 on r14k).
+allowed (rel_top9 on r14p).
 
 Clocks
 ------
@@ -286,19 +286,24 @@ layout does.
        their reference register and it needs no other script
 
 The folders at the release commit were built from the partitions of runs
-b9 (base) and e12 (ECO) and from the top of run r14k: r14's first route
+b9 (base) and e12 (ECO) and from the top of run r14p: r14's first route
 with the threshold swap of ``flow/zither_ser/vt.tcl``, the design-rule
 stage of ``flow/zither_ser/drv.tcl``, which buffers ``ring_clk``'s root
 wire, takes pads off the clock taps that arrive late, mends signal slew
 and capacitance, adds hold-cell chains, keeps the wires off the notch's
 edge and routes every net again in its first route's guides, and the swap
 stage of ``flow/zither_ser/swap.tcl``, which changes threshold flavours
-only, without the repair stage. ``make handoff-check`` lists all 44 files.
+only and holds the partitions' input pins to a 10 ps hold margin for the
+optimism of their timing views, without the repair stage. ``make handoff-check`` lists all 44 files.
 
 The partition's views come from run b9 (a rebuild of b7 and b8 from an
 empty folder, with their figures), whose sign-off run s18 and release run
-rel_bank say SIGNOFF PASS. The top's release run on r14k, rel_top8, is
-SIGNOFF FAIL, so the top is not signed off; its figures are below.
+rel_bank say SIGNOFF PASS. The top's release run on r14p, rel_top9, is
+SIGNOFF FAIL, so the top is not signed off; its figures are below. Flat
+timing of both levels' netlists passes on r14p (hold +0.3 ps at the fast
+corner); the partition's timing view reads hold at its input pins up to
+9.0 ps more optimistically than flat timing did on r14k, so a chip
+integrator timing the unit by its views should keep that margin there.
 
 The three SRAM masters ship no layout, so they are empty cells in the GDS,
 and every timing view rests on their typical-only Liberty. How the notch
@@ -336,8 +341,8 @@ partition (run e12): 1,304 cells added and 3 moved against the limit of
 and hold +3.7 ps. Its release run rel_eco_bank fails only on that cell
 limit and on the record that follows from it. The ECO top is the base
 top's layout with the ECO partition's abstract and GDS (``make eco-top``);
-its release run rel_eco_top4 fails with the base top's misses and the ECO
-partition's unsigned run.
+its release run rel_eco_top7 (on r14p) fails with the base top's misses
+and the ECO partition's unsigned run.
 
 Open items
 ----------
@@ -357,20 +362,23 @@ each class is there too.
        ``ICGx1``). The port registers pass: 50.7 ps from their mean at the
        slow corner. Setup (+28.4 ps) and hold (+2.3 ps fast, +3.1 ps slow)
        are met in both modes.
-     - rel_top8 on r14k
+     - rel_top9 on r14p
    * - ``zither_ser:electrical``
      - 7 pins over the 0.32 ns slew limit at the slow corner: 3 clock pins
        of the ring bridge (worst 0.460 ns) and 4 on ``scan_en``'s tree;
        capacitance met.
-     - rel_top8 on r14k
+     - rel_top9 on r14p
    * - ``zither_ser:equiv``
      - 32 partition ``scan_in`` pins driven by the top's chain flops rather
-       than by the ports as in the synthesized netlist
-     - r9, still so in rel_top8
+       than by the ports as in the synthesized netlist; with the pins
+       joined to their ports equiv and rtl pass, and the placement's
+       option ``TOP_SCAN_PARTITION_FIRST`` stitches them so (not yet
+       routed)
+     - r9, still so in rel_top9; eqdiag, eqpf
    * - ``zither_ser:rtl``
      - the same 32 pins, and with them the next states of 6 intake
        registers undecided
-     - rel_top8 on r14k
+     - rel_top9 on r14p
    * - ``zither_ser:record``
      - no signed-off figures to record yet
      -
@@ -380,4 +388,4 @@ each class is there too.
    * - ``zither_ser-eco:*``
      - the base top's misses above, and the ECO partition's run, which is
        not signed off
-     - rel_eco_top6 on r14k
+     - rel_eco_top7 on r14p

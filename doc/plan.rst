@@ -445,7 +445,14 @@ no hop may cross the notch or the length of the L. The script cuts the L into
 that reach it, each chain in its own lane across the arm. The top's chains
 are given eight times a bank chain's share in every band, because a bank chain
 already holds 972 flops. Scan flops are swapped and stitched by the project's
-own script, and no chain ends on a synchronizer's first stage. Clock gates (``ICGx1``) are
+own script, and no chain ends on a synchronizer's first stage. Because the
+top's flops stand ahead of each partition, the partitions' ``scan_in`` pins
+are not driven by their ports as the RTL drives them, and equivalence
+fails on those 32 pins. An option of the placement
+(``TOP_SCAN_PARTITION_FIRST``) enters each partition straight from its
+port and then takes the chain's share of the top's flops from the far end
+back, so that the port hop is the only long one; equivalence passes on a
+placement made with it, and no route has yet been built from one. Clock gates (``ICGx1``) are
 inferred by synthesis from register enables and take ``scan_en`` as their test
 enable. The RTL has no explicit clock gate, so RTL simulation never meets the
 race between a gated clock and its data.

@@ -692,3 +692,29 @@ given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
   sign-off's (+28.4 and +3.1 ps). Not mended: it needs the stage to judge
   the partitions' inputs, or a margin for the view, and a new run of the
   stage and of sign-off.
+
+The project's checks on r14p
+----------------------------
+
+On r14p (r14k's stages through the design-rule stage, and the swap stage
+of commit 5d69a96, which judges the partitions' input pins; b9's
+partition), every make given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
+
+- ``make top-check TOP_CHECK_DB=build/zither_ser/9_final.odb``:
+  ``check_top: all targets met`` (SLVT 12.6% of 28,948 cells: L 11,137, R
+  14,162, SL 3,649; layers up to M7).
+- ``make scan-sim-top CHECK_TOP_DB=build/zither_ser/9_final.odb
+  CHECK_BANK_DB=build/ser_bank/final.odb``: ``SCAN SHIFT PASS: 37
+  chains``, 4,438 scan flops, all on chains, 32 block chains passed (528 s
+  of simulation).
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/rel_bank
+  FLAT_TOP_OUT=build/signoff/r14p_partial FLAT_OUT=build/flat_r14p``:
+  PASS in both modes at both corners::
+
+    FLAT TIMING PASS: func slow setup worst 28.4 ps (top 28.4 ps, inside the partitions 135.1 ps), hold worst 3.1 ps (top 3.1 ps, inside the partitions 19.4 ps)
+    FLAT TIMING PASS: func fast hold worst 0.3 ps (top 0.3 ps, inside the partitions 4.1 ps)
+    FLAT TIMING PASS: shift slow setup worst 644.5 ps (top 644.5 ps, inside the partitions 8885.1 ps), hold worst 3.1 ps (top 3.1 ps, inside the partitions 19.4 ps)
+    FLAT TIMING PASS: shift fast hold worst 0.3 ps (top 0.3 ps, inside the partitions 4.1 ps)
+
+  The three paths into partition registers that missed on r14k now hold;
+  the fast corner's worst top path has 0.3 ps to spare.

@@ -5,12 +5,12 @@ Release 1.0 is not signed off. The base partition passes its release run.
 The ECO partition fails its release run only on the specification's cell
 limit (1,307 cells added or moved against 300) and on the record that
 follows from it. Both revisions of the top fail theirs on the classes that
-stand in ``signoff/pending``; the top judged is r14k, the first route
+stand in ``signoff/pending``; the top judged is r14p, the first route
 rebuilt at commit a48fbc4's flow (r14) with the threshold swap of commit
-8094aff (r14v), the design-rule stage and the swap stage of commit
-960a66c with its defaults (late taps trimmed, hold chains, the notch
-keep-out; the repair stage off), which the committed flow's defaults
-rebuild.
+8094aff (r14v), the design-rule stage of commit 960a66c with its defaults
+(late taps trimmed, hold chains, the notch keep-out; the repair stage off)
+and the swap stage of commit 5d69a96 (which judges the partitions' input
+pins), which the committed flow's defaults rebuild.
 
 A release was to be made by ``make signoff`` from a clean checkout at a
 named commit and ``signoff run --release`` at each level and revision.
@@ -42,16 +42,16 @@ Verdicts
      - SIGNOFF FAIL ser_bank-eco (not signed off): 28 passed; failed:
        goals, record; not applicable: antenna, rebuilt, levels, faults
    * - base, ``zither_ser``
-     - rel_top8 on r14k: r14d's stages up to the threshold swap with the
+     - rel_top9 on r14p: r14d's stages up to the threshold swap, r14k's
        design-rule stage and the swap stage run again (built and run at
-       960a66c; the folder renamed ``rel_top8`` after the run)
-     - ``signoff run signoff/zither_ser.toml --release -j 5 --out build/signoff/zither_ser``
+       5d69a96)
+     - ``signoff run signoff/zither_ser.toml --release -j 5 --out build/signoff/rel_top9``
      - SIGNOFF FAIL zither_ser (not signed off): 25 passed; failed: equiv,
        rtl, clocks, electrical, record; not applicable: frozen, antenna,
        rebuilt, faults
    * - ECO, ``zither_ser``
-     - rel_eco_top6 on r14k with e12's partition (run at 960a66c)
-     - ``signoff run signoff/zither_ser-eco.toml --release -j 4 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/zither_ser-eco``
+     - rel_eco_top7 on r14p with e12's partition (run at 5d69a96)
+     - ``signoff run signoff/zither_ser-eco.toml --release -j 4 -D bank_report=build/signoff/rel_eco_bank/report.json --out build/signoff/rel_eco_top7``
      - SIGNOFF FAIL zither_ser-eco (not signed off): 25 passed; failed:
        equiv, rtl, clocks, electrical, levels, record; not applicable:
        antenna, rebuilt, faults
@@ -65,6 +65,17 @@ as its default or with pending rows since corrected:
    * - run, build
      - verdict line
      - what differs
+   * - rel_top8 on r14k (run at 960a66c)
+     - SIGNOFF FAIL zither_ser (not signed off): 25 passed; failed: equiv,
+       rtl, clocks, electrical, record
+     - the swap stage before it judged the partitions' input pins: every
+       sign-off figure as rel_top9 (DRC 2,844 s), but flat timing missed
+       hold by 0.7 ps at the fast corner on three paths into the
+       partitions
+   * - rel_eco_top6 on r14k (run at 960a66c)
+     - SIGNOFF FAIL zither_ser-eco (not signed off): 25 passed; failed:
+       equiv, rtl, clocks, electrical, levels, record
+     - the base top's misses of rel_top8; hold +1.5 ps fast, DRC 3,633 s
    * - rel_top7 on r14s (run at 57a176f)
      - SIGNOFF FAIL zither_ser (not signed off): 24 passed; failed: equiv,
        rtl, routing, clocks, electrical, record
@@ -140,13 +151,15 @@ ECO bench on the RTL and on the final netlist, setup +22.3 ps, hold +3.7
 ps, every port behind a buffer, routing, DRC, LVS, IR, coverage and
 mutants.
 
-The top's base revision on r14k passes lock, design, size, structure,
+The top's base revision on r14p passes lock, design, size, structure,
 bench, crossings, coverage, parasitics, corners, placement, grid, gate
 simulation, macros, power, exceptions, constraints, sdc, IR, mutants,
-routing (0 markers), DRC (2,844 s) and LVS, setup and hold at every
+routing (0 markers), DRC (2,779 s) and LVS, setup and hold at every
 corner and mode (setup +28.4 ps, hold +2.3 ps fast and +3.1 ps slow), the
-port registers' window (50.7 ps against 62.5 ps) and capacitance.
-The ECO top passes the same (DRC 3,633 s beside another release run), the frozen check (7 of 7:
+port registers' window (50.7 ps against 62.5 ps) and capacitance, and the
+project's own checks on it pass (top check, scan shift simulation, IR
+split and flat timing; runs/checks.rst).
+The ECO top passes the same (hold +2.3 ps fast; DRC 3,596 s beside another release run), the frozen check (7 of 7:
 ports, netlist, clock tree, placement, pins, pin order and outline of the
 base top) and the patched top bench (16 of 16).
 
@@ -170,18 +183,20 @@ What is open and why
      - no row in ``runs/signoff.csv``
      - Figures are recorded only from a signed-off run.
    * - base top
-     - rel_top8 on r14k: 449.9 ps of clock-pin slew (136 pins), 7 slew
+     - rel_top9 on r14p: 449.9 ps of clock-pin slew (136 pins), 7 slew
        pins (3 on clock pins), 32 ``scan_in`` pins, 6 undecided
-       intake registers. Best figures elsewhere: r14g (121.0 ps of
+       intake registers (both pass with the pins joined to their ports:
+       eqdiag, eqpf). Best figures elsewhere: r14g (121.0 ps of
        clock-pin slew on 14 pins; partial run), s17 on r13 (162 ps on 2
        pins), r14e (179.4 ps on 2 pins)
      - Every class stands in ``signoff/pending`` with its figure and its
        cause; runs/zither_ser_route.rst has the attempts. Setup is met
        since the threshold swap (r14v), the port registers' window since
        the taps were trimmed (r14i), hold since the swap stage (r14s,
-       r14k) and routing since the notch keep-out (r14k).
+       r14k; in flat timing too since r14p) and routing since the notch
+       keep-out (r14k).
    * - ECO top
-     - rel_eco_top6 on r14k: the base top's misses, and the ECO partition's
+     - rel_eco_top7 on r14p: the base top's misses, and the ECO partition's
        run, which is not signed off
      - Follows from the base top and the ECO partition's cell limit.
 
@@ -190,6 +205,6 @@ the cell limit alone. Neither revision of the top is signed off.
 
 Hand-off: ``make handoff-base-ser_bank handoff-eco-ser_bank`` built both
 partition folders (11 of 11 files each) and ``make handoff-check-bad``
-saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14k (11 of 11 files
+saw the listing reject its spoiled copy. ``make handoff`` built both top folders again from r14p (11 of 11 files
 each), and its listing check says ``handoff check: all 44 files
 present``.

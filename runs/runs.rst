@@ -869,3 +869,63 @@ Liberty, so all of them are estimates.
      - 0 markers; DRC and LVS pass
      - SIGNOFF FAIL, 25 passed (base); ECO: SIGNOFF FAIL, 25 passed; slack and routing pass
      - zither_ser_route.rst, release.rst
+   * - r14p
+     - zither_ser
+     - r14k's design-rule database with the swap stage judging the partitions' input pins under 10 ps (2,342 s); the release build
+     - +28.4 (sign-off)
+     - 0
+     - +2.3 ps fast, +3.1 ps slow: met; flat timing +0.3 ps fast: met
+     - routed
+     - 0 markers; port registers 50.7 ps (met); clock-pin slew 449.9 ps on 136 pins; 7 slew pins
+     - same placement as r14
+     - zither_ser_route.rst, checks.rst
+   * - eqdiag
+     - zither_ser
+     - r14k's final database with the 32 partition scan_in pins joined to their ports (diagnosis, equiv and rtl only)
+     - not run
+     - not run
+     - not run
+     - routed
+     - equiv and rtl pass (every output, register and macro input proved)
+     - same placement as r14
+     - zither_ser_route.rst
+   * - r15c
+     - zither_ser
+     - r14k's stages with the design-rule stage entering the partitions from their ports (620 repeaters); route 4,379 s; stopped in the swap stage
+     - -319.3 (flow, extracted; a fault in the step and the way out's hops)
+     - -2,989.4
+     - -97.7 ps fast, -157.8 ps slow (flow, before any swap)
+     - routed
+     - 19 markers at the bend
+     - same placement as r14
+     - zither_ser_route.rst
+   * - r15s
+     - zither_ser
+     - r14k's stages with the design-rule stage's hold limit in ps, partitions' inputs judged, gates resized and 33 leaves split (1,558 hold cells); stopped in its eighteenth routing pass
+     - +156.2 (global route)
+     - 0
+     - -78.8 ps fast (global route, before routing)
+     - routed, not converged
+     - 277 markers after pass 16, 867 after pass 17
+     - same placement as r14
+     - zither_ser_route.rst
+   * - top_pf (eqpf)
+     - zither_ser
+     - placement from r14's synthesis with TOP_SCAN_PARTITION_FIRST=1
+     - not read
+     - not read
+     - not run
+     - not routed
+     - equiv and rtl pass on the placed database; scan shift 37 chains pass
+     - as r14
+     - zither_ser_route.rst
+   * - rel_top9, rel_eco_top7
+     - zither_ser, both revisions
+     - release runs on r14p (at 5d69a96)
+     - +28.4
+     - 0
+     - +2.3 ps fast, +3.1 ps slow: met
+     - routed
+     - 0 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 25 passed (base); ECO: SIGNOFF FAIL, 25 passed; slack and routing pass
+     - zither_ser_route.rst, release.rst

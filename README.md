@@ -13,11 +13,12 @@ boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r14k, the release build: r14's first route with
+The top as routed in run r14p, the release build: r14's first route with
 a threshold swap (r14v), the design-rule stage, which trims the late clock
 taps, adds hold-cell chains, keeps the wires off the notch's edge and
-routes every net again (0 router markers), and the swap stage, which mends
-the last hold paths and slews by threshold flavour alone. The
+routes every net again (r14k: 0 router markers), and the swap stage, which
+mends the last hold paths and slews by threshold flavour alone and judges
+the partitions' input pins with a margin for their timing view. The
 specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, chip integration is in `doc/integration.rst`, and the
 run history is in `runs/` (table in `runs/runs.rst`).
@@ -27,11 +28,12 @@ run history is in `runs/` (table in `runs/runs.rst`).
 Neither revision is signed off. The partitions' figures come from runs
 made on a new machine from an empty build folder at commits a48fbc4 to
 9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank), the top's release
-runs rel_top8 and rel_eco_top6 on r14k at commit 960a66c (r14k built with
-960a66c's flow and defaults), the trials r14e to r14g and r14s (partial
-runs and rel_top7), and the best earlier top figures from the runs that
-they name (s15 at 4263da5, s17 at 1094f81, rel_top5 at de4e30e, rel_top6
-at c74e028):
+runs rel_top9 and rel_eco_top7 on r14p at commit 5d69a96 (r14p built with
+that commit's flow and defaults; the placement option of 582b900 is off by
+default and leaves r14p's placement as it was), the trials r14e to r14g,
+r14s, r15c and r15s (partial runs and rel_top7), and the best earlier top
+figures from the runs that they name (s15 at 4263da5, s17 at 1094f81,
+rel_top5 at de4e30e, rel_top6 at c74e028):
 
 - **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
   run say SIGNOFF PASS (s18 and rel_bank on b9, which rebuilt b7 and b8
@@ -46,13 +48,17 @@ at c74e028):
   and routes every net again in its first route's guides (r14k: 0
   markers); and then the swap stage (`swap.tcl`), which slows cells on the
   last short hold paths, speeds up weak drivers and balances clock pads
-  and buffers, by threshold flavour alone (r14k). The release run on r14k
-  (rel_top8) meets setup, hold, the port registers' window, capacitance and
-  the router's rules, and passes DRC, LVS and IR; it fails on clock-pin
-  slew (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
-  equivalence (32 partition `scan_in` pins). The project's flat timing
-  reads hold -0.7 ps at the fast corner on three paths from the top into
-  the partitions, which sign-off passes on the partition's views.
+  and buffers, by threshold flavour alone, and holds the partitions' input
+  pins to a 10 ps margin for their views' optimism (r14p). The release run
+  on r14p (rel_top9) meets setup, hold, the port registers' window,
+  capacitance and the router's rules, and passes DRC, LVS and IR; it fails
+  on clock-pin slew (449.9 ps, 136 pins), 7 signal-slew pins (3 of them
+  clock pins) and equivalence (32 partition `scan_in` pins). The project's
+  own checks pass on r14p, flat timing included (+0.3 ps of hold at the
+  fast corner). Equivalence needs only those 32 pins joined to their ports:
+  so joined, sign-off's equiv and rtl checks pass on r14k's database and on
+  a placement made with `TOP_SCAN_PARTITION_FIRST=1`, from which no route
+  has been built yet.
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
@@ -61,7 +67,7 @@ at c74e028):
   Setup is +22.3 ps, hold +3.7 ps, equivalence to the patched RTL passes.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS. Its
-  release run rel_eco_top6 on r14k passes the frozen check and the patched
+  release run rel_eco_top7 on r14p passes the frozen check and the patched
   top bench, meets timing, and fails with the base top's misses and the
   ECO partition's run, which is not signed off; these stand in
   `signoff/pending` as `zither_ser-eco` rows.
@@ -70,19 +76,19 @@ Release 1.0 is recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; rel_top6 on r14i; rel_top8 on r14k) | ECO `ser_bank` | run |
+| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; rel_top6 on r14i; rel_top9 on r14p) | ECO `ser_bank` | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +22.3 ps | s18; s15, rel_top6, rel_top8; se12 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical; flat timing -0.7 ps fast on 3 paths into the partitions | +3.7 ps fast | s18, flat on s14 + s15; s15, rel_top6, rel_top8 and flat on it; se12 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met | s18; s15, rel_top6, rel_top8; se12 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met | s18; s15, rel_top6, rel_top8, s17, r14e; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | met, every port behind a buffer | s18; s15, rel_top6, rel_top8; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, rel_top6, rel_top8; se12 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | passes | s5; s13ir, rel_top6, rel_top8 (`make ir-split`); se12 |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`), r14k; se12 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top8) | passed, final netlist against the patched RTL | s18; s15, rel_top6, rel_top8; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +22.3 ps | s18; s15, rel_top6, rel_top9; se12 |
+| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +3.7 ps fast | s18, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se12 |
+| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met | s18; s15, rel_top6, rel_top9; se12 |
+| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met | s18; s15, rel_top6, rel_top9, s17, r14e; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | met, every port behind a buffer | s18; s15, rel_top6, rel_top9; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, rel_top6, rel_top9; se12 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | passes | s5; s13ir, rel_top6, rel_top9 (`make ir-split`); se12 |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`), r14p; se12 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s18; s15, rel_top6, rel_top9, eqdiag, eqpf; se12 |
 | ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
-| batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15, rel_top8; `make eco-bench`, se12 |
+| batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15, rel_top9; `make eco-bench`, se12 |
 | mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se12 |
 | coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s18; s15; se12 |
 | cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | 17,253 at synthesis of the patched RTL; +1,304 placed | s18; s15; se12 |
@@ -93,17 +99,20 @@ Slack rests on the SRAMs' typical-only views.
 
 Every open sign-off item stands in `signoff/pending` with its figure.
 
-- Top hold is met with little to spare (+2.3 ps fast, +3.1 ps slow in rel_top8):
-  the swap stage mends the last short paths by threshold flavour and by
-  slower or faster clock pads and buffers, to a 5 ps margin in the flow's
-  own extraction, and left 7 inputs up to 2.7 ps short of that margin
-  (r14k). Its clock buffer trials took 2,167 s of its run.
+- Top hold is met with little to spare (+2.3 ps fast, +3.1 ps slow in
+  rel_top9; +0.3 ps fast in flat timing): the swap stage mends the last
+  short paths by threshold flavour and by slower or faster clock pads and
+  buffers, to a 5 ps margin in the flow's own extraction (10 ps at the
+  partitions' input pins), and left 7 inputs up to 2.7 ps short of that
+  margin (r14p). Its clock buffer trials took most of its 2,342 s.
 - The design-rule stage's hold search gives its slack limit in seconds
   where the search reads ps, so only inputs under 0 ps get chains (sized
-  to the 15 ps margin); r14i and r14k were built so, and the swap stage,
-  which reads the limit right, mends the inputs between 0 and the margin.
-  Correcting the design-rule stage changes its edits and needs its route
-  again (runs/zither_ser_route.rst).
+  to the 15 ps margin); r14i, r14k and r14p were built so, and the swap
+  stage, which reads the limit right, mends the inputs between 0 and the
+  margin. With the limit corrected (run r15s, with r14e's clock settings
+  too) the stage gave 1,490 inputs chains of 1,558 hold cells, and its
+  route did not converge (277 markers after 16 passes, 867 after the
+  17th), so the correction was not kept (runs/zither_ser_route.rst).
 - Every stage of the top's flow but the design-rule stage's edit and the
   swap stage reads its SDC before its parasitics, so the SDC's input and output delays count
   from a register clock pin picked on timing without wires. For `ring_clk`,
@@ -132,13 +141,11 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   markers (r14d, first try), as r13's repair did at about 50,000. Its
   detailed route ran at 10 threads for r14k; whether the router repeats at
   another thread count was not checked.
-- The project's own checks on r14k: `make top-check`, the scan shift
-  simulation (37 chains) and the IR split pass; flat timing fails on hold
-  at the fast corner, -0.7 ps on three paths from the top's registers into
-  partition registers, which sign-off passes on the partition's Liberty
-  view (+2.3 ps at worst). The swap stage slowed the partitions' clock
-  pads for paths out of them and does not judge the partitions' inputs
-  (runs/checks.rst).
+- The project's own checks on r14p pass: `make top-check`, the scan shift
+  simulation (37 chains), the IR split and flat timing (runs/checks.rst).
+  The partition's Liberty view reads hold at its input pins up to 9.0 ps
+  more optimistically than flat timing (r14k), which the swap stage's
+  10 ps margin at those pins covers; the margin is not derived pin by pin.
 - Top routing is clean on r14k only since the design-rule stage keeps the
   wires off the notch's edge with a routing obstruction; the first route
   still breaks that edge's spacing, and the stages before it do not set
@@ -150,7 +157,18 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   against flat timing: 6.1 ps before, 11.8 ps at the slow corner on r14v
   (a partition output into `u_remap_lookup` in the shift mode), where flat
   hold is -57.9 ps against sign-off's -52.0 ps (runs/checks.rst).
-- Equivalence at the top (32 `scan_in` pins) was not attempted again.
+- Equivalence at the top: the 32 partition `scan_in` pins are driven by
+  the top's chain flops. With them joined to their ports on r14k's
+  database, sign-off's equiv and rtl checks pass (the six intake registers
+  decided). Joining them in the design-rule stage (r15c) made the chain's
+  way out a second long hop to `scan_out`, which missed setup by up to
+  266 ps in the functional mode, moved a buffer that also fed a partition
+  input (a fault in the step, not kept) and left 19 router markers at the
+  bend. The placement's stitching now has the option
+  (`TOP_SCAN_PARTITION_FIRST=1`), with which equiv, rtl and the scan shift
+  simulation pass on the placed database; a top routed from it needs every
+  stage from placement again and was not built
+  (runs/zither_ser_route.rst).
 - The ECO adds 1,304 cells and moves 3 against 300 (se12): the patch
   alone is 1,207 cells, since it rebuilds four functions of the scan unit
   from their registers (runs/ser_bank_eco.rst).
