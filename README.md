@@ -200,7 +200,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 960a66c, the last commit that changes a flow script, in 24 minutes; later commits change records, docs and the pending rows' texts).
+failed steps (16 steps passed on a clean clone with an empty HOME at 05d09f7, after the last commits that change flow scripts (5d69a96, 582b900), in 21 minutes).
 
 ## Build
 
