@@ -911,11 +911,11 @@ Liberty, so all of them are estimates.
      - zither_ser_route.rst
    * - top_pf (eqpf)
      - zither_ser
-     - placement from r14's synthesis with TOP_SCAN_PARTITION_FIRST=1
-     - not read
-     - not read
-     - not run
-     - not routed
+     - placement from r14's synthesis with TOP_SCAN_PARTITION_FIRST=1, trees and a judging global route
+     - -94.7 (global route; the port hops into bank 7)
+     - -467.6
+     - -128.2 ps fast (global route)
+     - 2,302 (default placement: 1,658)
      - equiv and rtl pass on the placed database; scan shift 37 chains pass
      - as r14
      - zither_ser_route.rst

@@ -58,7 +58,8 @@ rel_top5 at de4e30e, rel_top6 at c74e028):
   fast corner). Equivalence needs only those 32 pins joined to their ports:
   so joined, sign-off's equiv and rtl checks pass on r14k's database and on
   a placement made with `TOP_SCAN_PARTITION_FIRST=1`, from which no route
-  has been built yet.
+  has been built yet (at global route its port hop into bank 7 misses
+  setup by 94.7 ps).
 - **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
   the routed base (e12: every net routed again, 0 markers, then a
   threshold swap of 14 cells that keeps every wire) passes every check of
@@ -200,7 +201,7 @@ four-state reset simulation and its failing case, the IR split check's
 failing case, the partition's flow through global placement with its
 floorplan check and scan shift simulation, the top's synthesis, and
 `signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 05d09f7, after the last commits that change flow scripts (5d69a96, 582b900), in 21 minutes).
+failed steps (16 steps passed on a clean clone with an empty HOME at 05d09f7 and again at b12430f, after the last commits that change flow scripts (5d69a96, 582b900), in 21 minutes; later commits change records only).
 
 ## Build
 
