@@ -133,7 +133,8 @@ Both resets are active low and may be asserted at any time, asynchronously
 to both clocks. Each must stay low for at least 80 ns while both clocks run,
 and the two may overlap in any way. The Zither-SER interface document,
 section Resets, derives the 80 ns and gives the port behaviour cycle by
-cycle. Edge 1 below is the first ``clk`` edge after the rise.
+cycle. An edge in the table below is the one at which the port's flop
+changes, and edge 1 is the first after the fall or after the rise.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +323,9 @@ least the threshold has its list start rounded up to the next multiple of
 32, unless the padding would push the round's list past position 512. A
 nearly full group of equal keys then fills a warp of its own instead of
 splitting across two, at the cost of more warps, and so more warp slots,
-for the same batch. Every round with a nonzero threshold scans five cycles
-longer, plus two or three cycles for each scan word that holds a
-qualifying bin and six for each qualifying bin.
+for the same batch. Every round with a nonzero threshold scans four cycles
+longer, plus three cycles for each scan word other than the last (bins 504
+to 511) that holds a qualifying bin and six for each qualifying bin.
 
 The threshold is programmed by a ring write to register 2 of stations 1 to
 8 of the unit, with the value in data bits 4:0. The bank samples it when a

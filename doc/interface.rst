@@ -151,8 +151,8 @@ Remap
 
 A lookup presented in cycle c is answered in cycle c+6. Lanes 4p to 4p+3 come
 from bank p. ``remap_rsp_ptr`` holds its last value in cycles where
-``remap_rsp_valid`` is low. Lanes whose ``desc_lane_valid`` bit is low return
-unspecified pointers.
+``remap_rsp_valid`` is low, except in the nine cycles after ``rst_n`` falls.
+Lanes whose ``desc_lane_valid`` bit is low return unspecified pointers.
 
 Ring
 ~~~~
@@ -233,7 +233,9 @@ Clocks, resets and test
      - 37
      - chain outputs, numbered as ``scan_in``
 
-In functional mode ``scan_en`` and ``scan_mode`` are low.
+In functional mode ``scan_en`` and ``scan_mode`` are low. While
+``scan_mode`` is high only the handshake outputs and ``scan_out`` are
+defined.
 
 Rules at the top ports
 ----------------------
@@ -268,11 +270,17 @@ Warp slots
 
 The unit owns 64 warp slots, free after reset. A bank takes a free slot for
 each warp that it starts, and the slot stays allocated until
-``remap_free_valid`` returns it. With no free slot, readout stops until a slot
-is returned. A free of a slot that is not allocated, including a slot that was
-allocated before the last core reset, is ignored and counted in the ring
-register ``free_ignored``. A free of an allocated slot whose descriptor has
-not yet been sent is not allowed; its outcome is undefined. A slot freed in
+``remap_free_valid`` returns it. Every bank holds one slot ahead of need, so
+``slots_in_use`` reads 8 with the unit idle, from a few cycles after every
+reset. With no free slot, readout stops until a slot is returned.
+
+A free is taken only for a slot whose descriptor has been transferred since
+the last core reset and that has not been freed since. Every other free, such
+as one of a slot whose descriptor has not been sent since the last core reset,
+is ignored and counted in the ring register ``free_ignored``. The collectors
+must return or drop the slots that they held before a core reset before they
+take a descriptor that carries the same slot, because once that slot has been
+sent again the unit cannot tell a stale free from a real one. A slot freed in
 cycle c can be allocated again from cycle c+2.
 
 Lookups
@@ -288,7 +296,7 @@ Descriptor flow
 ~~~~~~~~~~~~~~~
 
 While ``desc_ready`` is low, the unit holds the offered descriptor and at most
-one more for each bank, and then stops readout in the banks that wait.
+three more for each bank, and then stops readout in the banks that wait.
 
 Intake stops
 ~~~~~~~~~~~~
@@ -366,7 +374,7 @@ Top station (station 0)
      - ``free_ignored``
      - read, write clears
      - 0
-     - frees of unallocated slots, saturating at 0xFFFF
+     - ignored frees, saturating at 0xFFFF
    * - 2
      - ``slots_in_use``
      - read
@@ -398,12 +406,15 @@ Bank station (station 1+p)
      - ``phase``
      - read
      - 0
-     - bits 2:0: 0 count, 1 scan, 2 scatter, 3 readout, 4 closed, waiting for readout or clear
+     - bits 2:0, the phase of the newest round: 0 count, 1 scan, 2 scatter,
+       3 readout, 4 closed, waiting for readout or clear. It reads 0 once the
+       next round is open, even while the last round's readout runs.
    * - 1
      - ``rounds``
      - read
      - 0
-     - rounds regrouped since reset, wrapping at 16 bits
+     - rounds that held records and were regrouped since reset, wrapping at
+       16 bits
    * - 2
      - ``threshold``
      - read, write
@@ -414,12 +425,15 @@ Bank station (station 1+p)
      - ``round_records``
      - read
      - 0
-     - records in the last closed round, 0 to 512
+     - records in the last closed round, 0 to 512. A batch end that finds the
+       bank's open round empty closes it, loads 0 here and changes no other
+       register. A bank still regrouping a round closed by its 512th record
+       has no open round at the batch end and keeps 512.
    * - 4
      - ``count_cycles``
      - read
      - 0
-     - cycles from the last closed round's first record to its close, saturating at 0xFFFF
+     - cycles from the last closed round's first record to its close
    * - 5
      - ``scan_cycles``
      - read
@@ -436,14 +450,14 @@ Bank station (station 1+p)
      - 0
      - cycles from the end of scatter to the bank's last descriptor
 
-The cycle counts of registers 4 to 7 are loaded when the round's readout ends
-and stay until the next round's readout ends. The top's record paths have the
-same latency to every bank, so banks that receive the same records in the same
-cycles report the same ``count_cycles``, ``scan_cycles`` and
-``scatter_cycles``. A read that passes a station in
-the cycle in which the logic updates the register returns either the old or the
-new value. A write to ``scratch`` or a clear of ``free_ignored`` in the cycle
-of an ignored free leaves the register at 0 or 1; the order is free.
+The cycle counts of registers 4 to 7 saturate at 0xFFFF. They are loaded when
+the round's readout ends and stay until the next round's readout ends. The
+top's record paths have the same latency to every bank, so banks that receive
+the same records in the same cycles report the same ``count_cycles``,
+``scan_cycles`` and ``scatter_cycles``. A read that passes a station in the
+cycle in which the logic updates the register returns either the old or the
+new value. A clear of ``free_ignored`` in the cycle of an ignored free leaves
+it at 0 or 1.
 
 Bank station in the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,10 +505,11 @@ bits 0 and 10. The ECO revision gives two warps, the first with lanes 0 to
 9 valid and key 0x01B, the second with lanes 0 to 19 valid and key 0x03F,
 each with ``desc_key_start`` bit 0 alone.
 
-A nonzero threshold lengthens the scan, so ``scan_cycles`` reads five
-cycles more than with 0 even without a qualifying bin. Each scan cycle
-whose 12 bins hold a qualifying bin costs two or three cycles more, and
-each qualifying bin six more.
+A nonzero threshold lengthens the scan. Against a bank at threshold 0 that
+receives the same records in the same cycles, ``scan_cycles`` reads four
+cycles more, plus three for each scan cycle other than the last (bins 504 to
+511) whose 12 bins hold a qualifying bin, and six for each qualifying bin.
+With no qualifying bin it reads 50 against 46, for example.
 
 Resets
 ------
@@ -512,10 +527,14 @@ No port accepts a transfer while the logic behind it is in reset. Every
 handshake output (``intake_ready``, ``desc_valid``, ``remap_rsp_valid``,
 ``ring_in_ready``, ``ring_out_valid``) comes from a flop on its own port's
 clock, which the synchronized reset clears, so each closes at a clock edge of
-its port and never straight from a reset pin. The logic behind a port enters
-reset only after the port has closed, and a port opens only after that logic
-has left reset. A transfer taken in the cycles between the fall of ``rst_n``
-and the port's closing is discarded with the rest of the unit's work.
+its port and never straight from a reset pin. Every edge given in this section
+is the one at which the port's flop changes, and edge 1 is the first after the
+fall or after the rise. A port that closes at edge 3 therefore still transfers
+at edge 3, and one that opens at the third ``ring_clk`` edge is first seen high
+at the fourth. The logic behind a port enters reset only after the port has
+closed, and a port opens only after that logic has left reset. A transfer
+taken in the cycles between the fall of ``rst_n`` and the port's closing is
+discarded with the rest of the unit's work.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -527,8 +546,8 @@ while the reset is held. Both halves of the ring bridge are reset, so a ring
 word inside the unit is lost, and the ring ports close. The remap slices keep
 their contents, but no descriptor points at them.
 
-With ``rst_n`` rising between two ``clk`` edges (edge 1 is the first after the
-rise):
+With ``rst_n`` falling and rising between ``clk`` edges, the ports close and
+open as follows:
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +565,8 @@ rise):
      - with the first new descriptor
    * - ``remap_rsp_valid``
      - at clk edge 3
-     - lookups and frees sampled from edge 7 on are taken, those before are ignored
+     - lookups and frees sampled from edge 7 on are taken, those before are
+       ignored and not counted in ``free_ignored``
    * - ``ring_in_ready``
      - at the third ``ring_clk`` edge at most
      - at the third ``ring_clk`` edge after the rise at most, and no earlier
@@ -598,7 +618,7 @@ Where requests meet on one address or resource, the outcome is this:
      - the old or the new value
    * - a ring write to ``threshold`` during a scan (ECO revision)
      - the scan uses the value sampled when its round closed
-   * - a free of an unallocated slot and a ring clear of ``free_ignored`` in one cycle
+   * - an ignored free and a ring clear of ``free_ignored`` in one cycle
      - the register ends at 0 or 1
 
 Partition ``ser_bank``

@@ -520,9 +520,10 @@ it has just written and names the bin to the scatter's place stage, which is
 idle during the scan, so the bin's start comes back without a select of its
 own. It then raises the running base by
 the padding and computes the word again with the same start adders, writing
-only the fields from that bin on. A held word costs two or three cycles, and
-each of its qualifying bins six more. With a nonzero threshold the scatter
-starts after the scan's last write, five cycles later than with threshold 0.
+only the fields from that bin on. A held word costs three cycles, or none
+if it is the last (bins 504 to 511), and each of its qualifying bins six
+more. With a nonzero threshold the scatter starts after the scan's last
+write, four cycles later than with threshold 0.
 
 Macros, pins and the clock tree stay as they are, and at most 300 cells a
 partition are added or moved. The ECO's new flops join existing clock leaves

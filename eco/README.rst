@@ -58,9 +58,10 @@ bin 7 starts at 32 instead of 10. The round then makes two warps, one with
 lanes 0 to 9 of bin 3 and one with lanes 0 to 19 of bin 7, where the base
 revision makes one warp of 30 lanes.
 
-A held word costs two or three cycles and each of its qualifying bins six
-more. With padding on, the scan ends with its last write, so a round whose
-threshold is nonzero scans five cycles longer even without a qualifying bin.
+A held word costs three cycles, or none if it is the last (bins 504 to 511),
+and each of its qualifying bins costs six more. With padding on, the scan ends
+with its last write, so a round whose threshold is nonzero scans four cycles
+longer even without a qualifying bin.
 
 Make targets
 ------------
