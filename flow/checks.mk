@@ -84,3 +84,31 @@ define scan_bad
   grep -qE "$(2)" $$folder/check.log || { echo "scan-sim-bank-bad: $(1) did not fail as expected"; tail -n 8 $$folder/check.log; exit 1; }; \
   echo "scan-sim-bank-bad: $(1) rejected"; }
 endef
+
+# SLVT share of the final databases: a partition alone, or a top with the
+# partition's cells counted once for each instance
+SLVT_BANK_DB ?= build/ser_bank/final.odb
+SLVT_TOP_DB ?= build/zither_ser/9_final.odb
+SLVT_CHECK = $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_slvt.tcl
+
+.PHONY: slvt-check-bank slvt-check-top slvt-check-bad
+slvt-check-bank:
+	SLVT_DB=$(SLVT_BANK_DB) $(SLVT_CHECK)
+
+slvt-check-top:
+	SLVT_DB=$(SLVT_TOP_DB) SLVT_BLOCK_DB=$(SLVT_BANK_DB) $(SLVT_CHECK)
+
+# The partition with every cell that has an SLVT twin swapped to it, which
+# must fail. This target passes only when the check rejects it.
+slvt-check-bad:
+	@rm -rf $(CHECK_BUILD)/slvt_bad
+	@mkdir -p $(CHECK_BUILD)/slvt_bad
+	SLVT_DB=$(SLVT_BANK_DB) SLVT_SPOILED_DB=$(CHECK_BUILD)/slvt_bad/spoiled.odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/slvt_spoil.tcl > $(CHECK_BUILD)/slvt_bad/spoil.log 2>&1 \
+	  || { tail -n 5 $(CHECK_BUILD)/slvt_bad/spoil.log; exit 1; }
+	@grep "^spoil" $(CHECK_BUILD)/slvt_bad/spoil.log
+	@if SLVT_DB=$(CHECK_BUILD)/slvt_bad/spoiled.odb $(SLVT_CHECK) > $(CHECK_BUILD)/slvt_bad/check.log 2>&1; then \
+	  cat $(CHECK_BUILD)/slvt_bad/check.log; echo "slvt-check-bad: the check passed the spoiled database"; exit 1; fi
+	@grep "^FAIL" $(CHECK_BUILD)/slvt_bad/check.log
+	@grep -Eq "^FAIL slvt: ser_bank [0-9.]+% of [0-9]+ cells .* at most 35%" $(CHECK_BUILD)/slvt_bad/check.log
+	@echo "slvt-check-bad: the check rejected the spoiled database"

@@ -1,11 +1,17 @@
 # Every level from a clean checkout to GDS, then sign-off and the project's
-# own checks. It takes hours, so it runs outside CI. Each step runs even when
-# an earlier check fails, and the target fails if any step did or if any
-# verdict is not SIGNOFF PASS. The ECO revision is patched on the
+# own checks, with the scan shift simulation, the SLVT share, flat timing and
+# the IR split on both revisions. It takes hours, so it runs outside CI. Each
+# step runs even when an earlier check fails, and the target fails if any
+# step did or if any verdict is not SIGNOFF PASS. The ECO revision is patched on the
 # routed base partition and signed off at both levels after the base, and
 # the hand-off views of both revisions come last.
 
 SIGNOFF_OUT ?= build/signoff
+
+# Every make that reaches the base top's databases, the ECO top's included,
+# names the partition's routed views, or it would build the top again on
+# the stand-in views
+SIGNOFF_TOP_VIEWS = TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds
 
 .PHONY: signoff
 signoff:
@@ -17,14 +23,17 @@ signoff:
 	run $(MAKE) bank-gds bank-views THREADS=$(THREADS); \
 	verdict ser_bank; \
 	run $(MAKE) bank-check THREADS=$(THREADS); \
-	run $(MAKE) scan-sim-bank; \
-	run $(MAKE) top-place top-cts top-grt top-route top-repair top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views \
-	  TOP_BANK_GDS=build/ser_bank/final.gds THREADS=$(THREADS); \
+	run $(MAKE) scan-sim-bank CHECK_BANK_DB=build/ser_bank/final.odb; \
+	run $(MAKE) slvt-check-bank; \
+	run $(MAKE) slvt-check-bad; \
+	run $(MAKE) top-place top-cts top-grt top-route top-repair top-vt top-drv top-swap top-finish top-gds \
+	  $(SIGNOFF_TOP_VIEWS) THREADS=$(THREADS); \
 	verdict zither_ser; \
-	run $(MAKE) top-picture-final; \
-	run $(MAKE) top-check TOP_BANK_VIEWS=build/ser_bank/views; \
-	run $(MAKE) scan-sim-top TOP_BANK_VIEWS=build/ser_bank/views CHECK_TOP_DB=build/zither_ser/9_final.odb \
+	run $(MAKE) top-picture-final $(SIGNOFF_TOP_VIEWS); \
+	run $(MAKE) top-check $(SIGNOFF_TOP_VIEWS); \
+	run $(MAKE) scan-sim-top $(SIGNOFF_TOP_VIEWS) CHECK_TOP_DB=build/zither_ser/9_final.odb \
 	  CHECK_BANK_DB=build/ser_bank/final.odb; \
+	run $(MAKE) slvt-check-top; \
 	run $(MAKE) reset-check; \
 	run $(MAKE) flat-timing FLAT_BANK_OUT=$(SIGNOFF_OUT)/ser_bank FLAT_TOP_OUT=$(SIGNOFF_OUT)/zither_ser; \
 	run $(MAKE) flat-timing-bad FLAT_BANK_OUT=$(SIGNOFF_OUT)/ser_bank FLAT_TOP_OUT=$(SIGNOFF_OUT)/zither_ser; \
@@ -33,7 +42,15 @@ signoff:
 	run $(MAKE) eco-count; \
 	run $(MAKE) eco-bank eco-bank-views THREADS=$(THREADS); \
 	verdict ser_bank-eco; \
-	run $(MAKE) eco-tb eco-top THREADS=$(THREADS); \
+	run $(MAKE) scan-sim-bank CHECK_BANK_DB=build/eco/bank/final.odb CHECK_BUILD=build/checks/eco; \
+	run $(MAKE) slvt-check-bank SLVT_BANK_DB=build/eco/bank/final.odb; \
+	run $(MAKE) eco-tb eco-top $(SIGNOFF_TOP_VIEWS) THREADS=$(THREADS); \
 	verdict zither_ser-eco; \
+	run $(MAKE) scan-sim-top $(SIGNOFF_TOP_VIEWS) CHECK_TOP_DB=build/eco/top/9_final.odb \
+	  CHECK_BANK_DB=build/eco/bank/final.odb CHECK_BUILD=build/checks/eco; \
+	run $(MAKE) slvt-check-top SLVT_TOP_DB=build/eco/top/9_final.odb SLVT_BANK_DB=build/eco/bank/final.odb; \
+	run $(MAKE) flat-timing FLAT_BANK_OUT=$(SIGNOFF_OUT)/ser_bank-eco FLAT_TOP_OUT=$(SIGNOFF_OUT)/zither_ser-eco \
+	  FLAT_OUT=build/flat/eco; \
+	run $(MAKE) ir-split FLAT_BANK_OUT=$(SIGNOFF_OUT)/ser_bank-eco FLAT_TOP_OUT=$(SIGNOFF_OUT)/zither_ser-eco; \
 	run $(MAKE) handoff THREADS=$(THREADS); \
 	exit $$status

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Landing checks: sign-off's function and coverage checks at both levels, the
 # ECO revision's bench on its patched RTL and on the base, the four-state reset
-# simulation, the partition's flow through global placement
-# with its floorplan check and scan shift simulation, and the early constraint
-# checks of both levels.
+# simulation, the partition's flow through global placement with its
+# floorplan check, scan shift simulation and the SLVT check's failing case,
+# and the early constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +49,7 @@ step eco-bench-base make eco-bench-base THREADS="$threads"
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check THREADS="$threads"
 step scan-sim-bank make scan-sim-bank
+step slvt-check-bad make slvt-check-bad SLVT_BANK_DB=build/ser_bank/6_place.odb
 signoff_step bank-early signoff/ser_bank.toml --early build/ser_bank/6_place.odb
 step bank-views make bank-views-placed THREADS="$threads"
 step top-synth make top-synth TOP_BANK_VIEWS=build/ser_bank/views_placed THREADS="$threads"
