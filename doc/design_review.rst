@@ -79,10 +79,13 @@ First review
      - The collectors hold slot 9 across a core reset that reloads a free list
        of 64, then return it: the list overflows or gives slot 9 twice.
      - medium
-     - A 64-bit allocation map; a free of an unallocated slot is ignored and
-       counted in ``free_ignored``.
-     - ``test=core_reset`` (slots held across the reset), ``test=lookups``
-       (frees of unallocated slots)
+     - A 64-bit allocation map and a 64-bit map of sent descriptors; a free
+       is taken only for a slot whose descriptor has been sent since the last
+       core reset, and every other free is ignored and counted in
+       ``free_ignored``.
+     - ``test=core_reset`` (slots held across the reset, and every slot held
+       before a reset freed after it), ``test=lookups`` (frees of unallocated
+       slots)
    * - R8
      - The partition's check feeds its M5 straps directly and the top sees
        only the abstract, so the drop along M5 between the top's M6 straps

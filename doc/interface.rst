@@ -274,14 +274,15 @@ each warp that it starts, and the slot stays allocated until
 ``slots_in_use`` reads 8 with the unit idle, from a few cycles after every
 reset. With no free slot, readout stops until a slot is returned.
 
-A free is taken only for a slot whose descriptor has been transferred since
-the last core reset and that has not been freed since. Every other free, such
-as one of a slot whose descriptor has not been sent since the last core reset,
-is ignored and counted in the ring register ``free_ignored``. The collectors
-must return or drop the slots that they held before a core reset before they
-take a descriptor that carries the same slot, because once that slot has been
-sent again the unit cannot tell a stale free from a real one. A slot freed in
-cycle c can be allocated again from cycle c+2.
+A free is taken only for a slot whose descriptor was transferred in an
+earlier cycle since the last core reset and that has not been freed since.
+Every other free, such as one of a slot whose descriptor has not been sent
+since the last core reset, is ignored and counted in the ring register
+``free_ignored``. The collectors must return or drop the slots that they held
+before a core reset before they take a descriptor that carries the same slot,
+because once that slot has been sent again the unit cannot tell a stale free
+from a real one. A slot freed in cycle c can be allocated again from cycle
+c+2.
 
 Lookups
 ~~~~~~~
@@ -521,7 +522,9 @@ close the ports, three of reset distribution and 46 for the clear of the count
 RAMs, and its crossing into ``ring_clk`` (three cycles to synchronize and one to
 close the ring ports); for ``ring_rst_n``, three ``ring_clk`` cycles to
 synchronize, one to close the ring ports, and three ``clk`` cycles to cross
-into the core and flush the ring hop registers.
+into the core and flush the ring hop registers. For either reset it also
+covers three ``ring_clk`` cycles for the bridge's cleared acknowledge toggle to
+reach the ring side.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 handshake output (``intake_ready``, ``desc_valid``, ``remap_rsp_valid``,

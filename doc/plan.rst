@@ -39,21 +39,19 @@ in each RAM. Bin 511 is field 1 of word 42 of RAM B.
 
 Each record is written into the record buffer (one ``fakeram_256x64``, two
 records a word) and its bin's count is read, incremented and written back
-with a masked write. The buffer is paired by count RAM: a word holds one record
-for each RAM, or two records for the same count word, so that the scatter phase
-can serve a word in one cycle. The intake keeps up to four records for each RAM
-in holding registers to find partners. When a side's holding registers are
-full, or when the round closes, two held records of the same side are written
-as one word even if they belong to different count words. That word costs its
-count RAM two cursor accesses in the scatter phase. At the close a single last record may take a word
-alone. Every word except that last one holds two records, so 512 records
-always fit in the 256 words, and held records count toward the 512 of the
-round as soon as the top has sent them.
+with a masked write. A buffer word holds two records of the same count RAM,
+so that the scatter phase can feed each count RAM from its own end of the
+buffer: words of RAM A fill the buffer from address 0 up and words of RAM B
+from address 255 down. The intake keeps up to four records for each RAM in
+holding registers and writes a word as soon as one side holds two, so the
+holding registers never stop the input queue. At the close the last word may
+hold one record of each RAM, or a single record. Every other word holds two
+records, so 512 records always fit in the 256 words, and held records count
+toward the 512 of the round as soon as the top has sent them.
 
-Example: records for bins 0, 12, 24 and so on are all on RAM A and all on
-different words. The holding registers for A fill after four records, and from
-then on every cycle writes two of them as one word. Nothing waits for the end
-of the round.
+Example: records for bins 0, 6, 12 and 18 arrive in that order. Bins 0 and 12
+are on RAM A and are written together at address 0, and bins 6 and 18 are on
+RAM B and are written together at address 255.
 
 The count pipeline has a read-modify-write hazard, because consecutive threads
 often share a bin. A read can be issued before the previous update of the same
@@ -84,13 +82,18 @@ Phase 3, scatter
 
 The record buffer is read one word a cycle, starting during the scan in
 cycles without a buffer write, into a queue for each count RAM (eight records
-each). Each side then issues one cursor access a cycle from its own queue, and
-merges its first two records when they share a count word, so a word of two
-records of one side costs that side two accesses without stalling the other.
-The scatter phase then lasts about as long as the busier side's accesses. Each
-record reads and advances its bin's cursor through the same pipeline and
-bypass as the count phase, and writes its pointer and bin at that position of
-the membership list. The list
+each). Words of RAM A are read from the bottom of the buffer and words of RAM
+B from the top, and each read goes to the side with fewer records queued or
+on their way, so one side's full queue never starves the other. Each side
+issues one cursor access a cycle from its own queue. When one of the three
+records behind a side's head shares the head's count word, the two are taken
+in one access. That partner is found a cycle ahead, so the access still starts
+from registers. The two sides issue at most two records a cycle between them,
+which is what the list RAMs can write, and the side with more words in the
+round has the first claim. The scatter phase then lasts about as long as the
+busier side's accesses after pairing. Each record reads and advances its
+bin's cursor through the same pipeline and bypass as the count phase, and
+writes its pointer and bin at that position of the membership list. The list
 is spread over two 256x32 RAMs (``fakeram7_256x32``): position p goes to list
 RAM ``^p`` (the XOR of all nine position bits) at address p[8:1]. Positions 2m
 and 2m+1 differ only in bit 0, so any aligned pair of positions lies in both
@@ -229,7 +232,9 @@ each beat of eight threads carries one thread for every bank, and the bins
 within a bank are random. ``batch_cycles`` counts from the first intake
 transfer of the batch to the transfer of its last descriptor, with
 ``desc_ready`` held high and the collectors freeing slots as they go. The goal
-is at most 600 cycles.
+is at most 600 cycles for every draw. The testbench's workload run measures
+320 draws and 16 more in which one bank has 150 of its 256 records on one
+count RAM, and reports the worst.
 
 .. list-table::
    :header-rows: 1
@@ -245,24 +250,37 @@ is at most 600 cycles.
      - 12 bins a cycle
    * - scatter
      - 128
-     - 256 records at two a cycle
+     - 256 records at two a cycle, the list RAMs' write rate
    * - side imbalance
-     - about 14
-     - the busier count RAM's extra accesses, slowest of eight banks
+     - about 7
+     - the slowest bank's cursor accesses beyond 128 after pairing, about 13
+       when one bank has 150 of its 256 records on one count RAM
    * - readout
      - 128
      - eight warps of 16 cycles
    * - total before overhead
-     - 569
+     - 562
      -
-   * - overhead left
-     - 31
-     - pipeline fill at each phase change, crossing the L, last descriptor
+   * - fixed overhead
+     - 17
+     - four of intake pipeline, two from the close to the scan, the scan's
+       44th cycle, two to the first cursor access, two to the last list write,
+       one to the first warp, two of readout pipeline and three to the port
+   * - list drain and port order
+     - about 6
+     - list RAM writes left at the end of the scatter (at most 13) and banks
+       that finish together at the descriptor port (at most 7)
+   * - total
+     - about 585
+     -
 
-The overhead leaves about six cycles for each of the five phase changes, so
-each phase starts from a prefetched pipeline. The slot for the next warp is
-held by the bank before it needs it, and the count RAM clear runs during
-readout.
+The tail of the workload, not its mean, sets the margin. A bank's side
+imbalance is binomial: about one draw in 18 has a bank with 150 or more of
+its 256 records on one count RAM, and about one in 1,600 a bank with 160 or
+more. A bank of the second kind needs about 150 cursor accesses and can take
+up to about 604 cycles. Each phase starts
+from a prefetched pipeline, the slot for the next warp is held by the bank
+before it needs it, and the count RAM clear runs during readout.
 
 With keys that each occur exactly twice (key = i mod 1024 for thread i), the
 list starts are all even, and the parity selection of the list RAM keeps the
@@ -426,9 +444,17 @@ a change between its clock edges could arrive inside its setup window.
 
 Each reset is also synchronized into the other clock. Either reset resets both
 halves of the ring bridge and flushes the core ring's hop registers; only
-``rst_n`` resets the stations' registers. The count RAM clear runs while the
-bank is in reset, so the minimum length of ``rst_n`` includes it. The
-interface document gives the minimum length (80 ns) and the release lags.
+``rst_n`` resets the stations' registers. A change of a bridge toggle must
+reach the other clock only while the receiving half is already in reset,
+because the toggle and that half's reset cross through separate
+synchronizers, and a cycle of lag between them would perform the held ring
+word again. The request toggle is therefore cleared by ``rst_n`` alone, one
+``ring_clk`` cycle after the ring side has entered reset, and the acknowledge
+toggle by the ring side's reset state once it is back in ``clk``.
+
+The count RAM clear runs while the bank is in reset, so the minimum length of
+``rst_n`` includes it. The interface document gives the minimum length (80 ns)
+and the release lags.
 
 Scan
 ----

@@ -1,6 +1,6 @@
 diff -ru a/rtl/bank/ser_bank.sv b/rtl/bank/ser_bank.sv
---- a/rtl/bank/ser_bank.sv	2026-12-23 01:42:06.110154378 +0000
-+++ b/rtl/bank/ser_bank.sv	2026-12-23 01:42:06.115211530 +0000
+--- a/rtl/bank/ser_bank.sv	2026-12-26 16:15:16.355715870 +0000
++++ b/rtl/bank/ser_bank.sv	2026-12-26 16:15:16.357432726 +0000
 @@ -99,6 +99,12 @@
    logic                  scan_write;
    logic [5:0]            scan_write_word;
@@ -63,8 +63,8 @@ diff -ru a/rtl/bank/ser_bank.sv b/rtl/bank/ser_bank.sv
  
    ser_bank_ctrl u_ctrl (
 diff -ru a/rtl/bank/ser_bank_count.sv b/rtl/bank/ser_bank_count.sv
---- a/rtl/bank/ser_bank_count.sv	2026-12-23 01:42:06.109856529 +0000
-+++ b/rtl/bank/ser_bank_count.sv	2026-12-23 01:42:06.115144385 +0000
+--- a/rtl/bank/ser_bank_count.sv	2026-12-26 16:15:16.359134464 +0000
++++ b/rtl/bank/ser_bank_count.sv	2026-12-26 16:15:16.361003142 +0000
 @@ -30,6 +30,7 @@
    input  logic                  scan_write,
    input  logic [5:0]            scan_write_word,
@@ -84,8 +84,8 @@ diff -ru a/rtl/bank/ser_bank_count.sv b/rtl/bank/ser_bank_count.sv
          ram_write[r] = 1'b1;
        end
 diff -ru a/rtl/bank/ser_bank_ring.sv b/rtl/bank/ser_bank_ring.sv
---- a/rtl/bank/ser_bank_ring.sv	2026-12-23 01:42:06.110060923 +0000
-+++ b/rtl/bank/ser_bank_ring.sv	2026-12-23 01:42:06.114791503 +0000
+--- a/rtl/bank/ser_bank_ring.sv	2026-12-26 16:15:16.362488912 +0000
++++ b/rtl/bank/ser_bank_ring.sv	2026-12-26 16:15:16.364162536 +0000
 @@ -17,7 +17,9 @@
    input  logic [15:0] count_cycles,
    input  logic [15:0] scan_cycles,
@@ -126,8 +126,8 @@ diff -ru a/rtl/bank/ser_bank_ring.sv b/rtl/bank/ser_bank_ring.sv
 +
  endmodule
 diff -ru a/rtl/bank/ser_bank_scan.sv b/rtl/bank/ser_bank_scan.sv
---- a/rtl/bank/ser_bank_scan.sv	2026-12-23 01:42:06.109792950 +0000
-+++ b/rtl/bank/ser_bank_scan.sv	2026-12-23 01:42:06.115021825 +0000
+--- a/rtl/bank/ser_bank_scan.sv	2026-12-26 16:15:16.365774191 +0000
++++ b/rtl/bank/ser_bank_scan.sv	2026-12-26 16:15:16.367646101 +0000
 @@ -3,6 +3,9 @@
  // twelve counts into start values: pair sums, prefixes inside each six-bin half, then the absolute
  // running sum, after which the starts are written back in place as cursors. A window table entry
@@ -158,7 +158,7 @@ diff -ru a/rtl/bank/ser_bank_scan.sv b/rtl/bank/ser_bank_scan.sv
  
    localparam int FB = COUNT_FIELD_BITS;
 @@ -30,38 +42,99 @@
-   // cycles before that.
+   // read misses, and its own write follows the last of them.
    localparam int SCATTER_CYCLE = COUNT_WORDS + 1;
  
 +  // threshold of the round
@@ -455,9 +455,9 @@ diff -ru a/rtl/bank/ser_bank_scan.sv b/rtl/bank/ser_bank_scan.sv
        end
      end
 diff -ru a/rtl/bank/ser_bank_scatter.sv b/rtl/bank/ser_bank_scatter.sv
---- a/rtl/bank/ser_bank_scatter.sv	2026-12-23 01:42:06.110216885 +0000
-+++ b/rtl/bank/ser_bank_scatter.sv	2026-12-23 01:42:06.114700823 +0000
-@@ -35,7 +35,12 @@
+--- a/rtl/bank/ser_bank_scatter.sv	2026-12-26 16:15:16.369299771 +0000
++++ b/rtl/bank/ser_bank_scatter.sv	2026-12-26 16:15:16.371097621 +0000
+@@ -36,7 +36,12 @@
  
    output logic [1:0]           list_write,
    output logic [1:0][7:0]      list_addr,
@@ -471,7 +471,7 @@ diff -ru a/rtl/bank/ser_bank_scatter.sv b/rtl/bank/ser_bank_scatter.sv
  );
  
    localparam int STAGES = READ_LATENCY + 1;
-@@ -168,8 +173,14 @@
+@@ -186,8 +191,14 @@
      end
    end
  
@@ -486,7 +486,7 @@ diff -ru a/rtl/bank/ser_bank_scatter.sv b/rtl/bank/ser_bank_scatter.sv
      for (int k = 2; k <= STAGES; k++) begin
        stage_slot[k] <= stage_slot[k-1];
      end
-@@ -214,6 +225,8 @@
+@@ -232,6 +243,8 @@
      end
    end
  

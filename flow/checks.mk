@@ -11,11 +11,36 @@ CHECK_RTL_FILES = common/ser_pkg.sv \
   $(sort $(patsubst rtl/%,%,$(wildcard rtl/top/*.sv))) \
   $(sort $(patsubst rtl/%,%,$(wildcard rtl/macros/*.sv)))
 
-.PHONY: reset-check reset-check-bad scan-cells scan-sim-bank scan-sim-bank-bad scan-sim-top
+.PHONY: reset-check reset-check-bad ring-lag-check ring-lag-check-bad scan-cells scan-sim-bank scan-sim-bank-bad scan-sim-top
 
 # Both resets from time zero at their minimum length, every register unknown
 reset-check:
 	scripts/reset_check.sh rtl $(CHECK_BUILD)/reset $(CHECK_RTL_FILES)
+
+# ring_rst_n alone with the core's copy of the ring reset one clk edge or part
+# of a cycle late, which must repeat no ring word at the top station
+ring-lag-check:
+	scripts/ring_lag_check.sh rtl $(CHECK_BUILD)/ring_lag $(CHECK_RTL_FILES)
+
+# The same check on a copy whose request toggle clears under ring_rst_n, which
+# must fail with the message on the patch's first line
+ring-lag-check-bad:
+	@patch_file=tests/cases/ring_lag_bad_toggle.patch; \
+	folder=$(CHECK_BUILD)/ring_lag_bad; \
+	expected=$$(sed -n '1s/^Expected failure: //p' $$patch_file); \
+	rm -rf $$folder; \
+	mkdir -p $$folder; \
+	cp -r rtl $$folder/rtl; \
+	patch -d $$folder -p1 --fuzz=0 --no-backup-if-mismatch < $$patch_file > $$folder/patch.log \
+	  || { cat $$folder/patch.log; echo "ring-lag-check-bad: $$patch_file does not apply"; exit 1; }; \
+	scripts/ring_lag_check.sh $$folder/rtl $$folder $(CHECK_RTL_FILES) > $$folder/check.log 2>&1; \
+	status=$$?; \
+	grep "^RING LAG CHECK FAIL" $$folder/check.log; \
+	if [ $$status -eq 0 ]; then echo "ring-lag-check-bad: the spoiled copy passed the check"; exit 1; fi; \
+	if [ -z "$$expected" ] || ! grep -q "$$expected" $$folder/check.log; then \
+	  echo "ring-lag-check-bad: the spoiled copy did not fail with \"$$expected\""; exit 1; \
+	fi; \
+	echo "ring-lag-check-bad: the spoiled copy rejected"
 
 # The same check on spoiled copies of the RTL, each of which must fail with the
 # message named on its patch's first line. This target passes only when both do.

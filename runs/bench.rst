@@ -24,6 +24,14 @@ Workload figure
      - 589
      - 581
      - measured by the same run
+   * - scatter per count RAM, worst of 336 draws
+     - 601
+     - 581
+     - 255 / 46 / 146 / 131 (bank 2, first draw)
+   * - buffer by count RAM, pairing in the side queues
+     - 596
+     - 580
+     - measured by the same run
 
 The goal is at most 600 cycles. The first RTL met it by two cycles, and a
 partition smoke run over 12 seeds gave 600.5 on average and 604 at most, so
@@ -33,6 +41,86 @@ other side. Over the same 12 seeds the figure fell to 589.5 on average and
 594 at most. ``twice_batch_cycles`` is the batch with every key exactly twice
 (second review, case S2): with the list RAM chosen by the parity of the
 position it stays below the goal too.
+
+Throughput over many draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The single draw of the workload hid its tail. The workload run now makes 320
+draws of the workload from an idle unit, and 16 more in which one bank has 150
+of its 256 records on one count RAM (each bank once on RAM A and once on RAM
+B), and prints the worst as ``batch_cycles``. On the scatter above it read 601
+(320 draws 584 to 601, mean 589.6; the 16 draws 590 to 599). A longer study
+with a copy of the bench, on the same draws before and after the change below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - before: worst / mean / over 600
+     - after: worst / mean / over 600
+   * - 2,000 of the workload
+     - 606 / 589.4 / 9
+     - 598 / 584.6 / 0
+   * - 2,000 with the lanes of each beat in a fixed order
+     - 607 / 589.5 / 10
+     - 601 / 584.6 / 1
+   * - 600 with 150 of a bank's 256 records on one count RAM
+     - 604 / 593.3 / 5
+     - 594 / 586.4 / 0
+   * - 600 with 160 of 256 on one count RAM
+     - 608 / 601.9 / 456
+     - 604 / 594.7 / 5
+
+Cycle by cycle, the slow bank of a draw with 150 of 256 records on RAM A
+spent them as follows (before and after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before
+     - after
+   * - first intake transfer to the bank's first record
+     - 5
+     - 5
+   * - count phase
+     - 255
+     - 255
+   * - round close to scan start, and scan
+     - 2 + 44
+     - 2 + 44
+   * - scatter start to first cursor access
+     - 3
+     - 2
+   * - cursor accesses (A busy, B idle)
+     - 150 (A 147 + 3 idle, B 105 + 42 idle)
+     - 142 (A 142, B 106)
+   * - list write drain
+     - 7
+     - 2
+   * - scatter end to first warp, readout, last descriptor to the port
+     - 1 + 130 + 3
+     - 1 + 130 + 3
+   * - total
+     - 600
+     - 586
+
+Every fixed step was already short, so the tail came from the scatter. The
+busy side paired only about 2% of its records, since only a queue's first two
+records could share an access, and its full queue stopped the shared buffer
+reads of words that held one record of each side, which starved the other
+side. The buffer now holds two records of one count RAM a word, A words from
+the bottom and B words from the top; the scatter reads for the side with
+fewer records on the way, and a side's head is paired with any of the three
+records behind it on the same count word, found a cycle ahead into registers.
+Each half alone missed: the separate feed without the deeper pairing reached
+603 at 150 of 256, and the pairing without the separate feed 599. The change
+costs 638 cells at synthesis (16,610 to 17,248), and the new scatter paths are
+at most 650 ps at the slow corner with ideal clocks before placement. A draw
+whose slow bank has 160 or more of 256 records on one count RAM still needs
+about 150 cursor accesses and can take up to 604 cycles; about one draw in
+1,600 has such a bank (plan, Sizing and throughput). The twelve runs took 5 s
+of simulation together, against 1 s with one draw.
 
 Mutants
 -------

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Landing checks: sign-off's function and coverage checks at both levels, the
 # ECO revision's bench on its patched RTL and on the base, the four-state reset
-# simulation, the partition's flow through global placement with its
-# floorplan check, scan shift simulation and the SLVT check's failing case,
-# and the early constraint checks of both levels.
+# simulation, the ring reset lag simulation and their failing cases, the
+# partition's flow through global placement with its floorplan check, scan
+# shift simulation and the SLVT check's failing case, and the early
+# constraint checks of both levels.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -43,6 +44,8 @@ signoff_step bank-coverage signoff/ser_bank.toml --only coverage
 signoff_step top-coverage signoff/zither_ser.toml --only coverage
 step reset-check make reset-check
 step reset-check-bad make reset-check-bad
+step ring-lag-check make ring-lag-check
+step ring-lag-check-bad make ring-lag-check-bad
 step ir-split-bad make ir-split-bad
 step eco-bench make eco-bench THREADS="$threads"
 step eco-bench-base make eco-bench-base THREADS="$threads"

@@ -233,6 +233,7 @@ module zither_ser_tb;
   int unsigned desc_high_max = 20;
   int unsigned desc_stretch = 0;
   int unsigned lookup_delay_max = 0;
+  int unsigned free_delay_min = 0;
   int unsigned free_delay_max = 0;
   int unsigned random_lookup_percent = 0;
   int unsigned double_free_percent = 0;
@@ -581,7 +582,7 @@ module zither_ser_tb;
       lookup_kind_drive = 2'd1;
       lookup_id_drive = entry.id;
       slot_looked[entry.slot] = 1'b1;
-      free_q.push_back({entry.slot, entry.id, n + pick(0, free_delay_max)});
+      free_q.push_back({entry.slot, entry.id, n + pick(free_delay_min, free_delay_max)});
     end
   endtask
 
@@ -921,6 +922,53 @@ module zither_ser_tb;
     end
   endfunction
 
+  // a random bin on count RAM A (six-bin group even) or B (odd)
+  function automatic logic [8:0] ram_bin(bit ram);
+    logic [8:0] bin;
+    do begin
+      bin = 9'(rand32());
+    end while (((bin / 6) % 2) != ram);
+    return bin;
+  endfunction
+
+  // The throughput workload: beats with one thread for every bank in a random lane order.
+  // Bank heavy_bank puts heavy_records of its 256 records on count RAM heavy_ram and the
+  // rest on the other RAM; with heavy_bank = BANKS every bin is uniform.
+  function automatic void keys_spread(ref logic [11:0] keys [$], input int unsigned heavy_bank, input bit heavy_ram, input int unsigned heavy_records);
+    logic [8:0]  heavy_bins [$];
+    logic [8:0]  bin;
+    int unsigned order [8];
+    int unsigned other;
+    int unsigned bank;
+
+    for (int i = 0; i < 256; i++) begin
+      heavy_bins.push_back(ram_bin(i < heavy_records ? heavy_ram : !heavy_ram));
+    end
+    for (int i = 255; i > 0; i--) begin
+      other = rand32() % (i + 1);
+      bin = heavy_bins[i];
+      heavy_bins[i] = heavy_bins[other];
+      heavy_bins[other] = bin;
+    end
+
+    for (int beat = 0; beat < 256; beat++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        order[lane] = lane;
+      end
+      for (int lane = 7; lane > 0; lane--) begin
+        other = rand32() % (lane + 1);
+        bank = order[lane];
+        order[lane] = order[other];
+        order[other] = bank;
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        bank = order[lane];
+        bin = bank == heavy_bank ? heavy_bins[beat] : 9'(rand32());
+        keys.push_back(bank_bin_key(3'(bank), bin));
+      end
+    end
+  endfunction
+
   function automatic void keys_twice(ref logic [11:0] keys [$]);
     for (int unsigned i = 0; i < 2048; i++) begin
       keys.push_back(12'(i % 1024));
@@ -1001,6 +1049,7 @@ module zither_ser_tb;
   task automatic collectors_prompt();
     desc_ready_mode = 0;
     lookup_delay_max = 0;
+    free_delay_min = 0;
     free_delay_max = 0;
     random_lookup_percent = 0;
     double_free_percent = 0;
@@ -1075,6 +1124,40 @@ module zither_ser_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
+  // Draw counts of the throughput run. The unit must be idle before each draw, so every
+  // draw waits until all warps are described and looked up and all slots are back, then
+  // IDLE_GAP cycles more. The unit is checked idle at the ring every IDLE_CHECK draws.
+  localparam int unsigned SPREAD_DRAWS = 320;
+  localparam int unsigned HEAVY_DRAWS = 16;
+  localparam int unsigned HEAVY_RECORDS = 150;
+  localparam int unsigned IDLE_GAP = 16;
+  localparam int unsigned IDLE_CHECK = 64;
+  localparam int unsigned BATCH_GOAL = 600;
+
+  task automatic workload_draw(input int unsigned heavy_bank, input bit heavy_ram, input string what, output int unsigned figure);
+    logic [11:0] keys [$];
+    int unsigned batch;
+
+    batch = model.batch;
+    keys_spread(keys, heavy_bank, heavy_ram, HEAVY_RECORDS);
+    push_threads(keys, pick(0, 2047), 1'b0, 1'b1, 1'b0);
+    wait_drained(3000, what);
+    if (first_intake_edge.exists(batch) && last_desc_edge.exists(batch)) begin
+      figure = last_desc_edge[batch] - first_intake_edge[batch];
+    end else begin
+      fail($sformatf("%s: batch %0d has no first intake or last descriptor", what, batch));
+      figure = 0;
+    end
+    wait_clk(IDLE_GAP);
+  endtask
+
+  task automatic check_idle(input string what);
+    for (int p = 0; p < BANKS; p++) begin
+      ring_expect(1 + p, 0, 16'h0000, $sformatf("%s phase of bank %0d", what, p));
+    end
+    ring_expect(0, 2, 16'd8, $sformatf("%s slots_in_use", what));
+  endtask
+
   task automatic test_workload();
     logic [11:0] keys [$];
     logic [15:0] phases [4];
@@ -1082,41 +1165,89 @@ module zither_ser_tb;
     int unsigned figure;
     int unsigned span;
     int unsigned total;
+    int unsigned batch;
+    int unsigned spread_worst;
+    int unsigned spread_least;
+    int unsigned heavy_worst;
+    int unsigned heavy_least;
+    int unsigned worst;
+    int unsigned over;
+    longint unsigned sum;
+    string       what;
 
-    watchdog_ns = 15000.0;
+    watchdog_ns = 1000.0 * (SPREAD_DRAWS + HEAVY_DRAWS) + 20000.0;
     power_on(100.0, 1'b1);
     collectors_prompt();
 
-    keys_workload(keys, 2048);
-    push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
-    wait_drained(3000, "workload batch");
-    figure = last_desc_edge[0] - first_intake_edge[0];
-    $display("FIGURE batch_cycles %0d", figure);
+    spread_worst = 0;
+    spread_least = 32'hFFFF_FFFF;
+    over = 0;
+    sum = 0;
+    for (int draw = 0; draw < SPREAD_DRAWS; draw++) begin
+      what = $sformatf("workload draw %0d", draw);
+      workload_draw(BANKS, 1'b0, what, figure);
+      spread_worst = figure > spread_worst ? figure : spread_worst;
+      spread_least = figure < spread_least ? figure : spread_least;
+      sum += figure;
+      if (figure > BATCH_GOAL) begin
+        over++;
+        $display("%s: batch_cycles %0d", what, figure);
+      end
 
-    slowest = last_desc_bank[0];
-    read_phases(slowest, phases);
-    $display("slowest bank %0d: count_cycles %0d scan_cycles %0d scatter_cycles %0d readout_cycles %0d",
-             slowest, phases[0], phases[1], phases[2], phases[3]);
-    if (phases[1] < 42 || phases[2] < 127 || phases[3] < 127) begin
-      fail("phase lengths of the slowest bank are below what its round needs");
+      // phases of the first draw's slowest bank
+      if (draw == 0) begin
+        slowest = last_desc_bank[0];
+        read_phases(slowest, phases);
+        $display("slowest bank %0d: count_cycles %0d scan_cycles %0d scatter_cycles %0d readout_cycles %0d",
+                 slowest, phases[0], phases[1], phases[2], phases[3]);
+        if (phases[1] < 42 || phases[2] < 127 || phases[3] < 127) begin
+          fail("phase lengths of the slowest bank are below what its round needs");
+        end
+
+        // The bank's own counts may differ from the port timing only by the pipeline between them.
+        span = last_intake_edge - first_intake_edge[0];
+        if (phases[0] + 16 < span || phases[0] > span + 16) begin
+          fail($sformatf("count_cycles %0d of bank %0d is far from the %0d cycles of intake", phases[0], slowest, span));
+        end
+        span = figure;
+        total = phases[0] + phases[1] + phases[2] + phases[3];
+        if (total + 24 < span || total > span + 24) begin
+          fail($sformatf("phase lengths of bank %0d add up to %0d, but the batch took %0d cycles", slowest, total, span));
+        end
+      end
+      if (draw % IDLE_CHECK == 0) begin
+        check_idle(what);
+      end
     end
 
-    // The bank's own counts may differ from the port timing only by the pipeline between them.
-    span = last_intake_edge - first_intake_edge[0];
-    if (phases[0] + 16 < span || phases[0] > span + 16) begin
-      fail($sformatf("count_cycles %0d of bank %0d is far from the %0d cycles of intake", phases[0], slowest, span));
+    // one bank with most of its records on one count RAM, each bank on either RAM
+    heavy_worst = 0;
+    heavy_least = 32'hFFFF_FFFF;
+    for (int draw = 0; draw < HEAVY_DRAWS; draw++) begin
+      what = $sformatf("bank %0d with %0d records on count RAM %s", draw % BANKS, HEAVY_RECORDS, (draw / BANKS) % 2 == 0 ? "A" : "B");
+      workload_draw(draw % BANKS, 1'((draw / BANKS) % 2), what, figure);
+      heavy_worst = figure > heavy_worst ? figure : heavy_worst;
+      heavy_least = figure < heavy_least ? figure : heavy_least;
+      if (figure > BATCH_GOAL) begin
+        over++;
+        $display("%s: batch_cycles %0d", what, figure);
+      end
     end
-    span = figure;
-    total = phases[0] + phases[1] + phases[2] + phases[3];
-    if (total + 24 < span || total > span + 24) begin
-      fail($sformatf("phase lengths of bank %0d add up to %0d, but the batch took %0d cycles", slowest, total, span));
-    end
+    check_idle("after the draws");
+
+    // The figure is judged against its goal by sign-off, so a draw above the goal fails nothing here.
+    worst = heavy_worst > spread_worst ? heavy_worst : spread_worst;
+    $display("FIGURE batch_cycles %0d", worst);
+    $display("batch_cycles of %0d draws: worst %0d, %0d above %0d; %0d spread draws %0d to %0d, mean %0.1f; %0d draws with %0d of 256 records of one bank on one count RAM %0d to %0d",
+             SPREAD_DRAWS + HEAVY_DRAWS, worst, over, BATCH_GOAL, SPREAD_DRAWS, spread_least, spread_worst, real'(sum) / SPREAD_DRAWS,
+             HEAVY_DRAWS, HEAVY_RECORDS, heavy_least, heavy_worst);
 
     keys.delete();
     keys_twice(keys);
+    batch = model.batch;
     push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
     wait_drained(3000, "twice batch");
-    figure = last_desc_edge[1] - first_intake_edge[1];
+    figure = last_desc_edge[batch] - first_intake_edge[batch];
     $display("FIGURE twice_batch_cycles %0d", figure);
 
     ring_expect(0, 3, 16'(batches_taken), "batches");
@@ -1457,6 +1588,83 @@ module zither_ser_tb;
     end
   endtask
 
+  // Every slot that the collectors kept across rst_n is stale, also where a bank has
+  // taken the same slot again ahead of need, so each free of one must be ignored.
+  task automatic stale_frees_after_reset();
+    logic [11:0] keys [$];
+    logic [5:0]  slot;
+    int unsigned frees;
+    int unsigned due;
+    int unsigned other;
+
+    // a batch whose slots the collectors keep
+    collectors_prompt();
+    hold_slots = 1'b1;
+    keys_uniform(keys, pick(1400, 1600));
+    push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
+    wait_drained(3000, "batch before the stale frees");
+
+    // rst_n alone
+    wait_clk(pick(0, 20));
+    #(pick(0, 12) * 0.1 + 0.07);
+    rst_n = 1'b0;
+    #(pick(80, 150) * 1.0);
+    rst_n = 1'b1;
+    while (!(core_rose && cycle > rise_edge + 6 && intake_ready === 1'b1)) begin
+      @(posedge clk);
+    end
+    wait_clk(100);
+    ring_expect(0, 2, 16'd8, "slots_in_use before the stale frees");
+
+    // stale frees in random order, one every one to three cycles
+    for (int i = stale_q.size() - 1; i > 0; i--) begin
+      other = rand32() % (i + 1);
+      slot = stale_q[i];
+      stale_q[i] = stale_q[other];
+      stale_q[other] = slot;
+    end
+    // The first warps after power-up used slots 0 to 7, which the banks have taken again.
+    frees = stale_q.size();
+    for (int s = 0; s < 8; s++) begin
+      if (!(s[5:0] inside {stale_q})) begin
+        fail($sformatf("slot %0d was not held across rst_n", s));
+      end
+    end
+    $display("stale frees: %0d slots held across rst_n", frees);
+    @(negedge clk);
+    due = cycle + 1;
+    foreach (stale_q[i]) begin
+      manual_free_q.push_back({stale_q[i], 32'd0, due});
+      due += pick(1, 3);
+    end
+    stale_q.delete();
+    while (manual_free_q.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_clk(8);
+    if (free_ignored_expected != frees) begin
+      fail($sformatf("bench counted %0d of %0d stale frees as ignored", free_ignored_expected, frees));
+    end
+    ring_expect(0, 1, 16'(frees), "free_ignored after the stale frees");
+    ring_expect(0, 2, 16'd8, "slots_in_use after the stale frees");
+
+    // Slots are kept 100 to 400 cycles, so a slot handed out twice is still held when
+    // its second descriptor leaves.
+    random_lookup_percent = 20;
+    free_delay_min = 100;
+    free_delay_max = 400;
+    hold_slots = 1'b0;
+    for (int batch = 0; batch < 4; batch++) begin
+      keys.delete();
+      keys_uniform(keys, pick(400, 900));
+      push_threads(keys, pick(0, 2047), 1'b0, 1'b1, 1'b0);
+    end
+    wait_drained(16000, "batches after the stale frees");
+    ring_expect(0, 1, 16'(free_ignored_expected), "free_ignored after the batches");
+    ring_expect_range(0, 2, 0, 8, "slots_in_use after the batches");
+    collectors_prompt();
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_core_reset();
     logic [11:0] keys [$];
@@ -1466,15 +1674,19 @@ module zither_ser_tb;
     int unsigned status;
     int unsigned beats_before;
     int unsigned stale_counted;
+    int unsigned descriptors_before;
     real         fall_time;
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     power_on(100.0, 1'b1);
+    ring_pipelined = 1'b1;
+    stale_frees_after_reset();
+
     collectors_prompt();
     random_lookup_percent = 100;
     free_delay_max = 2;
-    ring_pipelined = 1'b1;
     ring_write(0, 4, 16'h1357);
+    descriptors_before = descriptors;
 
     // Collectors keep the slots of the first batch across the reset.
     hold_slots = 1'b1;
@@ -1483,7 +1695,7 @@ module zither_ser_tb;
     keys.delete();
     keys_workload(keys, 2048);
     push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
-    while (descriptors < 14) begin
+    while (descriptors < descriptors_before + 14) begin
       @(posedge clk);
     end
     wait_clk(pick(0, 30));

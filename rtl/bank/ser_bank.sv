@@ -66,7 +66,7 @@ module ser_bank
   logic        close_arrival;
   logic [9:0]  close_records;
   logic        counted;
-  logic [8:0]  word_count;
+  logic [1:0][8:0] side_words;
   logic        clear_busy;
   logic        scan_start;
   logic        scatter_start;
@@ -149,7 +149,7 @@ module ser_bank
     .close_arrival   (close_arrival),
     .close_records   (close_records),
     .counted         (counted),
-    .word_count      (word_count),
+    .side_words      (side_words),
     .buffer_write    (buffer_write),
     .buffer_addr     (buffer_write_addr),
     .buffer_data     (buffer_write_data),
@@ -216,7 +216,7 @@ module ser_bank
     .fetch_start      (scan_start),
     .buffer_busy      (buffer_write),
     .start            (scatter_start),
-    .word_count       (word_count),
+    .side_words       (side_words),
     .cursors_done     (cursors_done),
     .done             (scatter_done),
     .buffer_read      (buffer_read),

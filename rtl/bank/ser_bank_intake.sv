@@ -1,9 +1,10 @@
 // Record intake: input queue, pairing by count RAM and record buffer writes.
 // Records wait in a 16-entry queue and are counted as they leave it, at most one count word of
 // each RAM a cycle, so two records of one RAM on different words leave in two cycles. They then
-// wait in holding registers of four for each count RAM side. A buffer word normally takes one
-// record of each side, or two of one side once that side is full and blocks the queue or the round
-// is closing. With one record a cycle, consecutive records simply share a word.
+// wait in holding registers of four for each count RAM side, and a buffer word takes two records
+// of one side: A words fill the buffer from the bottom and B words from the top, so the scatter can
+// feed each side on its own. The round's last word may hold one record of each side, or one record.
+// With one record a cycle, consecutive records simply share a word from the bottom.
 module ser_bank_intake
   import ser_pkg::*;
 #(
@@ -23,7 +24,7 @@ module ser_bank_intake
   output logic                 close_arrival,
   output logic [9:0]           close_records,
   output logic                 counted,
-  output logic [8:0]           word_count,
+  output logic [1:0][8:0]      side_words,
 
   output logic                 buffer_write,
   output logic [7:0]           buffer_addr,
@@ -179,16 +180,17 @@ module ser_bank_intake
     end
   end
 
-  // pairing
+  // pairing, with words counted from each end of the buffer
   logic                 emit;
   logic                 emit_pair;
+  logic                 emit_high;
   bank_record_t [1:0]   emit_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n || round_start) begin
-      word_count <= '0;
+      side_words <= '0;
     end else if (emit) begin
-      word_count <= word_count + 9'd1;
+      side_words[emit_high] <= side_words[emit_high] + 9'd1;
     end
   end
 
@@ -202,7 +204,7 @@ module ser_bank_intake
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      buffer_addr <= word_count[7:0];
+      buffer_addr <= emit_high ? ~side_words[1][7:0] : side_words[0][7:0];
       buffer_data <= {21'd0, emit_pair, emit_record[1], emit_record[0]};
     end
   end
@@ -218,49 +220,36 @@ module ser_bank_intake
     logic [1:0][2:0]              hold_count;
     logic [1:0][1:0]              hold_pop;
     logic [1:0][2:0]              hold_kept;
+    logic [1:0]                   hold_any;
 
     logic                         flush;
-    logic [1:0]                   same_ready;
-    logic                         single_ready;
-    logic                         same_side;
+    logic [1:0]                   pair_ready;
+    logic                         pair_side;
 
+    // A side with two records writes them at once, side A first when both can. Then the holding
+    // registers never hold more than four records in all, and the queue never waits for them.
     assign flush = closing && !queue_valid[0];
-
-    always_comb begin
-      for (int s = 0; s < 2; s++) begin
-        same_ready[s] = hold_count[s] >= 3'd2
-                     && ((hold_count[s] == 3'(HOLD) && queue_valid[0] && queue[0].side == 1'(s)) || flush);
-      end
-    end
-
-    assign single_ready = flush && 3'(hold_count[0] + hold_count[1]) == 3'd1;
-    assign same_side = same_ready[1] || (single_ready && hold_count[1] != 3'd0);
-
-    // choice of the next word
-    bank_record_t [1:0] same_record;
-
-    assign same_record[0] = same_side ? hold[1][0] : hold[0][0];
-    assign same_record[1] = same_side ? hold[1][1] : hold[0][1];
+    assign pair_ready[0] = hold_count[0] >= 3'd2;
+    assign pair_ready[1] = hold_count[1] >= 3'd2;
+    assign pair_side = !pair_ready[0];
 
     always_comb begin
       emit = 1'b0;
       emit_pair = 1'b0;
-      emit_record[0] = hold[0][0];
+      emit_high = 1'b0;
+      emit_record[0] = hold_any[0] ? hold[0][0] : hold[1][0];
       emit_record[1] = hold[1][0];
       hold_pop = '0;
-      if (hold_count[0] != 3'd0 && hold_count[1] != 3'd0) begin
+      if (pair_ready != 2'b00) begin
         emit = 1'b1;
         emit_pair = 1'b1;
-        hold_pop = {2'd1, 2'd1};
-      end else if (same_ready != 2'b00) begin
+        emit_high = pair_side;
+        emit_record = pair_side ? hold[1] : hold[0];
+        hold_pop = pair_side ? {2'd2, 2'd0} : {2'd0, 2'd2};
+      end else if (flush && hold_any != 2'b00) begin
         emit = 1'b1;
-        emit_pair = 1'b1;
-        emit_record = same_record;
-        hold_pop = same_side ? {2'd2, 2'd0} : {2'd0, 2'd2};
-      end else if (single_ready) begin
-        emit = 1'b1;
-        emit_record[0] = same_record[0];
-        hold_pop = same_side ? {2'd1, 2'd0} : {2'd0, 2'd1};
+        emit_pair = &hold_any;
+        hold_pop = {2'(hold_any[1]), 2'(hold_any[0])};
       end
     end
 
@@ -272,22 +261,8 @@ module ser_bank_intake
     assign take_side = {queue[1].side, queue[0].side};
     assign take_same = take_side[1] == take_side[0];
 
-    // Room in the holding registers, from flags registered with the counts. A full side always
-    // frees room for the head record, since it is then written out with a partner or as a pair of
-    // its own, so the take never waits for the word choice above.
-    logic [1:0] hold_any;
-    logic [1:0] hold_full;
-    logic [1:0] hold_three;
-    logic       room_same;
-    logic       room_other;
-
-    assign room_same = hold_any[!take_side[0]] ? !hold_full[take_side[0]]
-                                               : hold_full[take_side[0]] || !hold_three[take_side[0]];
-    assign room_other = !hold_full[take_side[1]] || hold_any[take_side[0]];
-
     assign take[0] = queue_valid[0];
-    assign take[1] = queue_valid[0] && queue_valid[1]
-                  && (take_same ? queue[1].word == queue[0].word && room_same : room_other);
+    assign take[1] = queue_valid[0] && queue_valid[1] && (!take_same || queue[1].word == queue[0].word);
 
     always_comb begin
       for (int s = 0; s < 2; s++) begin
@@ -358,13 +333,9 @@ module ser_bank_intake
         if (!rst_n) begin
           hold_count[side] <= '0;
           hold_any[side] <= 1'b0;
-          hold_full[side] <= 1'b0;
-          hold_three[side] <= 1'b0;
         end else begin
           hold_count[side] <= count_next;
           hold_any[side] <= count_next != 3'd0;
-          hold_full[side] <= count_next == 3'(HOLD);
-          hold_three[side] <= count_next >= 3'(HOLD - 1);
         end
       end
 
@@ -385,6 +356,8 @@ module ser_bank_intake
 
     assign take = queue_valid[0];
     assign queue_pop = 2'(take);
+
+    assign emit_high = 1'b0;
 
     always_comb begin
       emit = 1'b0;

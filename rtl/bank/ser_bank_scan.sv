@@ -25,9 +25,9 @@ module ser_bank_scan
 
   localparam int FB = COUNT_FIELD_BITS;
 
-  // The scatter may issue its first cursor update two cycles before the last start value is
-  // written, because the count bypass covers that write, and its buffer prefetch starts two
-  // cycles before that.
+  // scatter_start comes three cycles before the last start value is written, and the scatter reads
+  // its first cursor word two cycles after it. The count bypass covers the start values that this
+  // read misses, and its own write follows the last of them.
   localparam int SCATTER_CYCLE = COUNT_WORDS + 1;
 
   // read sequence

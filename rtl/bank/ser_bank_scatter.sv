@@ -1,9 +1,10 @@
 // Scatter: record buffer reads, cursor updates and membership list writes.
-// Buffer words are fetched from the start of the scan into a short queue for each count RAM, and
-// each side reads and advances one cursor word a cycle from its own queue, taking two records at
-// once when they share the word. Position p of a record goes to list RAM ^p at address p[8:1],
-// through a write queue or straight from the place stage when that queue is empty. With one record
-// a cycle the words are issued in order instead, one record at a time.
+// From the start of the scan, A words are fetched from the bottom of the buffer and B words from
+// the top into a short queue for each count RAM. Each side reads and advances one cursor word a
+// cycle from its own queue, taking a second record of that word when one waits close behind.
+// Position p of a record goes to list RAM ^p at address p[8:1], through a write queue or straight
+// from the place stage when that queue is empty. With one record a cycle the words are issued in
+// order instead, one record at a time.
 module ser_bank_scatter
   import ser_pkg::*;
 #(
@@ -18,7 +19,7 @@ module ser_bank_scatter
   input  logic                 fetch_start,
   input  logic                 buffer_busy,
   input  logic                 start,
-  input  logic [8:0]           word_count,
+  input  logic [1:0][8:0]      side_words,
   output logic                 cursors_done,
   output logic                 done,
 
@@ -62,18 +63,35 @@ module ser_bank_scatter
   } list_entry_t;
 
   // The buffer is complete once the scan has started, apart from a few held records that the
-  // intake may still be writing, so reads wait for a cycle without an intake write.
+  // intake may still be writing, so reads wait for a cycle without an intake write. A words are
+  // read from the bottom and B words from the top, for whichever side has fewer records on the way.
   logic             fetching;
-  logic [8:0]       read_next;
+  logic [1:0][8:0]  read_next;
+  logic [1:0]       words_left;
+  logic             read_high;
+  logic             flight_high;
   logic             in_flight;
   logic [1:0][42:0] fifo;
+  logic [1:0]       fifo_high;
   logic [1:0]       fifo_count;
   logic             fetch_pop;
   logic             all_read;
 
-  assign all_read = read_next == word_count;
-  assign buffer_addr = read_next[7:0];
-  assign buffer_read = (fetch_start || fetching) && !all_read && !buffer_busy
+  for (genvar s = 0; s < 2; s++) begin : g_region
+    assign words_left[s] = read_next[s] != side_words[s];
+
+    always_ff @(posedge clk) begin
+      if (buffer_read && read_high == 1'(s)) begin
+        read_next[s] <= read_next[s] + 9'd1;
+      end else if (!fetching) begin
+        read_next[s] <= '0;
+      end
+    end
+  end
+
+  assign all_read = words_left == 2'b00;
+  assign buffer_addr = read_high ? ~read_next[1][7:0] : read_next[0][7:0];
+  assign buffer_read = (fetch_start || fetching) && words_left[read_high] && !buffer_busy
                     && 3'(fifo_count) + 3'(in_flight) - 3'(fetch_pop) <= 3'd1;
 
   always_ff @(posedge clk) begin
@@ -87,11 +105,7 @@ module ser_bank_scatter
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_read) begin
-      read_next <= read_next + 9'd1;
-    end else if (!fetching) begin
-      read_next <= '0;
-    end
+    flight_high <= read_high;
   end
 
   logic [1:0] fifo_kept;
@@ -101,11 +115,14 @@ module ser_bank_scatter
   always_ff @(posedge clk) begin
     if (fifo_kept == 2'd0) begin
       fifo[0] <= buffer_data[42:0];
+      fifo_high[0] <= flight_high;
     end else if (fetch_pop) begin
       fifo[0] <= fifo[1];
+      fifo_high[0] <= fifo_high[1];
     end
     if (fifo_kept == 2'd1) begin
       fifo[1] <= buffer_data[42:0];
+      fifo_high[1] <= flight_high;
     end
   end
 
@@ -118,9 +135,10 @@ module ser_bank_scatter
   assign head_pair = fifo[0][42];
   assign head_valid = fifo_count != 2'd0;
 
-  // The cursor pipeline never stops. Cursor updates start two cycles after start, when their writes
-  // no longer meet the scan's writes of start values and the bypass covers the last of those.
-  logic [1:0] start_delay;
+  // The cursor pipeline never stops. Cursor updates start two cycles after start, so that their
+  // first write follows the scan's last write of start values and the bypass covers the two writes
+  // that the first read misses.
+  logic       start_delay;
   logic       armed;
   logic       nothing_left;
   logic       last_issue;
@@ -135,13 +153,13 @@ module ser_bank_scatter
       start_delay <= '0;
       armed <= 1'b0;
     end else begin
-      start_delay <= {start_delay[0], start};
+      start_delay <= start;
       if (fetch_start) begin
         fetching <= 1'b1;
       end else if (done) begin
         fetching <= 1'b0;
       end
-      if (start_delay[1]) begin
+      if (start_delay) begin
         armed <= 1'b1;
       end else if (done) begin
         armed <= 1'b0;
@@ -265,6 +283,7 @@ module ser_bank_scatter
     logic [1:0][1:0]          take;
     logic [1:0]               want;
     logic [1:0]               twin;
+    side_entry_t [1:0]        partner;
 
     assign fetch_pop = head_valid && side_room == 2'b11;
 
@@ -282,6 +301,7 @@ module ser_bank_scatter
       logic [1:0]                          arriving;
       logic [SIDE_BITS:0]                  count_next;
       logic [1:0][SIDE_DEPTH/2-1:0]        write_enable;
+      logic [3:1]                          match;
 
       assign side_room[s] = (SIDE_BITS+1)'(side_count[s]) + (SIDE_BITS+1)'(need[s])
                          <= (SIDE_BITS+1)'(SIDE_DEPTH);
@@ -328,9 +348,67 @@ module ser_bank_scatter
         end
       end
 
+      // The first head pairs with the next record of its count word among the three behind it. The
+      // two heads that follow are then records already read, so a pair always advances the ring by
+      // two and the records that stay keep their order. Partners two or three places back are found
+      // a cycle ahead, for the record that will be the first head, so that the take starts from
+      // registers.
+      logic [5:0] fifth_word;
+      logic [3:2] stay_match;
+      logic [3:2] move_match;
+      logic       pair_match;
+      logic [3:2] later_match;
+
+      assign fifth_word = ring[ring_read[0]][row + (SIDE_BITS-1)'(1)].word;
+      assign stay_match[2] = side_count[s] >= (SIDE_BITS+1)'(3) && side_head[s][0].word == stored[2].word;
+      assign stay_match[3] = side_count[s] >= (SIDE_BITS+1)'(4) && side_head[s][0].word == stored[3].word;
+      assign move_match[2] = side_count[s] >= (SIDE_BITS+1)'(4) && side_head[s][1].word == stored[3].word;
+      assign move_match[3] = side_count[s] >= (SIDE_BITS+1)'(5) && side_head[s][1].word == fifth_word;
+      assign pair_match = side_count[s] >= (SIDE_BITS+1)'(5) && stored[2].word == fifth_word;
+
+      // partners of the next first head
       always_ff @(posedge clk) begin
-        side_head[s][0] <= ahead[take[s]];
-        side_head[s][1] <= ahead[take[s] + 2'd1];
+        if (!rst_n) begin
+          later_match <= '0;
+        end else if (take[s] == 2'd0) begin
+          later_match <= stay_match;
+        end else if (take[s] == 2'd1) begin
+          later_match <= move_match;
+        end else begin
+          later_match <= {1'b0, match[1] ? pair_match : move_match[3]};
+        end
+      end
+
+      assign match[1] = side_valid[s][1] && side_head[s][0].word == side_head[s][1].word;
+      assign match[2] = later_match[2];
+      assign match[3] = later_match[3];
+      assign twin[s] = match != 3'b000;
+
+      always_comb begin
+        partner[s] = stored[3];
+        if (match[1]) begin
+          partner[s] = stored[1];
+        end else if (match[2]) begin
+          partner[s] = stored[2];
+        end
+        partner[s].word = side_head[s][0].word;
+      end
+
+      always_ff @(posedge clk) begin
+        if (take[s] == 2'd0) begin
+          side_head[s][0] <= ahead[0];
+        end else if (take[s] == 2'd2 && match[1]) begin
+          side_head[s][0] <= ahead[2];
+        end else begin
+          side_head[s][0] <= ahead[1];
+        end
+        if (take[s] == 2'd0) begin
+          side_head[s][1] <= ahead[1];
+        end else if (take[s] == 2'd2 && (match[1] || match[2])) begin
+          side_head[s][1] <= ahead[3];
+        end else begin
+          side_head[s][1] <= ahead[2];
+        end
       end
 
       assign count_next = side_count[s] - (SIDE_BITS+1)'(take[s]) + (SIDE_BITS+1)'(arriving);
@@ -350,16 +428,38 @@ module ser_bank_scatter
       end
 
       assign want[s] = side_valid[s][0];
-      assign twin[s] = side_valid[s][1] && side_head[s][0].word == side_head[s][1].word;
     end
 
-    // The side with more queued records issues first, taking both of a shared word. The other side
-    // fills the cycle up to two records, which is what the list RAMs can write.
-    logic       room;
-    logic       heavy;
-    logic [1:0] pair_plus;
+    // next read and the side that issues first
+    logic [1:0][4:0] queued;
+    logic            fewer_high;
+    logic            heavy;
 
-    assign heavy = side_count[1] > side_count[0];
+    for (genvar s = 0; s < 2; s++) begin : g_queued
+      logic [1:0] words;
+
+      assign words = 2'(fifo_count != 2'd0 && fifo_high[0] == 1'(s))
+                   + 2'(fifo_count == 2'd2 && fifo_high[1] == 1'(s))
+                   + 2'(in_flight && flight_high == 1'(s));
+      assign queued[s] = 5'(side_count[s]) + {2'd0, words, 1'b0};
+    end
+
+    assign fewer_high = queued[1] < queued[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_high <= 1'b0;
+        heavy <= 1'b0;
+      end else begin
+        read_high <= words_left[1] && (!words_left[0] || fewer_high);
+        heavy <= side_words[1] > side_words[0];
+      end
+    end
+
+    // The side with more words in the round issues first, taking both records of a shared word. The
+    // other side fills the cycle up to two records, which is what the list RAMs can write.
+    logic       room;
+    logic [1:0] pair_plus;
 
     for (genvar s = 0; s < 2; s++) begin : g_take
       always_comb begin
@@ -376,8 +476,8 @@ module ser_bank_scatter
       assign cursor_valid[s] = take[s] != 2'd0;
       assign cursor_word[s] = side_head[s][0].word;
       assign cursor_inc_valid[s] = {take[s] == 2'd2, 1'b1};
-      assign cursor_inc_field[s] = {side_head[s][1].field, side_head[s][0].field};
-      assign pair_plus[s] = side_head[s][0].field == side_head[s][1].field;
+      assign cursor_inc_field[s] = {partner[s].field, side_head[s][0].field};
+      assign pair_plus[s] = side_head[s][0].field == partner[s].field;
     end
 
     function automatic slot_t side_slot(input side_entry_t entry, input logic side, input logic plus);
@@ -393,13 +493,13 @@ module ser_bank_scatter
     // slot 0 takes side A's first record if A issues, slot 1 the next record in A, B order
     always_comb begin
       issue_slot[0] = side_slot(side_head[1][0], 1'b1, 1'b0);
-      issue_slot[1] = side_slot(side_head[1][1], 1'b1, pair_plus[1]);
+      issue_slot[1] = side_slot(partner[1], 1'b1, pair_plus[1]);
       if (take[0] != 2'd0) begin
         issue_slot[0] = side_slot(side_head[0][0], 1'b0, 1'b0);
         issue_slot[1] = side_slot(side_head[1][0], 1'b1, 1'b0);
       end
       if (take[0] == 2'd2) begin
-        issue_slot[1] = side_slot(side_head[0][1], 1'b0, pair_plus[0]);
+        issue_slot[1] = side_slot(partner[0], 1'b0, pair_plus[0]);
       end
     end
 
@@ -516,6 +616,9 @@ module ser_bank_scatter
     logic         half;
     logic         issue;
     bank_record_t record;
+
+    // every word is at the bottom
+    assign read_high = 1'b0;
 
     assign issue = head_valid && armed;
     assign fetch_pop = issue && (!head_pair || half);

@@ -5,8 +5,9 @@
 // register and three stages of equal depth to every bank and top unit, so
 // that all of them enter and leave reset in the same cycle, four cycles after
 // the ports closed. Both resets are also synchronized into ring_clk for the
-// ring side of the bridge, and that side's reset state is synchronized back
-// into clk to reset the core side of the bridge and flush the ring hops.
+// ring side of the bridge, whose request toggle only rst_n clears, and that
+// side's reset state is synchronized back into clk to reset the core side of
+// the bridge and flush the ring hops.
 module ser_reset (
   input  logic       clk,
   input  logic       ring_clk,
@@ -24,7 +25,8 @@ module ser_reset (
   output logic       station_rst_n,
   output logic       ring_core_rst_n,
 
-  output logic       ring_side_rst_n
+  output logic       ring_side_rst_n,
+  output logic       in_toggle_rst_n
 );
 
   logic core_sync_n;
@@ -116,5 +118,10 @@ module ser_reset (
     .d   (ring_live),
     .q   (ring_core_rst_n)
   );
+
+  // The bridge's request toggle clears under rst_n only, and one ring_clk
+  // cycle after ring_live has fallen, so ring_core_rst_n already holds the
+  // core side when the cleared toggle arrives there.
+  assign in_toggle_rst_n = ring_core_sync_n | ring_live;
 
 endmodule

@@ -12,6 +12,7 @@ module ser_ring_bridge
   // ring side
   input  logic                          ring_clk,
   input  logic                          ring_side_rst_n,
+  input  logic                          in_toggle_rst_n,
   input  logic                          scan_mode,
 
   input  logic                          ring_in_valid,
@@ -104,19 +105,27 @@ module ser_ring_bridge
     if (!ring_side_rst_n) begin
       busy <= 1'b0;
       in_ready_q <= 1'b0;
-      in_toggle <= 1'b0;
       out_valid_q <= 1'b0;
     end else begin
       busy <= take_in | (busy & ~give_out);
       in_ready_q <= ~(take_in | (busy & ~give_out));
-      if (take_in) begin
-        in_toggle <= ~in_toggle;
-      end
       if (out_event) begin
         out_valid_q <= 1'b1;
       end else if (give_out) begin
         out_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // The request toggle is never cleared in the edge where the ring side
+  // enters reset. That change would reach clk beside the core side's reset,
+  // which crosses through another synchronizer and can come a cycle late, and
+  // the held word would then be performed again.
+  always_ff @(posedge ring_clk) begin
+    if (!in_toggle_rst_n) begin
+      in_toggle <= 1'b0;
+    end else if (take_in && ring_side_rst_n) begin
+      in_toggle <= ~in_toggle;
     end
   end
 
@@ -149,14 +158,22 @@ module ser_ring_bridge
       capture_valid <= 1'b0;
       station_valid <= 1'b0;
       return_valid <= '0;
-      out_toggle <= 1'b0;
     end else begin
       capture_valid <= in_event;
       station_valid <= capture_valid;
       return_valid <= {return_valid[RETURN_STAGES-2:0], bank_ring_out_valid[BANKS-1]};
-      if (return_valid[RETURN_STAGES-1]) begin
-        out_toggle <= ~out_toggle;
-      end
+    end
+  end
+
+  // The acknowledge toggle is cleared only by the ring side's reset state as
+  // it returns into clk, so the ring side is already in reset when the clear
+  // arrives there. A clear by rst_n alone would race the ring side's own copy
+  // of rst_n and could offer the last word on ring_out again.
+  always_ff @(posedge clk) begin
+    if (!ring_core_rst_n) begin
+      out_toggle <= 1'b0;
+    end else if (hop_rst_n && return_valid[RETURN_STAGES-1]) begin
+      out_toggle <= ~out_toggle;
     end
   end
 

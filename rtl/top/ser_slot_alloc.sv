@@ -3,8 +3,10 @@
 // A 64-bit map marks the allocated slots, including those granted to banks
 // and not yet used. Each cycle the lowest free slot is granted to the next
 // bank, in round-robin order, that holds no slot, and a bank's slot_taken
-// pulse lets it receive another. remap_free clears an allocated slot; a free
-// of a slot that is not allocated only raises free_ignored.
+// pulse lets it receive another. A second map marks the slots whose
+// descriptor has been transferred on the descriptor port since the reset.
+// remap_free releases only such a slot, and every other free just raises
+// free_ignored, so a stale free never takes a slot that a bank holds.
 module ser_slot_alloc
   import ser_pkg::*;
 (
@@ -18,6 +20,9 @@ module ser_slot_alloc
   output logic [BANKS-1:0][SLOT_BITS-1:0] bank_slot_id,
   input  logic [BANKS-1:0]              bank_slot_taken,
 
+  input  logic                          desc_valid,
+  input  logic [SLOT_BITS-1:0]          desc_slot,
+
   output logic                          free_ignored,
   output logic [SLOT_BITS:0]            slots_in_use
 );
@@ -28,8 +33,14 @@ module ser_slot_alloc
   logic                        free_valid;
   logic [SLOT_BITS-1:0]        free_slot;
 
+  // descriptor port, one cycle late
+  logic                        offered_valid;
+  logic [SLOT_BITS-1:0]        offered_slot;
+  logic                        transfer_valid;
+
   // pool state
   logic [SLOTS-1:0]            allocated;
+  logic [SLOTS-1:0]            sent;
   logic [BANKS-1:0]            holds;
   logic [BANKS-1:0]            taken;
   logic [2:0]                  last_bank;
@@ -44,6 +55,7 @@ module ser_slot_alloc
   logic                        grant;
   logic                        free_hit;
   logic [SLOTS-1:0]            free_mask;
+  logic [SLOTS-1:0]            sent_mask;
   logic                        freed;
 
   // hub register
@@ -59,18 +71,28 @@ module ser_slot_alloc
     return request & ~below;
   endfunction
 
-  // port register
+  // port registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
+      offered_valid <= 1'b0;
     end else begin
       free_valid <= remap_free_valid;
+      offered_valid <= desc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     free_slot <= remap_free_slot;
+    offered_slot <= desc_slot;
   end
+
+  // The transfer is seen from the port register's next state rather than from
+  // desc_ready, which keeps the pin's load and its path to the port's clock
+  // gate as they were. A descriptor has left when it is no longer offered or
+  // when another slot has taken its place, since no slot is offered twice
+  // while allocated.
+  assign transfer_valid = offered_valid & (~desc_valid | (desc_slot != offered_slot));
 
   // lowest free slot, by a prefix OR in six levels
   assign vacant = ~allocated;
@@ -106,18 +128,22 @@ module ser_slot_alloc
 
   assign grant = (holds != '1) & (vacant != '0);
 
-  // frees
-  assign free_hit = free_valid & allocated[free_slot];
+  // Frees and transfers, each seen one cycle late, so a free presented in
+  // the cycle after the transfer finds the slot sent, and a free in the
+  // transfer's own cycle is ignored.
+  assign free_hit = free_valid & sent[free_slot];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       free_mask[s] = free_hit & (free_slot == SLOT_BITS'(s));
+      sent_mask[s] = transfer_valid & (offered_slot == SLOT_BITS'(s));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocated <= '0;
+      sent <= '0;
       holds <= '0;
       taken <= '0;
       last_bank <= '0;
@@ -126,6 +152,7 @@ module ser_slot_alloc
       free_ignored <= 1'b0;
     end else begin
       allocated <= (allocated & ~free_mask) | (grant ? pick_slot : '0);
+      sent <= (sent & ~free_mask) | sent_mask;
       holds <= (holds & ~taken) | (grant ? pick_bank : '0);
       taken <= bank_slot_taken;
       if (grant) begin
@@ -135,7 +162,7 @@ module ser_slot_alloc
       // frees, which keeps its adder off the free lookup path.
       freed <= free_hit;
       slots_in_use <= slots_in_use + (SLOT_BITS+1)'(grant_bank != '0) - (SLOT_BITS+1)'(freed);
-      free_ignored <= free_valid & ~allocated[free_slot];
+      free_ignored <= free_valid & ~sent[free_slot];
     end
   end
 

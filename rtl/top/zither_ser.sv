@@ -61,6 +61,7 @@ module zither_ser
   logic                                 station_rst_n;
   logic                                 ring_core_rst_n;
   logic                                 ring_side_rst_n;
+  logic                                 in_toggle_rst_n;
 
   // records
   logic [BANKS-1:0][1:0]                rec_valid;
@@ -133,7 +134,8 @@ module zither_ser
     .lookup_rst_n    (lookup_rst_n),
     .station_rst_n   (station_rst_n),
     .ring_core_rst_n (ring_core_rst_n),
-    .ring_side_rst_n (ring_side_rst_n)
+    .ring_side_rst_n (ring_side_rst_n),
+    .in_toggle_rst_n (in_toggle_rst_n)
   );
 
   ser_intake u_intake (
@@ -183,6 +185,8 @@ module zither_ser
     .bank_slot_grant  (slot_grant),
     .bank_slot_id     (slot_id),
     .bank_slot_taken  (slot_taken),
+    .desc_valid       (desc_valid),
+    .desc_slot        (desc_slot),
     .free_ignored     (free_ignored),
     .slots_in_use     (slots_in_use)
   );
@@ -235,6 +239,7 @@ module zither_ser
   ser_ring_bridge u_ring_bridge (
     .ring_clk            (ring_clk),
     .ring_side_rst_n     (ring_side_rst_n),
+    .in_toggle_rst_n     (in_toggle_rst_n),
     .scan_mode           (scan_mode),
     .ring_in_valid       (ring_in_valid),
     .ring_in_ready       (ring_in_ready),
