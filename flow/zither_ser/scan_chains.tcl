@@ -49,7 +49,8 @@ proc scan_stitch_along {clock chains position band_width avoid_end report {parti
         [expr {([$box yMin] + [$box yMax]) / 2}]] distance lateral
       lappend limits $distance
     } else {
-      lappend limits [expr {$reach + 1}]
+      # past the middle of the band that holds the furthest flop
+      lappend limits [expr {$reach + $band_dbu}]
     }
   }
 
