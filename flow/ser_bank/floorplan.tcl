@@ -105,11 +105,13 @@ foreach column [list $west_column $east_column] {
 }
 
 # Width
-# 55% of the area outside the macros and their halos, rounded to 0.432 um so that
-# the edges fall on both the 0.054 um site and the 0.048 um M5 track.
-set utilization 0.55
+# The outline is frozen at the width that gave 55% of the area outside the
+# macros and their halos to the first netlist, 146 steps of 0.432 um, so that the
+# edges fall on both the 0.054 um site and the 0.048 um M5 track. A larger
+# netlist raises the starting utilization instead of the outline, which the
+# specification's outline limit and the top's floorplan assume.
+set die_width [expr {146 * 0.432}]
 set core_height [expr {$core_top - $core_bottom}]
-set die_width [expr {0.432 * round(($cell_area / $utilization + $keepout_area) / $core_height / 0.432)}]
 set free_area [expr {$die_width * $core_height - $keepout_area}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
