@@ -368,3 +368,145 @@ cycle of proof C's kind in any run, except in the first few nanoseconds of
 the runs that start from random register values, before the reset has acted.
 This agrees with the arguments but is no proof of them. No formal proof was
 made, and the arguments have not been checked by a tool.
+
+Buffer by count RAM, pairing in the side queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scatter that keeps the buffer by count RAM brought two new survivors, one
+in each configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+     - result
+   * - zither_ser 109
+     - bank 6's ``fifo_high[0]`` takes ``fifo_high[1]`` when the fetch queue
+       does not pop, and holds when it pops
+     - uneven rounds in ``test=ring``
+     - killed (seed 5)
+   * - ser_bank 29
+     - ``all_read`` stuck at 1 in the scatter's ``last_issue``
+     - proof E
+     - equivalent under the partition's input rules, a survivor of the check
+
+``fifo_high`` is read only by ``queued``, which decides the side of the next
+buffer read. The records of one bin share a side and each side's words are
+read from their own end of the buffer in order, so the list, the descriptors
+and the pointers stay the same and only the timing of the scatter can change.
+At the end of a scan the fetch queue often stops with one word of each side,
+because the head's side queue is full. The mutant then counts the head as a
+word of the other side, so the first read of the scatter goes to the other
+end of the buffer. Later the queue may stop on a word of the wrong side while
+the other side waits. We gave 1,600 random rounds to four or eight banks at
+once, with a copy of the bench and a hand-made copy of the mutant in bank 6.
+In 489 of them bank 6 reported other ``scatter_cycles`` than bank 0, mostly
+by one or two cycles and at most by 11, in either direction.
+
+The ring run compared the banks on one round with evenly spread bins, which
+in seed 5 happened to cost the mutant nothing. It now follows that round with
+six uneven rounds, in which count RAM B and A take turns as the busier one. A
+record comes from eight bins of the busier RAM with a chance of 0, 20 or 40%,
+so that this side takes pairs, and otherwise lies on the busier RAM with a
+chance of 70%. Every bank gets the same bins in the same beats, and each round
+checks that all banks report the scan and scatter cycles of bank 0. On
+the hand-made mutant, seed 5 fails in four of the six rounds. Over seeds 1 to
+200 of the ring run every seed fails, each uneven round failing in 105 to 141
+of them and the evenly spread round in 70. The unmutated RTL passes all 200 seeds. The
+ring run now simulates 37 us instead of 18 us.
+
+**E, ser_bank 29.** ``last_issue`` differs only in a cycle c in which the
+scatter issues, so ``armed`` is high, ``all_read`` is low, no buffer read is in
+flight and the fetch queue is empty. A word read in cycle c-2 is queued at the
+end of c-1 and leaves only by a pop in c or later, so ``buffer_read`` was low
+in both c-1 and c-2. ``fetching`` is high in both cycles, because it is set at
+``scan_start``, 45 cycles before ``armed``, and falls with ``armed`` at
+``done``. A read is then missing through the fetch limit, through
+``read_high`` or through ``buffer_busy``. The limit in c-1 would leave two
+words queued in c, and in c-2 one, so it does not apply. ``read_high`` is
+reloaded every cycle from ``words_left``, so it points at a side without words
+only in the cycle after a read of that side's last word, or after a cycle in
+which every word had been read. The first case cannot explain the miss in c-1,
+since c-2 had no read. In the second case every word had been read in c-2,
+and ``all_read`` is low again in c only because the intake has added a word
+since, which it writes into the buffer in c-1 or c. The miss in c-1 thus means
+an intake write of the buffer in c-1 or c, while ``armed`` in c means
+``scatter_start`` in c-2 or earlier. The intake writes the last
+words of a round while it flushes its holding registers, a few cycles after
+``counted``, and ``scatter_start`` comes 44 cycles after ``scan_start``, which
+follows ``counted``. Records of the next round come only after its
+``rec_start``, because the top sends records only to a bank whose round is
+open (interface document, section Records). During a scan or scatter
+``rec_start`` waits for the phase READOUT, which begins at ``done``. No buffer
+write therefore falls between ``scatter_start`` and ``done``, and cycle c
+cannot occur. As in proof C, a bench of the partition alone that writes the
+buffer during a scatter can tell the mutant apart.
+
+The step inside the scatter was also checked by a tool. A copy of
+``ser_bank_scatter`` with added assertions was run through SymbiYosys
+(k-induction, depth 12, yices) with four input rules as assumptions:
+``buffer_busy`` low from ``start`` until ``done``, ``side_words`` unchanged
+over the same cycles, ``start`` only while fetching and ``fetch_start`` only
+when idle. It proved that an armed scatter with words unread always has a word
+queued or in flight, and that ``last_issue`` equals the mutant's. Without the
+rule on ``buffer_busy`` it finds a counterexample at step 4. The input rules
+rest on the argument above, not on a tool, and the copy with its assertions
+is not part of the repository.
+
+In simulation the hand-made mutant in bank 0 passes all twelve runs. A monitor
+on a copy of the unmutated bench watched every bank through the twelve runs and
+through 1,600 further random rounds, about 1.6 million armed cycles of a bank
+in all. It saw no armed cycle with words unread, an empty fetch queue and
+nothing in flight, and no buffer write while armed, except in the first six
+cycles of the three runs that start from random register values, before the
+reset has acted.
+
+Both configurations were checked again with the new bench through
+``signoff run CONFIG --only design,bench,mutants -j 4``, the partition with
+``coverage`` as well. The counts before come from the same check with the
+bench of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - bench
+     - over all modules
+     - control
+     - survivors
+     - twelve runs
+   * - zither_ser
+     - before
+     - 30 of 30
+     - 17 of 20
+     - 93, 98, 109
+     - 3.8 s
+   * - zither_ser
+     - uneven rounds
+     - 30 of 30
+     - 18 of 20
+     - 93, 98
+     - 4.8 s
+   * - ser_bank
+     - before
+     - 28 of 30
+     - 20 of 20
+     - 12, 29
+     - 4.2 s
+   * - ser_bank
+     - uneven rounds
+     - 28 of 30
+     - 20 of 20
+     - 12, 29
+     - 4.9 s
+
+Mutant 109 is caught by ``test=ring,seed=5``. The run times are the tool's
+``rtl_simulation_s``, which varies with the load of the machine by more than
+the roughly 0.15 s that the ring run added. The tool's own proofs replaced one mutant
+of the top's draw over all modules, two of its control draw and one of the
+partition's control draw. The mutant checks took 487 s and 140 s. The
+workload figures did not move (``batch_cycles`` 596, ``twice_batch_cycles``
+580), and the partition's coverage stays at 100% of lines and 99.7% of
+branches (332 of 333).

@@ -718,3 +718,48 @@ partition), every make given ``TOP_BANK_VIEWS`` and ``TOP_BANK_GDS``:
 
   The three paths into partition registers that missed on r14k now hold;
   the fast corner's worst top path has 0.3 ps to spare.
+
+Ring reset lag, SLVT share and the checks of the ECO revision
+-------------------------------------------------------------
+
+``make ring-lag-check`` simulates the RTL in Icarus with ``ring_rst_n``
+alone held for 100 ns after a held ring word (a clear of ``free_ignored``, or
+a ``scratch`` write, each after five ignored frees), and forces the first
+stage of ``u_reset.u_sync_ring_core``, which brings the ring side's reset
+state into ``clk``, to a copy of its input delayed by nothing, 1.0 ns, 1.1
+ns or one ``clk`` cycle. The SDC bounds that crossing only to 1.25 ns. On the
+RTL before commit ea48e39 the 1.1 ns and one-cycle cases read
+``free_ignored`` 0 where 5 was written back::
+
+    ring lag case: 1.1 ns on the synchronizer input, free_ignored clear: ring reset into clk in 3 edges, free_ignored reads 0, expected 5
+    RING LAG CHECK FAIL: 1.1 ns on the synchronizer input, free_ignored clear: free_ignored reads 0 after ring_rst_n, expected 5 (2 failures)
+
+On the RTL of ea48e39 all eight cases pass (``RING LAG CHECK PASS (8 cases,
+3347 clk edges)``, 4 s). ``make ring-lag-check-bad`` patches the request
+toggle's clear back to the ring side's reset and must fail with that line;
+it does. The scratch writes cannot show a repeat on their own, since the
+repeated word writes the value that ``scratch`` already holds, so the
+``free_ignored`` cases carry the check.
+
+``scripts/check_slvt.tcl`` counts the standard cells of a database by
+flavour, physical cells aside; for a top it also counts the partition's
+cells once for each instance and judges the whole unit beside the top's own
+cells. ``make slvt-check-bad`` gives every cell of the partition that has an
+SLVT twin that twin and must be rejected. On builds of the RTL before
+ea48e39 made on this machine (commit 49a26e1, in a folder of their own):
+
+- the partition's floorplan database: 7.4% of 16,600 cells passed, and the
+  spoiled copy, 100.0% of 16,600, was rejected;
+- the final base partition: 2.9% of 19,102 cells (R 12,898, L 5,654, SL 550);
+- the final ECO partition: 3.1% of 19,870 cells (R 13,565, L 5,697, SL 608).
+
+``make scan-sim-bank`` on those final databases (make signoff now runs it on
+the final partition of each revision, no longer on the placed one): the base
+gives ``SCAN SHIFT PASS: 4 chains`` with 3,890 flops (973, 973, 972, 972)
+and the ECO partition ``SCAN SHIFT PASS: 4 chains`` with 3,953 flops (978,
+997, 1,000, 978), every flop on a chain with as many inversions as flops.
+The ECO's 63 new flops thus lengthen three chains, and the simulation shifts
+each chain with the length and inversion that its own trace gives. No top
+of either revision was built on this machine for these two checks; the flat
+timing, IR split and scan shift of the ECO top stand in ``make signoff``
+and have not been run.

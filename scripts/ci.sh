@@ -31,6 +31,14 @@ step() {
   fi
 }
 
+# the status and log of a step started in the background
+finish_background() {
+  wait "$1"
+  local status=$?
+  cat "$2"
+  return $status
+}
+
 # signoff exits 0 on PARTIAL and OPEN, 1 on FAIL, 2 on ERROR
 signoff_step() {
   local name=$1
@@ -47,8 +55,11 @@ step reset-check-bad make reset-check-bad
 step ring-lag-check make ring-lag-check
 step ring-lag-check-bad make ring-lag-check-bad
 step ir-split-bad make ir-split-bad
+# The ECO bench on the base RTL builds and runs beside the one on the patched RTL.
+make eco-bench-base THREADS="$threads" > "$out/eco-bench-base.run.log" 2>&1 &
+base_bench=$!
 step eco-bench make eco-bench THREADS="$threads"
-step eco-bench-base make eco-bench-base THREADS="$threads"
+step eco-bench-base finish_background "$base_bench" "$out/eco-bench-base.run.log"
 step bank-place make bank-place THREADS="$threads"
 step bank-check make bank-check THREADS="$threads"
 step scan-sim-bank make scan-sim-bank

@@ -1448,17 +1448,22 @@ module zither_ser_tb;
     ring_expect(0, 1, 16'h0000, "free_ignored after its clear");
   endtask
 
+  // uneven rounds of the ring run, and the share of their records on the busier count RAM
+  localparam int unsigned UNEVEN_ROUNDS = 6;
+  localparam int unsigned HEAVY_PERCENT = 70;
+
   task automatic test_ring();
     logic [11:0] keys [$];
     logic [31:0] result;
     logic [15:0] data;
-    logic [15:0] phases [4];
-    logic [15:0] reference [4];
-    logic [8:0]  bin;
+    logic [8:0]  round_bins [$];
+    logic [8:0]  pool [8];
+    bit          heavy_ram;
+    int unsigned pool_percent;
     int unsigned ids [8];
     int unsigned status;
 
-    watchdog_ns = 25000.0;
+    watchdog_ns = 50000.0;
     power_on(100.0, 1'b1);
     collectors_prompt();
     ring_pipelined = 1'b1;
@@ -1567,23 +1572,53 @@ module zither_ser_tb;
     wait_clk(20);
     short_batch_and_ring("after scan_mode", 1'b0);
 
-    // Every bank is the same partition, so from idle the same round delivered in the
-    // same cycles must take the same scan and scatter in every bank.
-    keys.delete();
+    // The same bins in every bank, first spread evenly, then mostly on one count RAM. In an
+    // uneven round the scatter's choice of the next buffer word decides when a side waits for
+    // its records, and a wrong choice shows only in scatter_cycles.
+    round_bins.delete();
     for (int i = 0; i < 256; i++) begin
-      bin = 9'(rand32());
+      round_bins.push_back(9'(rand32()));
+    end
+    same_bins_in_every_bank(round_bins, "same bins in every bank");
+    for (int round = 0; round < UNEVEN_ROUNDS; round++) begin
+      heavy_ram = round % 2 == 0;
+      pool_percent = 20 * (round % 3);
+      for (int i = 0; i < 8; i++) begin
+        pool[i] = ram_bin(heavy_ram);
+      end
+      round_bins.delete();
+      for (int i = 0; i < 256; i++) begin
+        if (chance(pool_percent)) begin
+          round_bins.push_back(pool[rand32() % 8]);
+        end else begin
+          round_bins.push_back(ram_bin(chance(HEAVY_PERCENT) ? heavy_ram : !heavy_ram));
+        end
+      end
+      same_bins_in_every_bank(round_bins, $sformatf("uneven round %0d, most records on count RAM %s, %0d%% on eight bins",
+                                                    round, heavy_ram ? "B" : "A", pool_percent));
+    end
+  endtask
+
+  // Every bank is the same partition, so from idle the same round delivered in the same
+  // cycles must take the same scan and scatter in every bank.
+  task automatic same_bins_in_every_bank(input logic [8:0] round_bins [$], input string what);
+    logic [11:0] keys [$];
+    logic [15:0] phases [4];
+    logic [15:0] reference [4];
+
+    foreach (round_bins[i]) begin
       for (int p = 0; p < BANKS; p++) begin
-        keys.push_back(bank_bin_key(3'(p), bin));
+        keys.push_back(bank_bin_key(3'(p), round_bins[i]));
       end
     end
     push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
-    wait_drained(3000, "same bins in every bank");
+    wait_drained(3000, what);
     read_phases(0, reference);
     for (int p = 1; p < BANKS; p++) begin
       read_phases(p, phases);
       if (phases[1] !== reference[1] || phases[2] !== reference[2]) begin
-        fail($sformatf("bank %0d took scan %0d and scatter %0d cycles, bank 0 took %0d and %0d for the same round",
-                       p, phases[1], phases[2], reference[1], reference[2]));
+        fail($sformatf("%s: bank %0d took scan %0d and scatter %0d cycles, bank 0 took %0d and %0d",
+                       what, p, phases[1], phases[2], reference[1], reference[2]));
       end
     end
   endtask
