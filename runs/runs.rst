@@ -929,3 +929,43 @@ Liberty, so all of them are estimates.
      - 0 markers; DRC and LVS pass
      - SIGNOFF FAIL, 25 passed (base); ECO: SIGNOFF FAIL, 25 passed; slack and routing pass
      - zither_ser_route.rst, release.rst
+   * - b10
+     - ser_bank
+     - the mended RTL of ea48e39 routed, final files and views; outline sized from the new cell area
+     - +12.0 (extracted)
+     - 0
+     - +5.7 ps fast
+     - 0
+     - 0 router markers
+     - 64.368 x 118.8 um (7,646.9 um2 against 7,493): goals and IR fail; not kept
+     - ser_bank_signoff.rst
+   * - b11, s19, rel_bank2
+     - ser_bank
+     - the mended RTL with the frozen outline (3b4a0e4), whole sign-off with --record at 8b5315b, release run
+     - +20.2
+     - 0
+     - +5.6 ps fast
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - s19 SIGNOFF PASS, 27 passed; rel_bank2 SIGNOFF PASS, 28 passed; 63.072 x 118.8 um, 56.5% start; 17,248 cells at synthesis
+     - ser_bank_signoff.rst
+   * - tj0, tj1, tj2
+     - zither_ser
+     - judging global routes of the top RTL before and after ea48e39 on partition views of the RTL before it
+     - +23.0; -35.7; -54.5 (global route)
+     - 0; -35.7; -62.0
+     - -59.5; -143.5; -111.6 ps fast (global route)
+     - 1,998; 1,523; 1,533
+     - not routed
+     - as r14
+     - zither_ser_route.rst
+   * - r16
+     - zither_ser
+     - the mended RTL on b11's views, THREADS=8; placed, trees, global route, first detailed route under way when stopped
+     - +142.6 (placement); +34.7 (trees); -46.5 (global route)
+     - -51.1 (global route)
+     - -25.6 ps fast (trees); -102.4 ps fast (global route)
+     - 1,631
+     - 1,716 violations after the third pass
+     - 16,897 cells at synthesis
+     - zither_ser_route.rst

@@ -206,3 +206,82 @@ route 2,571 s (beside a CI run), final files 52 s. Its reports repeat b7's
 
 Every figure equals s14's and s16's, so the rebuild reproduced the
 partition.
+
+Runs b10, b11 and sign-off run s19: the partition of the mended RTL
+-------------------------------------------------------------------
+
+Commit ea48e39 changed the partition's intake and scatter (buffer words
+kept by count RAM, side queues paired three deep, ``runs/bench.rst``), which
+adds 638 cells at synthesis (17,248). The first build of it, b10
+(``make bank-gds bank-views THREADS=8``), routed clean with setup +12.0 ps
+and hold +5.7 ps in the flow's extraction, but its floorplan had sized the
+width from the new cell area at 55% and made the outline 64.368 x 118.8 um.
+Sign-off failed it::
+
+    goals   die_area_um2  7646.9 (at most 7493)
+    ir      drop/VDD      power.sources: ['M5', 19.548, 1.734] lies on no wire of VDD
+
+The outline is the specification's, and the top's floorplan is drawn
+around it, so the floorplan now keeps the frozen width of 63.072 um and the
+starting utilization rises from 55.2% to 56.5% (``reports/floorplan.rpt``;
+the floorplan check's window is 55 +-2). b10's sign-off folder was also
+written by two runs at once by mistake, so its other figures are not used.
+
+b11 was built from commit 3b4a0e4 with ``make bank-gds bank-views
+THREADS=12`` in 27 minutes (route stage 1,322 s, 11.3 GB)::
+
+    router violations: 0
+    setup WNS 15.7 ps, TNS 0.0 ps (slow)
+    hold WNS 5.6 ps, TNS 0.0 ps (fast)
+    hold WNS 16.0 ps (slow)
+    19786 cells, 3016.0 um2 of cells
+
+Its first sign-off run failed only on ``record`` (cell area, synthesized
+cells and wire length beyond their tolerance of the recorded b9 figures).
+``signoff run signoff/ser_bank.toml -j 4 --record --out
+build/signoff/s19`` at 8b5315b (signoff 1.6d), 12 minutes, wrote the new
+figures to ``runs/signoff.csv``::
+
+    figures: bench_batch_cycles=596 bench_twice_batch_cycles=580 synth_cells=17248 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=3016 wire_length_um=1.0096e+05 power_mw=47.461 period_ns=1.25 setup_slack_ns=0.020165 hold_slack_ns=0.005636 timed_endpoints=25182 exceptions=0 excepted_endpoints=0
+    SIGNOFF PASS ser_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - b9 (s18)
+     - b11 (s19)
+   * - setup, slow corner
+     - +20.2 ps
+     - +20.2 ps
+   * - hold, fast corner
+     - +4.7 ps
+     - +5.6 ps
+   * - IR drop VDD, VSS
+     - 0.9657%, 0.9023%
+     - 0.9663%, 0.9027%
+   * - cells at synthesis, placed
+     - 16,610, 19,211
+     - 17,248, 19,786
+   * - wire length
+     - 95,673 um
+     - 100,957 um
+   * - port-register skew, clock-pin slew
+     - met
+     - met (32.3 ps, 25.8 ps)
+   * - bench_batch_cycles
+     - 589 (one draw)
+     - 596 (worst of 336 draws)
+
+The VDD drop keeps 0.034% of margin, as before.
+
+The release run ``signoff run signoff/ser_bank.toml -j 4 --release --out
+build/signoff/rel_bank2`` on b11 with the recorded figures::
+
+    SIGNOFF PASS ser_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+On b11's final database ``make slvt-check-bank`` gives 3.1% of 19,677
+cells (R 13,360, L 5,712, SL 605), ``make scan-sim-bank
+CHECK_BANK_DB=build/ser_bank/final.odb`` shifts four chains of 978 flops
+(``SCAN SHIFT PASS: 4 chains``, 3,912 flops, 23 s), and ``make
+bank-check`` passes all 8 checks (utilization 56.5%).
