@@ -961,11 +961,11 @@ Liberty, so all of them are estimates.
      - zither_ser_route.rst
    * - r16
      - zither_ser
-     - the mended RTL on b11's views, THREADS=8; placed, trees, global route, first detailed route under way when stopped
-     - +142.6 (placement); +34.7 (trees); -46.5 (global route)
-     - -51.1 (global route)
-     - -25.6 ps fast (trees); -102.4 ps fast (global route)
+     - the mended RTL on b11's views, THREADS=8; placed, trees, first detailed route, threshold swap, design-rule stage's edit; its route under way when stopped
+     - +142.6 (placement); +34.7 (trees); -46.5 (global route); -108.9 extracted, -13.0 after the swap
+     - -13.0 (after the swap)
+     - -25.6 ps fast (trees); -129.5 ps fast extracted before the hold chains
      - 1,631
-     - 1,716 violations after the third pass
+     - 1 marker after the first route (2,518 s)
      - 16,897 cells at synthesis
      - zither_ser_route.rst

@@ -7,13 +7,13 @@ fill consecutive lanes of the same warp. It sends warp descriptors out and
 answers the operand collectors' lookups of a warp's 32 pointers in six
 cycles. It is built on ASAP7 at 800 MHz as a top level, `zither_ser`, with
 eight instances of the hardened partition `ser_bank` around an L-shaped
-outline. It comes in two revisions: the base, frozen at commit f33a5c0, and
-the ECO revision, which rounds a large bin's list start up to the next warp
-boundary (`eco/README.rst`).
+outline. It comes in two revisions: the base, frozen at commit f33a5c0 and
+mended at ea48e39, and the ECO revision, which rounds a large bin's list
+start up to the next warp boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r14p, the release build: r14's first route with
+The top as routed in run r14p, on the RTL before ea48e39: r14's first route with
 a threshold swap (r14v), the design-rule stage, which trims the late clock
 taps, adds hold-cell chains, keeps the wires off the notch's edge and
 routes every net again (r14k: 0 router markers), and the swap stage, which
@@ -25,80 +25,96 @@ run history is in `runs/` (table in `runs/runs.rst`).
 
 ## State
 
-Neither revision is signed off. The partitions' figures come from runs
-made on a new machine from an empty build folder at commits a48fbc4 to
-9d6a74f (b9, s18, rel_bank; e12, se12, rel_eco_bank), the top's release
-runs rel_top9 and rel_eco_top7 on r14p at commit 5d69a96 (r14p built with
-that commit's flow and defaults; the placement option of 582b900 is off by
-default and leaves r14p's placement as it was), the trials r14e to r14g,
-r14s, r15c and r15s (partial runs and rel_top7), and the best earlier top
-figures from the runs that they name (s15 at 4263da5, s17 at 1094f81,
-rel_top5 at de4e30e, rel_top6 at c74e028):
+Neither revision is signed off. Commit ea48e39 mended three defects of the
+RTL in both revisions: a free of a slot held before a core reset released a
+slot that a bank held, `ring_rst_n` alone could perform the last ring word
+again, and the throughput workload took up to 606 cycles on some draws
+(`runs/bench.rst`). Every layout figure below that names b11, s19, rel_bank2, r16 or e13 comes
+from builds of this RTL made from an empty folder at commits 3b4a0e4 and
+8b5315b (the later commit changes the testbench, records and CI only); the
+top's figures (r14p, rel_top9, rel_eco_top7 at 5d69a96, and the earlier runs
+that the table names) are of the RTL before it, and no top of the present
+RTL has been routed yet.
 
-- **Base, `ser_bank`: signed off.** Its whole sign-off run and its release
-  run say SIGNOFF PASS (s18 and rel_bank on b9, which rebuilt b7 and b8
-  with the same figures).
-- **Base, `zither_ser`: open.** The committed flow builds the top's first
-  route (r14), swaps the threshold flavour of weak drivers and of cells on
-  setup-critical paths, which keeps every wire (r14v, `vt.tcl`), runs the
-  design-rule stage (`drv.tcl`): it buffers `ring_clk`'s root wire, takes
-  pads off the clock taps that arrive over 20 ps after the mean, mends
-  signal slew and capacitance, gives register inputs under 0 ps of hold
-  chains of hold cells, puts a routing obstruction along the notch's edge,
-  and routes every net again in its first route's guides (r14k: 0
-  markers); and then the swap stage (`swap.tcl`), which slows cells on the
-  last short hold paths, speeds up weak drivers and balances clock pads
-  and buffers, by threshold flavour alone, and holds the partitions' input
-  pins to a 10 ps margin for their views' optimism (r14p). The release run
-  on r14p (rel_top9) meets setup, hold, the port registers' window,
-  capacitance and the router's rules, and passes DRC, LVS and IR; it fails
-  on clock-pin slew (449.9 ps, 136 pins), 7 signal-slew pins (3 of them
-  clock pins) and equivalence (32 partition `scan_in` pins). The project's
-  own checks pass on r14p, flat timing included (+0.3 ps of hold at the
-  fast corner). Equivalence needs only those 32 pins joined to their ports:
-  so joined, sign-off's equiv and rtl checks pass on r14k's database and on
-  a placement made with `TOP_SCAN_PARTITION_FIRST=1`, from which no route
-  has been built yet (at global route its port hop into bank 7 misses
-  setup by 94.7 ps).
-- **ECO, `ser_bank`: open on the cell limit alone.** The netlist ECO on
-  the routed base (e12: every net routed again, 0 markers, then a
-  threshold swap of 14 cells that keeps every wire) passes every check of
-  its sign-off run se12 and of its release run rel_eco_bank except the
-  specification's cell limit: 1,307 cells added or moved against 300.
-  Setup is +22.3 ps, hold +3.7 ps, equivalence to the patched RTL passes.
+- **Base, `ser_bank`: signed off on the present RTL.** b11, built from an empty
+  folder, routed clean, and its whole sign-off run s19 and its release run
+  rel_bank2 say SIGNOFF PASS (setup +20.2 ps, hold +5.6 ps, IR 0.9663%).
+  The partition's floorplan now keeps the frozen outline, since the 638
+  cells of the new scatter had widened b10 to 64.368 um.
+- **Base, `zither_ser`: open, not yet built on the present RTL.** Run r16,
+  the present RTL on b11's views at 8 threads, placed (setup +142.6 ps),
+  built its trees (+34.7 ps, hold -25.6 ps) and routed its first detailed
+  route in 2,518 s to 1 marker; extracted, setup read -108.9 ps and, after
+  the threshold swap, -13.0 ps. Its design-rule stage (hold chains on 383
+  inputs, then every net routed again) was running when this state was
+  written, and the swap stage, sign-off and the project's checks of the top
+  wait for it (`runs/zither_ser_route.rst`). On the RTL before ea48e39 the
+  committed flow built r14p, whose release run rel_top9 met setup (+28.4
+  ps), hold (+2.3 ps fast), the port registers' window, capacitance and the
+  router's rules, passed DRC, LVS and IR, and failed on clock-pin slew
+  (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
+  equivalence (32 partition `scan_in` pins, which pass once joined to their
+  ports, eqdiag and eqpf).
+- **ECO, `ser_bank`: open.** The netlist ECO on b11 (e13) edited the routed
+  partition (1,290 cells added, 21 moved or resized, 537 removed) and was in
+  its detailed route when this state was written, so it has no sign-off run
+  yet. On the RTL before ea48e39, e12 passed every check of se12 and
+  rel_eco_bank except the specification's cell limit, 1,307 cells added or
+  moved against 300; e13's count, 1,311, misses it the same way.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
-  base top's final DEF with the ECO partition's abstract and GDS. Its
-  release run rel_eco_top7 on r14p passes the frozen check and the patched
-  top bench, meets timing, and fails with the base top's misses and the
-  ECO partition's run, which is not signed off; these stand in
-  `signoff/pending` as `zither_ser-eco` rows.
+  base top's final DEF with the ECO partition's abstract and GDS; it waits
+  for the base top. On the RTL before ea48e39 its release run rel_eco_top7
+  passed the frozen check and the patched top bench, met timing, and failed
+  with the base top's misses and the ECO partition's cell limit.
 
-Release 1.0 is recorded in `runs/release.rst`.
+`make signoff` now also runs the scan shift simulation, flat timing, the IR
+split and the SLVT share on the ECO partition and the ECO top, and the SLVT
+share on the final databases of both levels; the parts that need a routed
+top have not been run (`signoff/pending`, `runs/checks.rst`). Release 1.0 is
+recorded in `runs/release.rst`.
 
 ## Targets
 
-| target | specification | base `ser_bank` | base `zither_ser` (s15 on r12 E; rel_top6 on r14i; rel_top9 on r14p) | ECO `ser_bank` | run |
+The base partition's column is of the present RTL; the top's (runs s15 on
+r12 E, rel_top6 on r14i, rel_top9 on r14p) and the ECO partition's (se12 on
+e12) are of the RTL before ea48e39, apart from the rows that say otherwise.
+
+| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser`, RTL before ea48e39 (s15; rel_top6; rel_top9) | ECO `ser_bank`, RTL before ea48e39 (se12 on e12) | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +22.3 ps | s18; s15, rel_top6, rel_top9; se12 |
-| hold | no negative slack | +4.7 ps (inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +3.7 ps fast | s18, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se12 |
-| port-register skew | 62.5 ps from their mean | met | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met | s18; s15, rel_top6, rel_top9; se12 |
-| clock-pin slew | 60 ps, typical | met | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met | s18; s15, rel_top6, rel_top9, s17, r14e; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | met, every port behind a buffer | s18; s15, rel_top6, rel_top9; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s18; s15, rel_top6, rel_top9; se12 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9657% VDD, 0.9023% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | passes | s5; s13ir, rel_top6, rel_top9 (`make ir-split`); se12 |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 55.2% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s18; s15 (`make top-check`), r14p; se12 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s18; s15, rel_top6, rel_top9, eqdiag, eqpf; se12 |
-| ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307) | se12 |
-| batch of 2,048 threads | at most 600 cycles | 589 | 589 | bench passes, threshold 0 as base | s18; s15, rel_top9; `make eco-bench`, se12 |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | passes | bank_after2, top_after1 (runs/bench.rst); se12 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | passes | s18; s15; se12 |
-| cells | 24,000 and 14,000 planned | 16,610 at synthesis | 16,413 at synthesis | 17,253 at synthesis of the patched RTL; +1,304 placed | s18; s15; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +22.3 ps | s19; s15, rel_top6, rel_top9; se12 |
+| hold | no negative slack | +5.6 ps fast (b9: inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +3.7 ps fast | s19, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se12 |
+| port-register skew | 62.5 ps from their mean | met, 32.3 ps | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met | s19; s15, rel_top6, rel_top9; se12 |
+| clock-pin slew | 60 ps, typical | met, 25.8 ps | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met | s19; s15, rel_top6, rel_top9, s17, r14e; se12 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | met | s19; s15, rel_top6, rel_top9; se12 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19; s15, rel_top6, rel_top9; se12 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | passes | s19; s13ir, rel_top6, rel_top9 (`make ir-split`); se12 |
+| SLVT share | at most 35% of cells | 3.1% of 19,677 cells | 12.6% of the top's own 28,948 cells (r14p, `make top-check`); the whole unit not yet judged | 3.1% of 19,870 cells (a rebuild of e12 on this machine) | `make slvt-check-bank` on b11; r14p; `make slvt-check-bank` on that rebuild |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s19, `make bank-check`; s15 (`make top-check`), r14p; se12 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s19; s15, rel_top6, rel_top9, eqdiag, eqpf; se12 |
+| ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307); e13 on the present RTL: 1,290 added, 21 moved (1,311) | se12; e13 (`reports/eco.rpt`) |
+| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 589 on one draw | bench passes, threshold 0 as base | s19; rel_top9; `make eco-bench` |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 on the present RTL | passes | runs/bench.rst (buffer by count RAM); s19 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% on the present RTL | passes | s19; `signoff run --only coverage` at ea48e39 |
+| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,897 at synthesis of the present RTL (r16) | 17,253 at synthesis of the patched RTL; +1,304 placed | s19; r16; se12 |
 
 Slack rests on the SRAMs' typical-only views.
 
 ## Open items and known weaknesses
 
-Every open sign-off item stands in `signoff/pending` with its figure.
+Every open sign-off item stands in `signoff/pending` with its figure. The
+items below about the top's layout were found on the RTL before ea48e39
+(r14 to r15s); the top of the present RTL has not been routed.
+
+- A workload draw whose slowest bank has 160 or more of its 256 records on
+  one count RAM needs about 150 cursor accesses in that bank and can take up
+  to 604 cycles (5 of 600 such built draws passed 600). About one draw in
+  1,600 has such a bank; the bench's figure covers the workload's draws and
+  draws with 150 of 256 on one count RAM, not this case
+  (`runs/bench.rst`).
+- The top's worst path at global route runs from `desc_ready` through three
+  hold buffers to the descriptor port's clock gate, and the tree's balance of
+  that gate moves by some 50 ps from placement to placement (+23.0 ps in
+  tj0, -54.5 ps in tj2, -46.5 ps in r16, `runs/zither_ser_route.rst`).
 
 - Top hold is met with little to spare (+2.3 ps fast, +3.1 ps slow in
   rel_top9; +0.3 ps fast in flat timing): the swap stage mends the last
@@ -170,7 +186,7 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   simulation pass on the placed database; a top routed from it needs every
   stage from placement again and was not built
   (runs/zither_ser_route.rst).
-- The ECO adds 1,304 cells and moves 3 against 300 (se12): the patch
+- The ECO adds 1,304 cells and moves 3 against 300 (se12; 1,290 and 21 in e13 on the present RTL): the patch
   alone is 1,207 cells, since it rebuilds four functions of the scan unit
   from their registers (runs/ser_bank_eco.rst).
 - The ECO's threshold swap on the routed database is the project's own loop
@@ -179,8 +195,11 @@ Every open sign-off item stands in `signoff/pending` with its figure.
   8094aff that loop would also have turned an SLVT cell on the path into
   the slower LVT; none was on e12's path (its 14 swaps were all RVT), and
   the loop now takes RVT cells only (same 14 swaps, the same database).
-- Four surviving mutants are argued equivalent by hand, not by a tool
-  (runs/bench.rst).
+- Four surviving mutants are argued equivalent by hand: zither_ser 93 and
+  98, ser_bank 12 and 29 (proofs A to E in `runs/bench.rst`). Proof E's step
+  inside the scatter was also run through SymbiYosys on a copy of the
+  scatter with assertions, which is not kept in the repository; its input
+  rules rest on the hand argument.
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
 - `make signoff` from a clean checkout was not run as one command: with
@@ -197,11 +216,14 @@ Every open sign-off item stands in `signoff/pending` with its figure.
 
 `.ci/run` installs what is missing and runs it. It runs the sign-off
 command's lock, design, bench, mutant and coverage checks at both levels, the
-four-state reset simulation and its failing case, the IR split check's
-failing case, the partition's flow through global placement with its
-floorplan check and scan shift simulation, the top's synthesis, and
-`signoff run --early` at both levels, and ends with a line of passed and
-failed steps (16 steps passed on a clean clone with an empty HOME at 05d09f7 and again at b12430f, after the last commits that change flow scripts (5d69a96, 582b900), in 21 minutes; later commits change records only).
+four-state reset simulation, the ring reset lag simulation and their failing
+cases, the IR split check's failing case, the ECO bench on the patched and
+the base RTL, the partition's flow through global placement with its
+floorplan check, scan shift simulation and the SLVT check's failing case, the
+top's synthesis, and `signoff run --early` at both levels, and ends with a
+line of passed and failed steps (19 steps passed on a clean clone with an empty HOME at 8b5315b, after the
+last commit that changes code or flow scripts, in 19 minutes beside the
+layout runs; later commits change records only).
 
 ## Build
 
@@ -214,6 +236,8 @@ failed steps (16 steps passed on a clean clone with an empty HOME at 05d09f7 and
 | `make top-place top-cts top-grt top-route top-repair top-vt top-drv top-swap top-finish top-gds TOP_BANK_VIEWS=build/ser_bank/views TOP_BANK_GDS=build/ser_bank/final.gds` | the top from synthesis to GDS in `build/zither_ser`; every stage is redone when its inputs' content changes. `top-repair` is the timing repair on the routed database, off unless `TOP_REPAIR=1` (settings `TOP_REPAIR_*` in `flow/zither_ser.mk`); `top-vt` the threshold swap that keeps every wire (`TOP_VT_*`); `top-drv` the design-rule stage that routes every net again (`TOP_DRV_*`); `top-swap` the last threshold swap for hold and slew, which keeps every wire (`TOP_SWAP_*`). Any make that reaches the top's databases (the checks on them included) needs the two settings above, or it rebuilds the top on the stand-in views |
 | `make top-picture-final` | the picture of the top's final database |
 | `make reset-check`, `make scan-sim-bank`, `make scan-sim-top` | four-state reset simulation; scan shift through every chain (each has a `-bad` target that must fail) |
+| `make ring-lag-check`, `make ring-lag-check-bad` | `ring_rst_n` alone with the ring side's reset state reaching `clk` up to a cycle late, which must repeat no ring word; the same on a copy whose request toggle clears under `ring_rst_n`, which must fail |
+| `make slvt-check-bank`, `make slvt-check-top`, `make slvt-check-bad` | the SLVT share of the final partition, and of the final top with the partition's cells counted for each instance (`SLVT_BANK_DB`, `SLVT_TOP_DB` for the ECO revision's databases); the partition with every cell made SLVT, which must fail |
 | `make top-check`, `make top-check-bad` | the top's outline vertices, partitions, channels, pin sides, SLVT share and layers; the same on a spoiled copy, which must fail |
 | `make top-route-judge` | a two-iteration global route of the top with its congestion map, to judge a change |
 | `make ir-split`, `make ir-split-bad` | both levels' IR drop against their shares of the 3% budget, from their whole sign-off runs; the same on two reports over their shares, which must fail |
