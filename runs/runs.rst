@@ -969,3 +969,13 @@ Liberty, so all of them are estimates.
      - 1 marker after the first route (2,518 s)
      - 16,897 cells at synthesis
      - zither_ser_route.rst
+   * - e13, se13
+     - ser_bank, ECO revision
+     - the ECO on b11 (8b5315b), routed, threshold swap, final files, views, sign-off
+     - +9.6 (se13; -12.3 before the swap)
+     - 0
+     - +5.4 ps fast (se13)
+     - 0
+     - 0 markers; routing, DRC, LVS and IR pass
+     - SIGNOFF FAIL, 26 passed; electrical (87 slew pins, 0.356 ns), eco_cells 1,295 and record open
+     - ser_bank_eco.rst

@@ -636,6 +636,43 @@ patch's gates highlighted.
 
 .. image:: ser_bank_eco_route.png
 
+Run e13 and sign-off run se13: the ECO on the partition of the mended RTL
+-------------------------------------------------------------------------
+
+``make eco-bank eco-bank-views THREADS=4`` at 8b5315b on b11 (the base
+partition of ea48e39's RTL; the ECO patch's hunks are e12's, moved by one
+context line). Stage times: patch 107 s, edits and global route 57 s,
+detailed route 3,487 s (0 markers, 10.6 GB), threshold swap 23 s, final
+files 31 s. From ``reports/eco.rpt``, ``route.rpt`` and ``vt.rpt``::
+
+    eco: 1290 cells added, 21 moved or resized, 537 removed
+    eco: 63 registers added, 104 cells of them added by the repair
+    router violations: 0
+    setup WNS -12.3 ps, TNS -41.9 ps (slow)
+    threshold swap: 13 cells to LVT in 1 iterations, worst setup 9.6 ps against a margin of 5.0 ps; 0 refused for other pin shapes
+    setup WNS 9.6 ps, TNS 0.0 ps (slow)
+    hold WNS 4.5 ps, TNS 0.0 ps (fast)
+
+``signoff run signoff/ser_bank-eco.toml -j 4 --out build/signoff/se13``::
+
+    figures: synth_cells=17906 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=3105.5 wire_length_um=1.1774e+05 power_mw=46.977 period_ns=1.25 setup_slack_ns=0.009645 hold_slack_ns=0.005372 timed_endpoints=25560 exceptions=0 excepted_endpoints=0 eco_cells=1295
+    SIGNOFF FAIL ser_bank-eco (not signed off): 26 passed; failed: electrical; open: goals, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Frozen, equivalence to the patched RTL, slack (+9.6 ps, hold +5.4 ps),
+routing, DRC, LVS and IR (0.9657%) pass. ``electrical`` fails on slew at the
+slow corner, 87 pins over 0.32 ns in both modes, the worst the inputs of
+the patch's own cells ``u_scan/eco_cell_3541`` and ``eco_cell_3591`` at
+0.356 ns (0.236 ns at the typical corner); e12's run passed it. The stage's
+global-route repair mends setup and hold but was not seen to mend slew on
+the patch's new nets, which are longer in b11's placement. Not mended yet;
+it needs a slew repair in the ECO stage before its route and a new route.
+The cell count, 1,295 in sign-off's count (1,290 added and 21 moved or
+resized in the stage's), misses the limit of 300 as e12's did.
+
+On e13's final database ``make scan-sim-bank`` shifts four chains of 981,
+997, 1,015 and 982 flops (``SCAN SHIFT PASS: 4 chains``, 3,975 flops, 63
+more than b11's) and ``make slvt-check-bank`` reads 3.3% of 20,430 cells.
+
 What is open
 ------------
 

@@ -29,7 +29,7 @@ Neither revision is signed off. Commit ea48e39 mended three defects of the
 RTL in both revisions: a free of a slot held before a core reset released a
 slot that a bank held, `ring_rst_n` alone could perform the last ring word
 again, and the throughput workload took up to 606 cycles on some draws
-(`runs/bench.rst`). Every layout figure below that names b11, s19, rel_bank2, r16 or e13 comes
+(`runs/bench.rst`). Every layout figure below that names b11, s19, rel_bank2, r16, e13 or se13 comes
 from builds of this RTL made from an empty folder at commits 3b4a0e4 and
 8b5315b (the later commit changes the testbench, records and CI only); the
 top's figures (r14p, rel_top9, rel_eco_top7 at 5d69a96, and the earlier runs
@@ -55,12 +55,13 @@ RTL has been routed yet.
   (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
   equivalence (32 partition `scan_in` pins, which pass once joined to their
   ports, eqdiag and eqpf).
-- **ECO, `ser_bank`: open.** The netlist ECO on b11 (e13) edited the routed
-  partition (1,290 cells added, 21 moved or resized, 537 removed) and was in
-  its detailed route when this state was written, so it has no sign-off run
-  yet. On the RTL before ea48e39, e12 passed every check of se12 and
-  rel_eco_bank except the specification's cell limit, 1,307 cells added or
-  moved against 300; e13's count, 1,311, misses it the same way.
+- **ECO, `ser_bank`: open.** e13, the netlist ECO on b11, routed clean,
+  and its sign-off run se13 passes the frozen check, equivalence to the
+  patched RTL, slack (+9.6 ps after a threshold swap of 13 cells, hold
+  +5.4 ps), routing, DRC, LVS and IR. It fails on signal slew, 87 pins at
+  the slow corner on the patch's new nets (0.356 ns against 0.32 ns), which
+  e12 passed on the RTL before ea48e39, and on the specification's cell
+  limit, 1,295 cells added or moved against 300 (e12: 1,307).
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS; it waits
   for the base top. On the RTL before ea48e39 its release run rel_eco_top7
@@ -75,27 +76,27 @@ recorded in `runs/release.rst`.
 
 ## Targets
 
-The base partition's column is of the present RTL; the top's (runs s15 on
-r12 E, rel_top6 on r14i, rel_top9 on r14p) and the ECO partition's (se12 on
-e12) are of the RTL before ea48e39, apart from the rows that say otherwise.
+The partitions' columns are of the present RTL; the top's (runs s15 on
+r12 E, rel_top6 on r14i, rel_top9 on r14p) is of the RTL before ea48e39,
+apart from the rows that say otherwise.
 
-| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser`, RTL before ea48e39 (s15; rel_top6; rel_top9) | ECO `ser_bank`, RTL before ea48e39 (se12 on e12) | run |
+| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser`, RTL before ea48e39 (s15; rel_top6; rel_top9) | ECO `ser_bank` (se13 on e13) | run |
 |---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +22.3 ps | s19; s15, rel_top6, rel_top9; se12 |
-| hold | no negative slack | +5.6 ps fast (b9: inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +3.7 ps fast | s19, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se12 |
-| port-register skew | 62.5 ps from their mean | met, 32.3 ps | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met | s19; s15, rel_top6, rel_top9; se12 |
-| clock-pin slew | 60 ps, typical | met, 25.8 ps | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met | s19; s15, rel_top6, rel_top9, s17, r14e; se12 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | met | s19; s15, rel_top6, rel_top9; se12 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19; s15, rel_top6, rel_top9; se12 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | passes | s19; s13ir, rel_top6, rel_top9 (`make ir-split`); se12 |
-| SLVT share | at most 35% of cells | 3.1% of 19,677 cells | 12.6% of the top's own 28,948 cells (r14p, `make top-check`); the whole unit not yet judged | 3.1% of 19,870 cells (a rebuild of e12 on this machine) | `make slvt-check-bank` on b11; r14p; `make slvt-check-bank` on that rebuild |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s19, `make bank-check`; s15 (`make top-check`), r14p; se12 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s19; s15, rel_top6, rel_top9, eqdiag, eqpf; se12 |
-| ECO cells | at most 300 added or moved | | | open: 1,304 added, 3 moved (1,307); e13 on the present RTL: 1,290 added, 21 moved (1,311) | se12; e13 (`reports/eco.rpt`) |
-| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 589 on one draw | bench passes, threshold 0 as base | s19; rel_top9; `make eco-bench` |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 on the present RTL | passes | runs/bench.rst (buffer by count RAM); s19 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% on the present RTL | passes | s19; `signoff run --only coverage` at ea48e39 |
-| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,897 at synthesis of the present RTL (r16) | 17,253 at synthesis of the patched RTL; +1,304 placed | s19; r16; se12 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +9.6 ps | s19; s15, rel_top6, rel_top9; se13 |
+| hold | no negative slack | +5.6 ps fast (b9: inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +5.4 ps fast | s19, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se13 |
+| port-register skew | 62.5 ps from their mean | met, 32.3 ps | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met, 35.1 ps | s19; s15, rel_top6, rel_top9; se13 |
+| clock-pin slew | 60 ps, typical | met, 25.8 ps | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met, 29.2 ps | s19; s15, rel_top6, rel_top9, s17, r14e; se13 |
+| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | 87 slew pins slow (0.356 ns, the patch's nets); capacitance met | s19; s15, rel_top6, rel_top9; se13 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19; s15, rel_top6, rel_top9; se13 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | 0.9657% VDD | s19; s13ir, rel_top6, rel_top9 (`make ir-split`); se13 |
+| SLVT share | at most 35% of cells | 3.1% of 19,677 cells | 12.6% of the top's own 28,948 cells (r14p, `make top-check`); the whole unit not yet judged | 3.3% of 20,430 cells | `make slvt-check-bank` on b11; r14p; `make slvt-check-bank` on e13 |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s19, `make bank-check`; s15 (`make top-check`), r14p; se13 |
+| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s19; s15, rel_top6, rel_top9, eqdiag, eqpf; se13 |
+| ECO cells | at most 300 added or moved | | | open: 1,295 added or moved (e12 on the RTL before ea48e39: 1,307) | se13; se12 |
+| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 589 on one draw | bench passes, threshold 0 as base | s19; rel_top9; `make eco-bench`, se13 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 on the present RTL | passes | runs/bench.rst (buffer by count RAM); s19; se13 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% on the present RTL | passes | s19; `signoff run --only coverage` at ea48e39; se13 |
+| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,897 at synthesis of the present RTL (r16) | 17,906 at synthesis of the patched RTL; 1,290 added in the layout | s19; r16; se13, e13 |
 
 Slack rests on the SRAMs' typical-only views.
 
@@ -186,6 +187,10 @@ items below about the top's layout were found on the RTL before ea48e39
   simulation pass on the placed database; a top routed from it needs every
   stage from placement again and was not built
   (runs/zither_ser_route.rst).
+- The ECO stage repairs setup and hold after its edits but not slew: on
+  b11 the patch's new nets reach 0.356 ns at the slow corner on 87 pins
+  (se13), where e12 passed. A slew repair before the ECO's route, and a new
+  route, are the fix, not yet made (`runs/ser_bank_eco.rst`).
 - The ECO adds 1,304 cells and moves 3 against 300 (se12; 1,290 and 21 in e13 on the present RTL): the patch
   alone is 1,207 cells, since it rebuilds four functions of the scan unit
   from their registers (runs/ser_bank_eco.rst).
