@@ -351,7 +351,7 @@ $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) \
 	  DRV_NOTCH_KEEPOUT_UM=$(TOP_DRV_NOTCH_KEEPOUT_UM) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
-	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
+	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) DROUTE_REPORT_STEP=1 $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_drv,env DRV_STEP=report DRV_INPUT=$(TOP_BUILD)/8_drv_route.odb $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	@grep -v '^  ' $(TOP_BUILD)/reports/drv.rpt | grep -v '^nets touched'
 else

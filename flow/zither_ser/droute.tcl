@@ -21,6 +21,12 @@ set passes {}
 if {[info exists ::env(DROUTE_PASSES)] && $::env(DROUTE_PASSES) > 0} {
   set passes [list -droute_end_iter $::env(DROUTE_PASSES)]
 }
+# DROUTE_REPORT_STEP writes the markers after every that many passes
+# (reports/<stem>_drc-<pass>.rpt), so that a slow route can be read while it
+# runs; the route itself is the same.
+if {[info exists ::env(DROUTE_REPORT_STEP)] && $::env(DROUTE_REPORT_STEP) > 0} {
+  lappend passes -drc_report_iter_step $::env(DROUTE_REPORT_STEP)
+}
 set cleared {}
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/${stem}_drc.rpt -save_guide_updates -verbose 1 {*}$passes} message]} {
