@@ -140,7 +140,9 @@ ECO_SETUP_MARGIN_PS ?= 15
 # 1 lets the global-route repair give base cells another width (the
 # legalizer then moves them); 0 gives them their width back after it
 ECO_BASE_RESIZE ?= 1
-ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST) $(ECO_FULL_GRT) $(ECO_PADDING) $(ECO_SETUP_MARGIN_PS) $(ECO_BASE_RESIZE)
+# slew and capacitance margins (%) of the global-route repair's repair_design
+ECO_DRV_MARGIN ?= 20
+ECO_GRT_SETTINGS = $(BANK_LAYER_ADJUST) $(ECO_FULL_GRT) $(ECO_PADDING) $(ECO_SETUP_MARGIN_PS) $(ECO_BASE_RESIZE) $(ECO_DRV_MARGIN)
 # 1 routes only the touched nets and keeps the other wires (eco_route.tcl);
 # 0 routes every net again in the guides that the global route kept
 ECO_KEEP_WIRES ?= 0
@@ -197,7 +199,7 @@ $(ECO_BANK)/patch.tcl: $(ECO_BANK)/stamps/patch
 
 # Edits, placement, clocks, scan, repair and the incremental global route
 $(ECO_BANK)/9_eco_grt.odb: $(ECO_BANK)/stamps/grt
-	$(call eco_run,9_eco_grt,LAYER_ADJUST="$(BANK_LAYER_ADJUST)" ECO_FULL_GRT=$(ECO_FULL_GRT) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_BASE_RESIZE=$(ECO_BASE_RESIZE) $(OPENROAD_RUN) flow/ser_bank/eco.tcl)
+	$(call eco_run,9_eco_grt,LAYER_ADJUST="$(BANK_LAYER_ADJUST)" ECO_FULL_GRT=$(ECO_FULL_GRT) ECO_PADDING=$(ECO_PADDING) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_BASE_RESIZE=$(ECO_BASE_RESIZE) ECO_DRV_MARGIN=$(ECO_DRV_MARGIN) $(OPENROAD_RUN) flow/ser_bank/eco.tcl)
 	@cat $(ECO_BANK)/reports/eco.rpt
 
 # Detailed routing of the touched nets

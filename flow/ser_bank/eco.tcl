@@ -597,6 +597,24 @@ if {$full_grt} {
   set cells_before [llength [$block getInsts]]
   port_buffers_dont_touch 1
   global_route -start_incremental
+  # Slew and capacitance on the global route, with margins, on the touched
+  # nets only (the first repair's dont_touch set again): the repair on
+  # placement estimates above left e13's new high-fanout nets in u_scan
+  # (eco_cell_3324's input and output) at 0.336 and 0.356 ns routed at the
+  # slow corner against 0.32 (se13, 87 pins).
+  set drv_margin [expr {[info exists ::env(ECO_DRV_MARGIN)] ? $::env(ECO_DRV_MARGIN) : 20}]
+  foreach object $frozen {
+    catch {$object setDoNotTouch 1}
+  }
+  repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+  foreach object $frozen {
+    catch {$object setDoNotTouch 0}
+  }
+  foreach object $clock_cells {
+    if {![catch {$object getName}]} {
+      $object setDoNotTouch 1
+    }
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
   if {[catch {repair_timing -hold -hold_margin 5 -setup_margin $setup_margin} message]} {
     puts "eco: hold repair stopped: $message"
