@@ -454,28 +454,37 @@ close $scan_report
 # a dont_touch load. A threshold swap of such a cell keeps its footprint and
 # stays, and any other size it gets is taken back, so no base cell moves.
 # Parasitics are placement estimates.
-set frozen {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    continue
-  }
-  set free 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
-      set free 1
-      break
+# frozen_objects: the base cells with no pin on a touched net and the
+# untouched signal nets, as the touched set stands when it is called
+proc frozen_objects {} {
+  global block before touched
+  set objects {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      continue
+    }
+    set free 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $touched [$net getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      lappend objects $inst
     }
   }
-  if {!$free} {
-    lappend frozen $inst
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      lappend objects $net
+    }
   }
+  return $objects
 }
+set frozen [frozen_objects]
 set clock_cells {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-    lappend frozen $net
-  }
   if {[$net getSigType] eq "CLOCK"} {
     lappend clock_cells $net
     foreach iterm [$net getITerms] {
@@ -598,17 +607,20 @@ if {$full_grt} {
   port_buffers_dont_touch 1
   global_route -start_incremental
   # Slew and capacitance on the global route, with margins, on the touched
-  # nets only (the first repair's dont_touch set again): the repair on
+  # nets only (the dont_touch set taken again from the touched nets as they
+  # now stand, since a load left dont_touch stops the buffering with
+  # RSZ-3006): the repair on
   # placement estimates above left e13's new high-fanout nets in u_scan
   # (eco_cell_3324's input and output) at 0.336 and 0.356 ns routed at the
   # slow corner against 0.32 (se13, 87 pins).
   set drv_margin [expr {[info exists ::env(ECO_DRV_MARGIN)] ? $::env(ECO_DRV_MARGIN) : 20}]
-  foreach object $frozen {
-    catch {$object setDoNotTouch 1}
+  set frozen_grt [frozen_objects]
+  foreach object $frozen_grt {
+    $object setDoNotTouch 1
   }
   repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-  foreach object $frozen {
-    catch {$object setDoNotTouch 0}
+  foreach object $frozen_grt {
+    $object setDoNotTouch 0
   }
   foreach object $clock_cells {
     if {![catch {$object getName}]} {
