@@ -614,14 +614,47 @@ if {$full_grt} {
   # (eco_cell_3324's input and output) at 0.336 and 0.356 ns routed at the
   # slow corner against 0.32 (se13, 87 pins).
   set drv_margin [expr {[info exists ::env(ECO_DRV_MARGIN)] ? $::env(ECO_DRV_MARGIN) : 20}]
+  # The clock's sinks are free here (the clock nets and the cells that drive
+  # them stay held): a held register on a touched net, such as a scan-enable
+  # net, stops the buffering with RSZ-3006.
   set frozen_grt [frozen_objects]
+  foreach object $clock_cells {
+    if {![catch {$object getName}]} {
+      $object setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
   foreach object $frozen_grt {
     $object setDoNotTouch 1
   }
+  # A net with a held load (a clock gate's enable, say) is held too, and left
+  # to the sign-off's slew check, since the buffering would stop on it.
+  set held_load_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_load_nets $net
+        break
+      }
+    }
+  }
   repair_design -slew_margin $drv_margin -cap_margin $drv_margin
-  foreach object $frozen_grt {
+  foreach object [concat $frozen_grt $held_load_nets] {
     $object setDoNotTouch 0
   }
+  set handle [open $reports/eco.rpt a]
+  puts $handle "eco: the global-route repair_design (margins $drv_margin%) left [llength $held_load_nets] touched nets with a held load alone: [lmap net $held_load_nets {$net getName}]"
+  close $handle
   foreach object $clock_cells {
     if {![catch {$object getName}]} {
       $object setDoNotTouch 1
