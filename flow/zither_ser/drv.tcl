@@ -684,6 +684,19 @@ global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
 foreach net $pad_nets {
   $net setSigType CLOCK
 }
+# DRV_FULL_GUIDES=1 keeps the new global route's guides for every net. With
+# the untouched nets given back their first route's guides (0), r16's route
+# stood at 456 to 442 markers from its sixth pass to its tenth, 516 of the
+# 520 after its fourth pass within 20 um of the notch's inner corner, where
+# the intake pins of both notch edges meet the port registers, their hold
+# buffers and clk's express buffers: the touched nets' new guides there were
+# planned around the other nets' new routes, not around the old guides that
+# those nets got back. r16's first route, from one global route, ended with
+# 1 marker.
+set full_guides [expr {[info exists ::env(DRV_FULL_GUIDES)] && $::env(DRV_FULL_GUIDES)}]
+if {$full_guides} {
+  set kept_guides {}
+}
 set restored 0
 dict for {name guides} $kept_guides {
   set net [$block findNet $name]
@@ -722,7 +735,9 @@ if {!$keep_wires} {
 estimate_parasitics -global_routing
 report_line "after the edits (global-route parasitics on every net)"
 set handle [open $report a]
-if {$keep_wires} {
+if {$full_guides} {
+  puts $handle "guides of every net from this stage's global route (DRV_FULL_GUIDES=1); wires of $cleared nets removed, so every net is routed again in detail"
+} elseif {$keep_wires} {
   puts $handle "guides of $restored untouched nets kept from the first route; every other wire kept"
 } else {
   puts $handle "guides of $restored untouched nets kept from the first route; wires of $cleared more nets removed, so every net is routed again in detail"
