@@ -282,6 +282,7 @@ close $handle
 # (runs/zither_ser_route.rst). 0 trims none.
 set trim_limit [expr {[info exists ::env(DRV_TAP_TRIM_PS)] ? $::env(DRV_TAP_TRIM_PS) : 0}]
 set trimmed {}
+set untrimmed {}
 if {$trim_limit > 0} {
   set arrivals [register_arrivals slow]
   if {![dict size $arrivals]} {
@@ -289,11 +290,13 @@ if {$trim_limit > 0} {
   }
   set all_mean [mean [dict values $arrivals]]
   set late_taps {}
+  set tap_of_register {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^clk_(gate|tap|port_tap)_\d+$} $name]} continue
     set values {}
     foreach leaf [clock_leaves [[$inst findITerm Y] getNet]] {
+      dict set tap_of_register [string range $leaf 0 end-4] $name
       if {[dict exists $arrivals $leaf]} {
         lappend values [dict get $arrivals $leaf]
       }
@@ -304,9 +307,46 @@ if {$trim_limit > 0} {
       lappend late_taps [list $inst $excess [llength $values]]
     }
   }
+  # Hold cap (DRV_TAP_TRIM_HOLD=1): a trimmed tap's registers launch earlier
+  # by the delay taken off, so every hold path that they launch into a
+  # register of another tap loses that much. A tap loses at most as much as
+  # leaves those paths over the hold margins (15 ps fast, 5 ps slow, scan
+  # controls free, the first route's extracted parasitics). In r16 the trim
+  # of clk_gate_30 (the port registers, 3 pads, 63.0 ps) took the port
+  # registers' paths into u_intake's work_record (+42.9 ps, clk_gate_34)
+  # under the margin, and 136 of the stage's 440 hold cells went to
+  # work_record's inputs, 99 of them within 20 um of the notch's inner
+  # corner, where the route then stood at about 450 markers.
+  set trim_hold [expr {[info exists ::env(DRV_TAP_TRIM_HOLD)] && $::env(DRV_TAP_TRIM_HOLD)}]
+  set trim_caps {}
+  if {$trim_hold && [llength $late_taps]} {
+    set late_names [lmap entry $late_taps {[lindex $entry 0] getName}]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    foreach {corner margin} {fast 15.0 slow 5.0} {
+      foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
+          -endpoint_path_count 8 -slack_max [expr {($margin + 200.0) * 1e-12}]] {
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} continue
+        set start_reg [string map {\\ ""} [get_full_name [$start instance]]]
+        if {![dict exists $tap_of_register $start_reg]} continue
+        set start_tap [dict get $tap_of_register $start_reg]
+        if {$start_tap ni $late_names} continue
+        set end [$path pin]
+        if {[$end is_top_level_port]} continue
+        set end_reg [string map {\\ ""} [get_full_name [$end instance]]]
+        if {[dict exists $tap_of_register $end_reg] && [dict get $tap_of_register $end_reg] eq $start_tap} continue
+        set room [expr {[$path slack] * 1e12 - $margin}]
+        if {![dict exists $trim_caps $start_tap] || $room < [dict get $trim_caps $start_tap]} {
+          dict set trim_caps $start_tap $room
+        }
+      }
+    }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  }
   foreach entry $late_taps {
     lassign $entry tap excess count
     set tap_name [$tap getName]
+    set cap [expr {[dict exists $trim_caps $tap_name] ? [dict get $trim_caps $tap_name] : 1e9}]
     # The chain of pads from the tree to the tap, nearest the tree first
     set chain {}
     set current $tap
@@ -327,12 +367,16 @@ if {$trim_limit > 0} {
       lappend delays [expr {$at - $previous}]
       set removed_delay [expr {$removed_delay + $at - $previous}]
       set previous $at
+      if {$removed_delay > $cap} break
       if {abs($excess - $removed_delay) < $best_error} {
         set best_error [expr {abs($excess - $removed_delay)}]
         set best_count [llength $delays]
       }
     }
-    if {!$best_count} continue
+    if {!$best_count} {
+      lappend untrimmed [format "%s (%.1f ps late, hold cap %.1f ps)" $tap_name $excess $cap]
+      continue
+    }
     set first [lindex $chain 0]
     set tree_net [[$first findITerm A] getNet]
     set next_pin [expr {$best_count < [llength $chain] ? [[lindex $chain $best_count] findITerm A] : [$tap findITerm A]}]
@@ -347,12 +391,14 @@ if {$trim_limit > 0} {
       }
       set taken [expr {$taken + $delay}]
     }
-    lappend trimmed [format "%s (%d registers, %.1f ps late, %d of %d pads off, %.1f ps)" \
-      $tap_name $count $excess $best_count [llength $chain] $taken]
+    lappend trimmed [format "%s (%d registers, %.1f ps late, %d of %d pads off, %.1f ps%s)" \
+      $tap_name $count $excess $best_count [llength $chain] $taken \
+      [expr {$cap < 1e9 ? [format ", hold cap %.1f ps" $cap] : ""}]]
   }
 }
 set handle [open $report a]
 puts $handle [format "taps over %s ps late trimmed: %d %s" $trim_limit [llength $trimmed] [join $trimmed {, }]]
+puts $handle "late taps left whole by their hold cap: [llength $untrimmed] [join $untrimmed {, }]"
 close $handle
 if {[llength $trimmed]} {
   report_line "after the tap trim (removed pads' wires not counted)"
@@ -684,15 +730,13 @@ global_route -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
 foreach net $pad_nets {
   $net setSigType CLOCK
 }
-# DRV_FULL_GUIDES=1 keeps the new global route's guides for every net. With
-# the untouched nets given back their first route's guides (0), r16's route
-# stood at 456 to 442 markers from its sixth pass to its tenth, 516 of the
-# 520 after its fourth pass within 20 um of the notch's inner corner, where
-# the intake pins of both notch edges meet the port registers, their hold
-# buffers and clk's express buffers: the touched nets' new guides there were
-# planned around the other nets' new routes, not around the old guides that
-# those nets got back. r16's first route, from one global route, ended with
-# 1 marker.
+# DRV_FULL_GUIDES=1 keeps the new global route's guides for every net; 0
+# gives the untouched nets back their first route's guides. r16's route
+# stood at 456 to 442 markers from its sixth pass to its tenth with 0, 516
+# of the 520 after its fourth pass within 20 um of the notch's inner corner;
+# run again with 1 it had the same 15,329 violations after its first pass,
+# so the guides came out the same, and the cause lay in the edits (the tap
+# trim's hold cap, above).
 set full_guides [expr {[info exists ::env(DRV_FULL_GUIDES)] && $::env(DRV_FULL_GUIDES)}]
 if {$full_guides} {
   set kept_guides {}
