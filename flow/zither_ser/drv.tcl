@@ -342,6 +342,9 @@ if {$trim_limit > 0} {
       }
     }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    # the arrivals below are read from the timing graph: search it again
+    # after the case change (else they come back empty)
+    sta::worst_slack -max -corner slow
   }
   foreach entry $late_taps {
     lassign $entry tap excess count
