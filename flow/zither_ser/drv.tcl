@@ -323,8 +323,9 @@ if {$trim_limit > 0} {
     set late_names [lmap entry $late_taps {[lindex $entry 0] getName}]
     unset_case_analysis [get_ports {scan_en scan_mode}]
     foreach {corner margin} {fast 15.0 slow 5.0} {
+      # -slack_max is in the SDC's unit (ps), the slacks read back in seconds
       foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
-          -endpoint_path_count 8 -slack_max [expr {($margin + 200.0) * 1e-12}]] {
+          -endpoint_path_count 4 -slack_max [expr {$margin + 130.0}]] {
         set start [get_property $path startpoint]
         if {[$start is_top_level_port]} continue
         set start_reg [string map {\\ ""} [get_full_name [$start instance]]]
