@@ -309,14 +309,14 @@ if {$trim_limit > 0} {
   }
   # Hold cap (DRV_TAP_TRIM_HOLD=1): a trimmed tap's registers launch earlier
   # by the delay taken off, so every hold path that they launch into a
-  # register of another tap loses that much. A tap loses at most as much as
-  # leaves those paths over the hold margins (15 ps fast, 5 ps slow, scan
-  # controls free, the first route's extracted parasitics). In r16 the trim
-  # of clk_gate_30 (the port registers, 3 pads, 63.0 ps) took the port
-  # registers' paths into u_intake's work_record (+42.9 ps, clk_gate_34)
-  # under the margin, and 136 of the stage's 440 hold cells went to
-  # work_record's inputs, 99 of them within 20 um of the notch's inner
-  # corner, where the route then stood at about 450 markers.
+  # register of another tap loses that much. A tap then loses at most as
+  # much as leaves those paths over the hold margins (15 ps fast, 5 ps slow,
+  # scan controls free, the first route's extracted parasitics). In r16 the
+  # trims sent 136 of the stage's 440 hold cells to u_intake's work_record
+  # inputs, 99 of them within 20 um of the notch's inner corner, where the
+  # route stood at about 450 markers; with the cap, clk_gate_29, _30 and _31
+  # stayed whole and the chains grew to 773 cells, since the trims mend more
+  # hold paths than they break. Off by default.
   set trim_hold [expr {[info exists ::env(DRV_TAP_TRIM_HOLD)] && $::env(DRV_TAP_TRIM_HOLD)}]
   set trim_caps {}
   if {$trim_hold && [llength $late_taps]} {
@@ -510,6 +510,14 @@ set intended {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     dict set intended [$inst getName] [$inst getLocation]
+  }
+}
+# DRV_HOLD_PADDING sites on each side of every new hold cell (the global
+# padding of 1 otherwise), so that the chains spread over more rows
+set hold_padding [expr {[info exists ::env(DRV_HOLD_PADDING)] ? $::env(DRV_HOLD_PADDING) : 1}]
+if {$hold_padding != 1} {
+  foreach name $hold_new {
+    set_placement_padding -instances [get_cells [string map {\\ ""} $name]] -left $hold_padding -right $hold_padding
   }
 }
 if {[catch {detailed_placement -max_displacement 50} message]} {
