@@ -188,7 +188,7 @@ TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.
   $(TOP_FLOW)/clock_leaves.tcl \
   $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/hold_budget.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
-TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_FULL_GUIDES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_DRV_TAP_TRIM_PS) $(TOP_DRV_TAP_TRIM_HOLD) $(TOP_DRV_HOLD_PADDING) $(TOP_DRV_HOLD_MARGIN_PS) $(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
+TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_FULL_GUIDES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_DRV_TAP_TRIM_PS) $(TOP_DRV_TAP_TRIM_HOLD) $(TOP_DRV_HOLD_PADDING) $(TOP_DRV_TAP_TRIM_SKIP) $(TOP_DRV_CORNER_BLOCK_UM) $(TOP_DRV_HOLD_MARGIN_PS) $(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
   $(TOP_ROUTE_ITERATIONS) $(TOP_DRV_NOTCH_KEEPOUT_UM)
 # the swap stage reads the design-rule stage's extraction, or the repair
 # stage's where the design-rule stage is off
@@ -345,8 +345,14 @@ TOP_DRV_TAP_TRIM_PS ?= 20
 # _30 and _31 whole and the chains grew from 440 to 773 cells.
 TOP_DRV_TAP_TRIM_HOLD ?= 0
 # sites kept free on each side of every new hold cell (1, the global
-# padding, by default)
+# padding, by default; 3 left r16's placement unchanged)
 TOP_DRV_HOLD_PADDING ?= 1
+# taps that the trim leaves whole, however late (none by default)
+TOP_DRV_TAP_TRIM_SKIP ?=
+# size (um) of the box at the notch's inner corner that gets no new cell and
+# whose register inputs get no hold chain (drv.tcl); 0 sets none. r16's
+# route stood at about 450 markers there with 109 new hold cells in it.
+TOP_DRV_CORNER_BLOCK_UM ?= 24
 # register inputs under this hold margin (ps, fast corner; 5 ps at the slow
 # corner) get chains of HB4xp67 hold cells, setup kept over
 # TOP_DRV_HOLD_SETUP_MARGIN_PS; below 0 adds none. 15 in run r14i (233
@@ -360,7 +366,7 @@ TOP_DRV_NOTCH_KEEPOUT_UM ?= 0.15
 ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_FULL_GUIDES=$(TOP_DRV_FULL_GUIDES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) \
-	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_TAP_TRIM_HOLD=$(TOP_DRV_TAP_TRIM_HOLD) DRV_HOLD_PADDING=$(TOP_DRV_HOLD_PADDING) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) \
+	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_TAP_TRIM_HOLD=$(TOP_DRV_TAP_TRIM_HOLD) DRV_HOLD_PADDING=$(TOP_DRV_HOLD_PADDING) DRV_TAP_TRIM_SKIP='$(TOP_DRV_TAP_TRIM_SKIP)' DRV_CORNER_BLOCK_UM=$(TOP_DRV_CORNER_BLOCK_UM) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) \
 	  DRV_NOTCH_KEEPOUT_UM=$(TOP_DRV_NOTCH_KEEPOUT_UM) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
 	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) DROUTE_REPORT_STEP=1 $(top_openroad) $(TOP_FLOW)/droute.tcl)

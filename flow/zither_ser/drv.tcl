@@ -281,6 +281,8 @@ close $handle
 # gave a spread of 58.2 ps, hold -51.8 ps (slow) and setup +15.8 ps
 # (runs/zither_ser_route.rst). 0 trims none.
 set trim_limit [expr {[info exists ::env(DRV_TAP_TRIM_PS)] ? $::env(DRV_TAP_TRIM_PS) : 0}]
+# DRV_TAP_TRIM_SKIP: taps that keep their pads however late
+set trim_skip [expr {[info exists ::env(DRV_TAP_TRIM_SKIP)] ? $::env(DRV_TAP_TRIM_SKIP) : ""}]
 set trimmed {}
 set untrimmed {}
 if {$trim_limit > 0} {
@@ -303,7 +305,7 @@ if {$trim_limit > 0} {
     }
     if {![llength $values]} continue
     set excess [expr {[mean $values] - $all_mean}]
-    if {$excess > $trim_limit} {
+    if {$excess > $trim_limit && $name ni $trim_skip} {
       lappend late_taps [list $inst $excess [llength $values]]
     }
   }
@@ -431,7 +433,47 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # the legalization below moves more than 10 um from where it was put is
 # taken out again: r13's repair broke setup by 323 ps with such cells
 # (runs/zither_ser_route.rst). Below 0 (the default) hold is not repaired.
+# DRV_CORNER_BLOCK_UM: a box of that size in x and y, up to the notch's
+# inner corner and centred on its vertical edge, gets no new cell: its
+# register inputs get no hold chain (the swap stage takes them), and the
+# legalization below keeps the other new cells out of it. In r16 the stage
+# put 109 of its 440 hold cells within 20 um of that corner (136 of them on
+# u_intake's work_record inputs, whose hold read +20 ps or more on the first
+# route's extraction before the edits), and its route stood at about 450
+# markers there from its sixth pass to its tenth; the first route, without
+# them, ended with 1 marker. 0 sets none.
+set corner_block [expr {[info exists ::env(DRV_CORNER_BLOCK_UM)] ? $::env(DRV_CORNER_BLOCK_UM) : 0}]
+set corner_box {}
+if {$corner_block > 0} {
+  set die [$block getDieArea]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set notch {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set x [[$points get $i] getX]
+    set y [[$points get $i] getY]
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      lappend notch [list $x $y]
+    }
+  }
+  if {[llength $notch] != 1} {
+    error "corner box: [llength $notch] inner corners in the die outline, one expected"
+  }
+  lassign [lindex $notch 0] corner_x corner_y
+  set size [ord::microns_to_dbu $corner_block]
+  set corner_box [list [expr {$corner_x - $size}] [expr {$corner_y - $size / 2}] $corner_x [expr {$corner_y + $size / 2}]]
+}
+proc in_corner_box {inst} {
+  global corner_box
+  if {![llength $corner_box]} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  lassign $corner_box x0 y0 x1 y1
+  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
 set hold_new {}
+set corner_skipped {}
 if {$hold_margin >= 0} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set shift_text {}
@@ -479,6 +521,10 @@ if {$hold_margin >= 0} {
   dict for {name count} $plan {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[in_corner_box $inst]} {
+      lappend corner_skipped $name
+      continue
+    }
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set i 0} {$i < $count} {incr i} {
@@ -520,12 +566,33 @@ if {$hold_padding != 1} {
     set_placement_padding -instances [get_cells [string map {\\ ""} $name]] -left $hold_padding -right $hold_padding
   }
 }
+# The corner box (DRV_CORNER_BLOCK_UM, above) is a placement blockage while
+# the new cells are legalized.
+set corner_blockage ""
+if {[llength $corner_box]} {
+  set corner_blockage [odb::dbBlockage_create $block {*}$corner_box]
+}
 if {[catch {detailed_placement -max_displacement 50} message]} {
   puts "legalization within 50 um failed ($message), again within 200 um"
   detailed_placement -max_displacement 200
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {$corner_blockage ne ""} {
+  set in_corner 0
+  set box [$corner_blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [in_corner_box $inst]} {
+      incr in_corner
+    }
+  }
+  set handle [open $report a]
+  puts $handle "register inputs in the corner box left without a hold chain: [llength $corner_skipped] [lsort $corner_skipped]"
+  puts $handle [format "corner blockage %.1f um: (%.3f %.3f) to (%.3f %.3f) um, new cells left in it: %d" $corner_block \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $in_corner]
+  close $handle
+  odb::dbBlockage_destroy $corner_blockage
 }
 # Hold cells moved far from where they were timed are taken out again
 set hold_far {}
