@@ -673,10 +673,69 @@ On e13's final database ``make scan-sim-bank`` shifts four chains of 981,
 997, 1,015 and 982 flops (``SCAN SHIFT PASS: 4 chains``, 3,975 flops, 63
 more than b11's) and ``make slvt-check-bank`` reads 3.3% of 20,430 cells.
 
+Run e14 and sign-off runs se14 and se15: slew repair on the global route
+----------------------------------------------------------------------
+
+The ECO stage's global-route repair now runs ``repair_design`` with slew
+and capacitance margins of 20% (``ECO_DRV_MARGIN``) on the touched nets
+before its setup and hold repair, with the same ``dont_touch`` set as the
+first repair, taken again from the touched nets as they stand then. Two
+tries stopped on ``RSZ-3006``: first with the first repair's set (a
+scan-enable net that had become touched still had held registers on it),
+then with the clock's sinks held (``u_scatter``'s queue registers on the
+same net). The committed stage frees the clock's sinks, holds the clock nets
+and the cells that drive them, and holds any touched net that still has a
+held load (23 nets: ``ring_in_data`` bits, ``rst_n``, and the enables of
+two clock gates in ``u_scan``), which sign-off's slew check then judges.
+
+``make eco-bank eco-bank-views THREADS=4`` at 37da735 on b11 (the stage's
+commits 7d35265, 6bc9fe8 and 37da735; later commits change the top's flow
+only): edits and global route 63 s, detailed route
+3,532 s (0 markers, 8.6 GB), threshold swap 27 s. From ``reports/eco.rpt``
+and ``vt.rpt``::
+
+    eco: the global-route repair_design (margins 20%) left 23 touched nets with a held load alone: ...
+    eco: the global-route repair added 9 cells, to a setup margin of 15 ps, and gave 8 base cells another width (ECO_BASE_RESIZE=1): ...
+    eco: 1299 cells added, 20 moved or resized, 537 removed
+    setup WNS -27.4 ps, TNS -59.6 ps (slow)
+    threshold swap: 26 cells to LVT in 2 iterations, worst setup 22.0 ps against a margin of 5.0 ps; 0 refused for other pin shapes
+    setup WNS 22.0 ps, TNS 0.0 ps (slow)
+    hold WNS 4.1 ps, TNS 0.0 ps (fast)
+
+The net of se13's worst pins now has a buffer (``load_slew4516``, a
+``BUFx6f``, between ``u_scan/eco_cell_3324`` and its loads), and the
+register behind the other slow net, ``u_scan/step[1]_reg``, is an
+``SDFHx2``.
+
+``signoff run signoff/ser_bank-eco.toml -j 4 --out build/signoff/se14``::
+
+    figures: ... setup_slack_ns=0.021923 hold_slack_ns=0.005134 timed_endpoints=25560 exceptions=0 excepted_endpoints=0 eco_cells=1304
+    SIGNOFF FAIL ser_bank-eco (not signed off): 26 passed; failed: electrical; open: goals, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+``electrical`` fails only on its pending row, under which nothing fails any
+more (worst slew at the slow corner 0.251 ns on ``u_scan/eco_cell_3885/A``
+against 0.32); the row is removed. Setup +21.9 ps, hold +5.1 ps (fast),
+port registers 34.6 ps from their mean, clock-pin slew 28.7 ps, IR 0.9657%,
+routing, DRC, LVS, frozen and equivalence to the patched RTL pass. The cell
+count is 1,304 against 300 (1,299 added, 21 resized, 5 moved in sign-off's
+count). se15, the same run (``--out build/signoff/se15``) with the row removed::
+
+    SIGNOFF OPEN ser_bank-eco (not signed off): 27 passed; open: goals, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Only the cell limit (``goals``) and the record that waits for a passing
+run stay open.
+
+On e14's final database ``make scan-sim-bank CHECK_BANK_DB=build/eco/bank/final.odb
+CHECK_BUILD=build/checks/eco`` shifts all four chains (``SCAN SHIFT PASS: 4
+chains``, 3,975 flops) and ``make slvt-check-bank
+SLVT_BANK_DB=build/eco/bank/final.odb`` reads 3.2% of 20,439 cells (R
+14,006, L 5,771, SL 662).
+
 What is open
 ------------
 
-- The ECO adds 1,304 cells and moves 3 against the specification's 300.
+- The ECO adds and moves 1,304 cells in sign-off's count (se14) against the
+  specification's 300.
   The patch alone is 1,207 cells (1,052 copied, 71 inverters on existing
   nets, 63 registers, 21 hold multiplexer cells), of which ``u_scan``
   takes 979. The window table, the read sequence, the running sum and the

@@ -55,13 +55,14 @@ RTL has been routed yet.
   (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
   equivalence (32 partition `scan_in` pins, which pass once joined to their
   ports, eqdiag and eqpf).
-- **ECO, `ser_bank`: open.** e13, the netlist ECO on b11, routed clean,
-  and its sign-off run se13 passes the frozen check, equivalence to the
-  patched RTL, slack (+9.6 ps after a threshold swap of 13 cells, hold
-  +5.4 ps), routing, DRC, LVS and IR. It fails on signal slew, 87 pins at
-  the slow corner on the patch's new nets (0.356 ns against 0.32 ns), which
-  e12 passed on the RTL before ea48e39, and on the specification's cell
-  limit, 1,295 cells added or moved against 300 (e12: 1,307).
+- **ECO, `ser_bank`: open on its cell limit only.** e14, the netlist ECO
+  on b11 with the stage's slew repair on the global route (commit
+  37da735), routed clean, and its sign-off run se15 says SIGNOFF OPEN: 27
+  checks pass (frozen, equivalence to the patched RTL, slack +21.9 ps
+  after a threshold swap of 26 cells, hold +5.1 ps, signal slew, routing,
+  DRC, LVS, IR 0.9657%), and only the specification's cell limit, 1,304
+  cells added or moved against 300, and the record that waits for a pass
+  stay open. se13 on e13 had failed on 87 slew pins of the patch's nets.
 - **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
   base top's final DEF with the ECO partition's abstract and GDS; it waits
   for the base top. On the RTL before ea48e39 its release run rel_eco_top7
@@ -187,12 +188,13 @@ items below about the top's layout were found on the RTL before ea48e39
   simulation pass on the placed database; a top routed from it needs every
   stage from placement again and was not built
   (runs/zither_ser_route.rst).
-- The ECO stage repairs setup and hold after its edits but not slew: on
-  b11 the patch's new nets reach 0.356 ns at the slow corner on 87 pins
-  (se13), where e12 passed. A slew repair before the ECO's route, and a new
-  route, are the fix, not yet made (`runs/ser_bank_eco.rst`).
-- The ECO adds 1,304 cells and moves 3 against 300 (se12; 1,290 and 21 in e13 on the present RTL): the patch
-  alone is 1,207 cells, since it rebuilds four functions of the scan unit
+- The ECO stage's slew repair on the global route leaves alone the touched
+  nets that still have a held load (23 in e14: `ring_in_data` bits,
+  `rst_n` and two clock gates' enables in `u_scan`), since the resizer
+  cannot buffer in front of a held cell; sign-off's slew check passes on
+  them in se15 (`runs/ser_bank_eco.rst`).
+- The ECO adds and moves 1,304 cells against 300 (se15 on e14; 1,307 in se12 on the RTL before ea48e39): the patch
+  alone is about 1,200 cells, since it rebuilds four functions of the scan unit
   from their registers (runs/ser_bank_eco.rst).
 - The ECO's threshold swap on the routed database is the project's own loop
   over the worst path, because OpenROAD's `repair_timing -sequence vt_swap`
