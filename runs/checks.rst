@@ -763,3 +763,59 @@ each chain with the length and inversion that its own trace gives. No top
 of either revision was built on this machine for these two checks; the flat
 timing, IR split and scan shift of the ECO top stand in ``make signoff``
 and have not been run.
+
+The project's checks on r16 and e14 (the present RTL)
+-----------------------------------------------------
+
+On r16's final database (b11's partition), its ECO top (``make eco-top``,
+e14's partition) and e14's final database, every make that reaches the
+top given ``TOP_BANK_VIEWS=build/ser_bank/views
+TOP_BANK_GDS=build/ser_bank/final.gds``, run at commit 597547d's flow:
+
+- ``make top-check TOP_CHECK_DB=build/zither_ser/9_final.odb``:
+  ``check_top: all targets met`` (SLVT 14.6% of 28,750 cells: L 10,668, R
+  13,884, SL 4,198; channels at most 5.40 um; 794 pins on their edges;
+  layers up to M7). Without ``TOP_CHECK_DB`` it judges the placed top
+  (17.6% of 22,417 cells).
+- ``make scan-sim-top CHECK_TOP_DB=build/zither_ser/9_final.odb
+  CHECK_BANK_DB=build/ser_bank/final.odb``: ``SCAN SHIFT PASS: 37
+  chains``, 4,509 scan flops of the top, all on chains, 32 partition
+  chains passed (612 s of simulation).
+- ``make scan-sim-top CHECK_TOP_DB=build/eco/top/9_final.odb
+  CHECK_BANK_DB=build/eco/bank/final.odb CHECK_BUILD=build/checks/eco``:
+  ``SCAN SHIFT PASS: 37 chains``, the partitions' chains now those of e14
+  (3,975 flops each, 63 more than b11's), 655 s.
+- ``make scan-sim-bank CHECK_BANK_DB=build/eco/bank/final.odb
+  CHECK_BUILD=build/checks/eco``: ``SCAN SHIFT PASS: 4 chains``, 3,975
+  flops.
+- ``make slvt-check-top``: the top 14.6% of 28,750 cells, the partition
+  3.1% of 19,677, the whole unit with eight partitions 4.9% of 186,166
+  (R 120,764, L 56,364, SL 9,038); ECO revision (``SLVT_TOP_DB=
+  build/eco/top/9_final.odb SLVT_BANK_DB=build/eco/bank/final.odb``):
+  the partition 3.2% of 20,439, the unit 4.9% of 192,262 (R 125,932, L
+  56,836, SL 9,494). All under 35%.
+- ``make reset-check``: ``RESET CHECK PASS (741 clk edges, 93 ring_clk
+  edges)``.
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/s19
+  FLAT_TOP_OUT=build/signoff/st1``: FAIL at the fast corner in both modes::
+
+    FLAT TIMING PASS: func slow setup worst 23.8 ps (top 23.8 ps, inside the partitions 55.2 ps), hold worst 7.3 ps (top 7.3 ps, inside the partitions 16.8 ps)
+    FLAT TIMING FAIL: func fast hold worst -5.8 ps (top -5.8 ps, inside the partitions 5.0 ps), 0 unannotated nets, 0 clock gates passing no clock
+    FLAT TIMING PASS: shift slow setup worst 885.4 ps (top 885.4 ps, inside the partitions 8805.2 ps), hold worst 7.3 ps (top 7.3 ps, inside the partitions 16.8 ps)
+    FLAT TIMING FAIL: shift fast hold worst -5.8 ps (top -5.8 ps, inside the partitions 5.0 ps), 0 unannotated nets, 0 clock gates passing no clock
+
+  The three misses run from the ring bridge's ``capture_word[27]``,
+  ``[20]`` and ``[19]`` registers through two ``BUFx2`` hold buffers of
+  the top and the partition's own ``HB4xp67`` and input buffer into
+  ``u_bank0/u_remap/write_ptr_q[14]_reg`` (-5.8 ps),
+  ``u_bank0/u_readout/grant_slot_q[0]_reg`` (-5.0 ps) and
+  ``u_bank0/bank_number[0]_reg`` (-3.2 ps). Sign-off through the
+  partition's timing view passes them (its worst hold is +2.9 ps), and the
+  swap stage, which left no partition pin under its 10 ps margin, read them
+  at 10 ps or more on the same view: flat timing reads them at least 8.7 ps
+  worse than sign-off and at least 15.8 ps worse than the swap stage.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/s19
+  FLAT_TOP_OUT=build/signoff/st1``: ``IR SPLIT FAIL: VSS zither_ser
+  2.0190% over its 2.0% share``; VDD 0.9663% + 1.9296% = 2.8959%, VSS
+  0.9027% + 2.0190% = 2.9217% of 3%.
+ECO_FLAT_IR

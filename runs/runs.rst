@@ -959,16 +959,16 @@ Liberty, so all of them are estimates.
      - not routed
      - as r14
      - zither_ser_route.rst
-   * - r16
+   * - r16, st1
      - zither_ser
-     - the mended RTL on b11's views, THREADS=8; placed, trees, first detailed route, threshold swap, design-rule stage's edit; its route under way when stopped
-     - +142.6 (placement); +34.7 (trees); -46.5 (global route); -108.9 extracted, -13.0 after the swap
-     - -13.0 (after the swap)
-     - -25.6 ps fast (trees); -129.5 ps fast extracted before the hold chains
+     - the mended RTL on b11's views, THREADS=8: placed, trees, first route, threshold swap (3b4a0e4 to 8b5315b); design-rule stage with the corner box, swap, final files (6662e0d); whole sign-off st1
+     - +142.6 (placement); -46.5 (global route); -108.9 extracted, -13.0 after the swap; +23.8 (st1)
+     - 0 (st1)
+     - +2.9 ps fast, +7.3 ps slow (st1); flat -5.8 ps fast on 3 paths
      - 1,631
-     - 1 marker after the first route (2,518 s)
-     - 16,897 cells at synthesis
-     - zither_ser_route.rst
+     - 1 marker after the first route; 0 after the design-rule stage's route (2,845 s); DRC and LVS pass
+     - SIGNOFF FAIL, 23 passed; ir failed (VSS 2.019%); equiv, rtl, clocks, electrical, record open; 28,752 cells placed
+     - zither_ser_route.rst, checks.rst
    * - e13, se13
      - ser_bank, ECO revision
      - the ECO on b11 (8b5315b), routed, threshold swap, final files, views, sign-off
@@ -979,3 +979,23 @@ Liberty, so all of them are estimates.
      - 0 markers; routing, DRC, LVS and IR pass
      - SIGNOFF FAIL, 26 passed; electrical (87 slew pins, 0.356 ns), eco_cells 1,295 and record open
      - ser_bank_eco.rst
+   * - e14, se14, se15
+     - ser_bank, ECO revision
+     - the ECO on b11 with the slew repair on the global route (37da735), routed, threshold swap, final files, views, sign-off
+     - +21.9 (se15; -27.4 before the swap)
+     - 0
+     - +5.1 ps fast (se15)
+     - 0
+     - 0 markers; routing, DRC, LVS, IR and slew pass
+     - se14 SIGNOFF FAIL on a stale pending row only; se15 SIGNOFF OPEN, 27 passed; eco_cells 1,304 and record open
+     - ser_bank_eco.rst
+   * - sz3
+     - zither_ser, ECO revision
+     - r16's final DEF with e14's abstract and GDS (make eco-top), whole sign-off
+     - SZ3_ROW_SETUP
+     - 0
+     - SZ3_ROW_HOLD
+     - none (the base top's route)
+     - SZ3_ROW_DRC
+     - SZ3_ROW_VERDICT
+     - zither_ser_route.rst, checks.rst

@@ -674,7 +674,7 @@ On e13's final database ``make scan-sim-bank`` shifts four chains of 981,
 more than b11's) and ``make slvt-check-bank`` reads 3.3% of 20,430 cells.
 
 Run e14 and sign-off runs se14 and se15: slew repair on the global route
-----------------------------------------------------------------------
+------------------------------------------------------------------------
 
 The ECO stage's global-route repair now runs ``repair_design`` with slew
 and capacitance margins of 20% (``ECO_DRV_MARGIN``) on the touched nets

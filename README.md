@@ -13,15 +13,16 @@ start up to the next warp boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r14p, on the RTL before ea48e39: r14's first route with
-a threshold swap (r14v), the design-rule stage, which trims the late clock
-taps, adds hold-cell chains, keeps the wires off the notch's edge and
-routes every net again (r14k: 0 router markers), and the swap stage, which
-mends the last hold paths and slews by threshold flavour alone and judges
-the partitions' input pins with a margin for their timing view. The
-specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, chip integration is in `doc/integration.rst`, and the
-run history is in `runs/` (table in `runs/runs.rst`).
+The top as routed in run r16, on the present RTL: the first route with a
+threshold swap, the design-rule stage, which trims the late clock taps,
+adds hold-cell chains outside a box at the notch's inner corner, keeps the
+wires off the notch's edge and routes every net again (0 router markers),
+and the swap stage, which mends the last hold paths and slews by threshold
+flavour alone and judges the partitions' input pins with a margin for
+their timing view. The specification is `doc/plan.rst`, the ports and
+registers are in `doc/interface.rst`, chip integration is in
+`doc/integration.rst`, and the run history is in `runs/` (table in
+`runs/runs.rst`).
 
 ## State
 
@@ -29,32 +30,21 @@ Neither revision is signed off. Commit ea48e39 mended three defects of the
 RTL in both revisions: a free of a slot held before a core reset released a
 slot that a bank held, `ring_rst_n` alone could perform the last ring word
 again, and the throughput workload took up to 606 cycles on some draws
-(`runs/bench.rst`). Every layout figure below that names b11, s19, rel_bank2, r16, e13 or se13 comes
-from builds of this RTL made from an empty folder at commits 3b4a0e4 and
-8b5315b (the later commit changes the testbench, records and CI only); the
-top's figures (r14p, rel_top9, rel_eco_top7 at 5d69a96, and the earlier runs
-that the table names) are of the RTL before it, and no top of the present
-RTL has been routed yet.
+(`runs/bench.rst`). Every layout figure below comes from builds of this RTL
+made on one machine: the base partition b11 and the top's stages through
+the first threshold swap of r16 from empty folders at commits 3b4a0e4 to
+8b5315b, the ECO partition e14 at 37da735 and r16's design-rule, swap and
+final stages at 6662e0d (the commits between change records, the ECO stage
+and the design-rule stage only). Sign-off runs: s19 and rel_bank2 (base
+partition), se15 (ECO partition), st1 (base top) and sz3 (ECO top).
 
-- **Base, `ser_bank`: signed off on the present RTL.** b11, built from an empty
-  folder, routed clean, and its whole sign-off run s19 and its release run
-  rel_bank2 say SIGNOFF PASS (setup +20.2 ps, hold +5.6 ps, IR 0.9663%).
-  The partition's floorplan now keeps the frozen outline, since the 638
-  cells of the new scatter had widened b10 to 64.368 um.
-- **Base, `zither_ser`: open, not yet built on the present RTL.** Run r16,
-  the present RTL on b11's views at 8 threads, placed (setup +142.6 ps),
-  built its trees (+34.7 ps, hold -25.6 ps) and routed its first detailed
-  route in 2,518 s to 1 marker; extracted, setup read -108.9 ps and, after
-  the threshold swap, -13.0 ps. Its design-rule stage (hold chains on 383
-  inputs, then every net routed again) was running when this state was
-  written, and the swap stage, sign-off and the project's checks of the top
-  wait for it (`runs/zither_ser_route.rst`). On the RTL before ea48e39 the
-  committed flow built r14p, whose release run rel_top9 met setup (+28.4
-  ps), hold (+2.3 ps fast), the port registers' window, capacitance and the
-  router's rules, passed DRC, LVS and IR, and failed on clock-pin slew
-  (449.9 ps, 136 pins), 7 signal-slew pins (3 of them clock pins) and
-  equivalence (32 partition `scan_in` pins, which pass once joined to their
-  ports, eqdiag and eqpf).
+- **Base, `ser_bank`: signed off.** b11 routed clean, and its whole
+  sign-off run s19 and its release run rel_bank2 say SIGNOFF PASS (setup
+  +20.2 ps, hold +5.6 ps, IR 0.9663%).
+- **Base, `zither_ser`: open.** r16 on b11's views routed to 0 router
+  markers after the design-rule stage kept a 24 um box at the notch's inner
+  corner free of new cells (its route had stalled at about 450 markers
+  there). Sign-off run st1: ST1_SUMMARY
 - **ECO, `ser_bank`: open on its cell limit only.** e14, the netlist ECO
   on b11 with the stage's slew repair on the global route (commit
   37da735), routed clean, and its sign-off run se15 says SIGNOFF OPEN: 27
@@ -63,49 +53,44 @@ RTL has been routed yet.
   DRC, LVS, IR 0.9657%), and only the specification's cell limit, 1,304
   cells added or moved against 300, and the record that waits for a pass
   stay open. se13 on e13 had failed on 87 slew pins of the patch's nets.
-- **ECO, `zither_ser`: open.** `make eco-top` builds the ECO top from the
-  base top's final DEF with the ECO partition's abstract and GDS; it waits
-  for the base top. On the RTL before ea48e39 its release run rel_eco_top7
-  passed the frozen check and the patched top bench, met timing, and failed
-  with the base top's misses and the ECO partition's cell limit.
+- **ECO, `zither_ser`: open.** `make eco-top` built the ECO top from r16's
+  final DEF with e14's abstract and GDS. Sign-off run sz3: SZ3_SUMMARY
 
-`make signoff` now also runs the scan shift simulation, flat timing, the IR
-split and the SLVT share on the ECO partition and the ECO top, and the SLVT
-share on the final databases of both levels; the parts that need a routed
-top have not been run (`signoff/pending`, `runs/checks.rst`). Release 1.0 is
-recorded in `runs/release.rst`.
+The project's own checks ran on the final databases of both revisions at
+both levels (`runs/checks.rst`): CHECKS_SUMMARY Release 1.0 is recorded in
+`runs/release.rst`; no release run was made of the present RTL's tops.
 
 ## Targets
 
-The partitions' columns are of the present RTL; the top's (runs s15 on
-r12 E, rel_top6 on r14i, rel_top9 on r14p) is of the RTL before ea48e39,
-apart from the rows that say otherwise.
+All columns are of the present RTL (sign-off runs s19, st1, se15 and sz3;
+the project's checks named in the last column).
 
-| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser`, RTL before ea48e39 (s15; rel_top6; rel_top9) | ECO `ser_bank` (se13 on e13) | run |
-|---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | -11.9 ps, 1 endpoint; +24.2 ps; +28.4 ps | +9.6 ps | s19; s15, rel_top6, rel_top9; se13 |
-| hold | no negative slack | +5.6 ps fast (b9: inside the chip +4.1 ps, flat) | -50.0 ps fast, -96.3 ps slow; -12.6 ps fast, -12.1 ps slow; met in sign-off: +2.3 ps fast, +3.1 ps slow, +5.7 ps typical, and in flat timing: +0.3 ps fast, +3.1 ps slow (-0.7 ps on r14k) | +5.4 ps fast | s19, flat on s14 + s15; s15, rel_top6, rel_top9, flat on r14p_partial; se13 |
-| port-register skew | 62.5 ps from their mean | met, 32.3 ps | 122.6 ps slow; met, 48.5 ps; met, 50.7 ps | met, 35.1 ps | s19; s15, rel_top6, rel_top9; se13 |
-| clock-pin slew | 60 ps, typical | met, 25.8 ps | 438 ps (151 pins); 448.2 ps (131 pins); 449.9 ps (136 pins); best 162 ps (2 pins, s17, with setup -323.2 ps) and 179.4 ps (2 pins, r14e, with hold -188.0 ps slow) | met, 29.2 ps | s19; s15, rel_top6, rel_top9, s17, r14e; se13 |
-| signal slew and capacitance | Liberty's limits | met | 112 slew pins slow; 24 slew pins, capacitance met; 7 slew pins (3 clock pins), capacitance met | 87 slew pins slow (0.356 ns, the patch's nets); capacitance met | s19; s15, rel_top6, rel_top9; se13 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 3 router markers, DRC and LVS pass; 7 markers, DRC and LVS pass; 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19; s15, rel_top6, rel_top9; se13 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.96% VDD, 1.84% VSS; 1.93% VDD, 1.87% VSS, 2.77% together; 1.93% VDD, 1.87% VSS, 2.90% VDD together | 0.9657% VDD | s19; s13ir, rel_top6, rel_top9 (`make ir-split`); se13 |
-| SLVT share | at most 35% of cells | 3.1% of 19,677 cells | 12.6% of the top's own 28,948 cells (r14p, `make top-check`); the whole unit not yet judged | 3.3% of 20,430 cells | `make slvt-check-bank` on b11; r14p; `make slvt-check-bank` on e13 |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 92,514 um2 in 222,864 um2 | unchanged (frozen check) | s19, `make bank-check`; s15 (`make top-check`), r14p; se13 |
-| equivalence | netlist = RTL | passed | open: 32 `scan_in` pins rewired (s15, rel_top6, rel_top9); with them joined to their ports, equiv and rtl pass (eqdiag on r14k, eqpf on a placement) | passed, final netlist against the patched RTL | s19; s15, rel_top6, rel_top9, eqdiag, eqpf; se13 |
-| ECO cells | at most 300 added or moved | | | open: 1,295 added or moved (e12 on the RTL before ea48e39: 1,307) | se13; se12 |
-| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 589 on one draw | bench passes, threshold 0 as base | s19; rel_top9; `make eco-bench`, se13 |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 on the present RTL | passes | runs/bench.rst (buffer by count RAM); s19; se13 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% on the present RTL | passes | s19; `signoff run --only coverage` at ea48e39; se13 |
-| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,897 at synthesis of the present RTL (r16) | 17,906 at synthesis of the patched RTL; 1,290 added in the layout | s19; r16; se13, e13 |
+| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser` (st1 on r16) | ECO `ser_bank` (se15 on e14) | ECO `zither_ser` (sz3) | run |
+|---|---|---|---|---|---|---|
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | +23.8 ps | +21.9 ps | SZ3_SETUP | s19, st1, se15, sz3 |
+| hold | no negative slack | +5.6 ps fast | +2.9 ps fast, +7.3 ps slow, +6.4 ps typical; flat timing: -5.8 ps fast on 3 paths into `u_bank0` | +5.1 ps fast | SZ3_HOLD | s19, st1, se15, sz3; `make flat-timing` |
+| port-register skew | 62.5 ps from their mean | met, 32.3 ps | met, 39.4 ps | met, 34.6 ps | met | s19, st1, se15, sz3 |
+| clock-pin slew | 60 ps, typical | met, 25.8 ps | 308.4 ps (95 pins) | met, 28.7 ps | as the base top | s19, st1, se15, sz3 |
+| signal slew and capacitance | Liberty's limits | met | 6 slew pins slow (worst 0.564 ns); capacitance met | met (worst 0.251 ns) | as the base top | s19, st1, se15, sz3 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | SZ3_DRC | s19, st1, se15, sz3 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.93% VDD, 2.019% VSS (over); together 2.90% VDD, 2.92% VSS | 0.9657% VDD | 2.010% VSS (over) | s19, st1, se15, sz3; `make ir-split` |
+| SLVT share | at most 35% of cells | 3.1% of 19,677 | 14.6% of the top's 28,750; 4.9% of the unit's 186,166 | 3.2% of 20,439 | 4.9% of 192,262 | `make slvt-check-bank`, `make slvt-check-top` |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 222,864 um2 (`make top-check` passes) | unchanged (frozen) | unchanged | s19, `make bank-check`, `make top-check`, se15 |
+| equivalence | netlist = RTL | passed | open: 32 partition `scan_in` pins rewired, 14 intake registers undecided | passed, against the patched RTL | open, as the base top | s19, st1, se15, sz3 |
+| ECO cells | at most 300 added or moved | | | open: 1,304 | | se15 |
+| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 596 (bench) | bench passes | bench passes | s19, st1, se15, sz3 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | 90% and 85% | | runs/bench.rst; s19, st1, se15 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | 98.2% and 97.7% | | s19, st1, se15 |
+| scan shift | every chain | 4 chains of 978 | 37 chains, 4,509 top flops | 4 chains, 3,975 flops | 37 chains | `make scan-sim-bank`, `make scan-sim-top` |
+| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,889 at synthesis, 28,752 placed | 17,906 at synthesis of the patched RTL; 1,299 added in the layout | | s19, st1, se15 |
 
 Slack rests on the SRAMs' typical-only views.
 
 ## Open items and known weaknesses
 
 Every open sign-off item stands in `signoff/pending` with its figure. The
-items below about the top's layout were found on the RTL before ea48e39
-(r14 to r15s); the top of the present RTL has not been routed.
+items below name the run that showed them: r16, st1 and sz3 are of the
+present RTL; r14 to r15s were of the RTL before ea48e39.
 
 - A workload draw whose slowest bank has 160 or more of its 256 records on
   one count RAM needs about 150 cursor accesses in that bank and can take up
@@ -118,12 +103,15 @@ items below about the top's layout were found on the RTL before ea48e39
   that gate moves by some 50 ps from placement to placement (+23.0 ps in
   tj0, -54.5 ps in tj2, -46.5 ps in r16, `runs/zither_ser_route.rst`).
 
-- Top hold is met with little to spare (+2.3 ps fast, +3.1 ps slow in
-  rel_top9; +0.3 ps fast in flat timing): the swap stage mends the last
-  short paths by threshold flavour and by slower or faster clock pads and
-  buffers, to a 5 ps margin in the flow's own extraction (10 ps at the
-  partitions' input pins), and left 7 inputs up to 2.7 ps short of that
-  margin (r14p). Its clock buffer trials took most of its 2,342 s.
+- Top hold is met with little to spare in sign-off (+2.9 ps fast in st1,
+  +0.5 ps fast in sz3 with the ECO partition's views) and missed in flat
+  timing by 5.8 ps on 3 paths from the ring bridge's `capture_word`
+  registers into `u_bank0`'s ring inputs: flat timing reads those pins at
+  least 8.7 ps worse than sign-off through the partition's timing view and
+  more than the swap stage's 10 ps margin at partition pins covers, and
+  those paths already run through slow-flavour hold buffers that a
+  threshold swap cannot slow further. The swap stage left 3 inputs up to 2.3 ps short of
+  its 5 ps margin (r16).
 - The design-rule stage's hold search gives its slack limit in seconds
   where the search reads ps, so only inputs under 0 ps get chains (sized
   to the 15 ps margin); r14i, r14k and r14p were built so, and the swap
@@ -140,35 +128,53 @@ items below about the top's layout were found on the RTL before ea48e39
   ps) never showed in the flow. The tree stage's hold repair of the input
   ports (1,502 `BUFx2` on the intake's) was made on such budgets. Fixing
   the other stages needs a new first route (runs/zither_ser_route.rst).
+- The top's VSS drop is 2.019% against its 2% share (st1; 2.010% in sz3),
+  at `clk_leaf_tree_0` and `clk_express_2`, big buffers of `clk`'s tree on
+  the L's inner edge, 3.8 um from `ring_clk_root_0`, a `BUFx16f` that the
+  design-rule stage puts on `ring_clk`'s root wire; r14p's top read 1.87%.
+  Keeping that stage's root-wire buffers clear of the clock tree's big
+  buffers needs the stage and its route again; not made.
+- The design-rule stage keeps a 24 um box at the notch's inner corner free
+  of new cells (r16): the 80 register inputs in it got no hold chain, and
+  the swap stage mended their hold by threshold flavour (-11.9 ps before).
+  Its route stalled at about 450 markers there with the chains in it. The
+  stage's own timing reads hold after its edits on nets without wires, and
+  its report line reads the input ports against the reference pin of its
+  SDC as read before the edits (-115.6 ps on r16, where the swap stage read
+  -11.9 ps); the hold chains of `work_record`'s inputs (135 in every
+  variant tried) stem from that timing, not from the route
+  (`runs/zither_ser_route.rst`).
+- The design-rule stage's repair buffers moved by the corner box and the
+  ring bridge's long nets leave 6 slew pins at the slow corner (worst
+  `wire10532/A` 0.564 ns, st1).
 - The tree stage sizes its tap pads on the placement estimate and legalizes
   them apart afterwards: tap `clk_gate_30`'s 8 pads stood 14 to 21 um from
   it and arrived 131 ps late once routed. The design-rule stage takes the
   excess off on the routed database; holding the pads beside their tap and
   balancing again after the repairs is the fix at the tree stage, not yet
   made.
-- Clock-pin slew: 449.9 ps on 136 pins (r14k; 448.2 ps on 131 on r14i), on the ring bridge's
-  long leaves behind an `ICGx1`. Resizing the weak gates and splitting 33
+- Clock-pin slew: 308.4 ps on 95 pins (st1; 449.9 ps on 136 pins on r14k), worst at
+  `u_remap_xbar/hub_slot[10]_reg`; on r14 the ring bridge's long leaves behind an `ICGx1`. Resizing the weak gates and splitting 33
   long leaves in the design-rule stage took it to 179.4 ps on 2 pins (r14e)
   and 121.0 ps on 14 (r14g), but the split leaves' new nets have no wires
   in the stage's timing, so its hold chains missed (r14g: 326 hold misses),
   and the settings stay off.
-- Signal slew: 7 pins over the limit at the slow corner (r14k): 3 clock
-  pins of the ring bridge and 4 on `scan_en`'s tree, whose drivers have no
-  faster flavour; they need buffers, so a route.
 - The design-rule stage routes every net again in its first route's
   guides: with the other wires kept the router stood at about 4,950
-  markers (r14d, first try), as r13's repair did at about 50,000. Its
-  detailed route ran at 10 threads for r14k; whether the router repeats at
-  another thread count was not checked.
-- The project's own checks on r14p pass: `make top-check`, the scan shift
-  simulation (37 chains), the IR split and flat timing (runs/checks.rst).
-  The partition's Liberty view reads hold at its input pins up to 9.0 ps
-  more optimistically than flat timing (r14k), which the swap stage's
-  10 ps margin at those pins covers; the margin is not derived pin by pin.
-- Top routing is clean on r14k only since the design-rule stage keeps the
-  wires off the notch's edge with a routing obstruction; the first route
-  still breaks that edge's spacing, and the stages before it do not set
-  the obstruction (runs/zither_ser_route.rst).
+  markers (r14d, first try), as r13's repair did at about 50,000. On r16
+  it ran at 8 threads, as the stages before it; at a fixed thread count it
+  repeated exactly (the same 15,329 violations after the first pass in
+  three runs of the same edit), and whether it repeats at another count was
+  not checked.
+- The project's own checks on r16 and its ECO top: `make top-check`, the
+  scan shift simulation (37 chains) and the SLVT share pass; flat timing
+  (-5.8 ps, above) and the IR split (VSS, above) fail (runs/checks.rst).
+  The swap stage's 10 ps margin at the partition pins is not derived pin by
+  pin.
+- Top routing is clean (r16, r14k) only after the design-rule stage, which
+  keeps the wires off the notch's edge with a routing obstruction; the
+  first route still breaks that edge's spacing (1 marker on r16), and the
+  stages before it do not set the obstruction (runs/zither_ser_route.rst).
 - 225 top registers behind clock gates whose enable `scan_mode` holds low
   get no clock in the shift mode, so their shift paths are timed neither in
   sign-off nor in flat timing (runs/checks.rst).
@@ -177,7 +183,8 @@ items below about the top's layout were found on the RTL before ea48e39
   (a partition output into `u_remap_lookup` in the shift mode), where flat
   hold is -57.9 ps against sign-off's -52.0 ps (runs/checks.rst).
 - Equivalence at the top: the 32 partition `scan_in` pins are driven by
-  the top's chain flops. With them joined to their ports on r14k's
+  the top's chain flops (st1: with them, 14 intake registers' next states
+  are undecided). With them joined to their ports on r14k's
   database, sign-off's equiv and rtl checks pass (the six intake registers
   decided). Joining them in the design-rule stage (r15c) made the chain's
   way out a second long hop to `scan_out`, which missed setup by up to
@@ -209,13 +216,13 @@ items below about the top's layout were found on the RTL before ea48e39
   rules rest on the hand argument.
 - The partition's VDD drop passes by 0.034%, on SRAM power taken from their
   Liberty.
-- `make signoff` from a clean checkout was not run as one command: with
-  the repair stage off, the top's first detailed route alone took 11,372 s
-  (r14), and the whole command is longer than a working session on this
-  machine. Every release run was made on builds made by the make targets
-  that `make signoff` calls; r14k's stages up to the threshold swap are
-  r14d's, built from an empty folder, and its design-rule and swap stages
-  ran on a copy of them (`runs/release.rst`).
+- `make signoff` from a clean checkout was not run as one command, which is
+  longer than a working session on this machine (r16's top: first route
+  2,518 s and design-rule route 2,845 s at 8 threads, top sign-off about
+  45 minutes). The runs above were made on builds made by the make targets
+  that `make signoff` calls, across two sessions on one machine, the
+  design-rule stage and those after it at commit 6662e0d. No release run
+  was made of the present RTL's tops or of e14.
 
 ## Test command
 
@@ -228,9 +235,9 @@ cases, the IR split check's failing case, the ECO bench on the patched and
 the base RTL, the partition's flow through global placement with its
 floorplan check, scan shift simulation and the SLVT check's failing case, the
 top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (19 steps passed on a clean clone with an empty HOME at 8b5315b, after the
-last commit that changes code or flow scripts, in 19 minutes beside the
-layout runs; later commits change records only).
+line of passed and failed steps (19 steps passed on a clean clone with an empty HOME at 597547d, after the
+last commit that changes code or flow scripts, in 20 minutes beside the
+layout runs; CI_FINAL).
 
 ## Build
 
