@@ -348,8 +348,12 @@ and the ECO partition's unsigned run.
 Open items
 ----------
 
-These stand in ``signoff/pending`` as follows; the earlier best figure of
-each class is there too.
+The figures in this section and above are of release 1.0's hand-off (the
+RTL before commit ea48e39). The present RTL's builds (base top r16 with
+sign-off run st1, ECO partition e14 with se15, ECO top sz3) have not been
+handed off; their figures and open items are in the README and in
+``signoff/pending``, which now holds r16's figures. At release 1.0 the
+items stood as follows.
 
 .. list-table::
    :header-rows: 1

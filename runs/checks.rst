@@ -818,4 +818,14 @@ TOP_BANK_GDS=build/ser_bank/final.gds``, run at commit 597547d's flow:
   FLAT_TOP_OUT=build/signoff/st1``: ``IR SPLIT FAIL: VSS zither_ser
   2.0190% over its 2.0% share``; VDD 0.9663% + 1.9296% = 2.8959%, VSS
   0.9027% + 2.0190% = 2.9217% of 3%.
-ECO_FLAT_IR
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/se15
+  FLAT_TOP_OUT=build/signoff/sz3 FLAT_OUT=build/flat/eco``: FAIL at the
+  fast corner in both modes on the same 3 paths, worse with e14's
+  partition: -12.7 ps into ``u_bank0/u_readout/grant_slot_q[0]_reg``,
+  -8.6 ps into ``write_ptr_q[14]`` and -1.9 ps into ``bank_number[0]``
+  (setup +23.8 ps, hold at the slow corner +7.3 ps, inside the partitions
+  +5.1 ps fast); sz3 reads hold +0.5 ps through e14's view.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/se15
+  FLAT_TOP_OUT=build/signoff/sz3``: ``IR SPLIT FAIL: VSS zither_ser
+  2.0097% over its 2.0% share``; VDD 0.9657% + 1.9170% = 2.8827%, VSS
+  0.9023% + 2.0097% = 2.9120% of 3%.

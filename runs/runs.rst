@@ -992,10 +992,10 @@ Liberty, so all of them are estimates.
    * - sz3
      - zither_ser, ECO revision
      - r16's final DEF with e14's abstract and GDS (make eco-top), whole sign-off
-     - SZ3_ROW_SETUP
+     - +23.8
      - 0
-     - SZ3_ROW_HOLD
+     - +0.5 ps fast; flat -12.7 ps fast on 3 paths
      - none (the base top's route)
-     - SZ3_ROW_DRC
-     - SZ3_ROW_VERDICT
+     - 0 markers; DRC and LVS pass
+     - SIGNOFF FAIL, 23 passed; ir failed (VSS 2.010%); equiv, rtl, clocks, electrical, levels, record open
      - zither_ser_route.rst, checks.rst

@@ -44,7 +44,15 @@ partition), se15 (ECO partition), st1 (base top) and sz3 (ECO top).
 - **Base, `zither_ser`: open.** r16 on b11's views routed to 0 router
   markers after the design-rule stage kept a 24 um box at the notch's inner
   corner free of new cells (its route had stalled at about 450 markers
-  there). Sign-off run st1: ST1_SUMMARY
+  there). Sign-off run st1 says SIGNOFF FAIL: 23 checks pass, among
+  them slack (setup +23.8 ps, hold +2.9 ps fast, +7.3 ps slow), the port
+  registers' window (39.4 ps), routing, DRC, LVS, bench, mutants and
+  coverage; `ir` fails on the top's VSS drop, 2.019% against 2% (VDD
+  1.93%), at two big buffers of `clk`'s tree beside a buffer that the
+  design-rule stage put on `ring_clk`'s root wire; equivalence (the 32
+  partition `scan_in` pins), clock-pin slew (308.4 ps on 95 pins) and
+  signal slew (6 pins, worst 0.564 ns) stay open as before, now with r16's
+  figures in `signoff/pending`, which also holds the VSS drop now.
 - **ECO, `ser_bank`: open on its cell limit only.** e14, the netlist ECO
   on b11 with the stage's slew repair on the global route (commit
   37da735), routed clean, and its sign-off run se15 says SIGNOFF OPEN: 27
@@ -54,10 +62,19 @@ partition), se15 (ECO partition), st1 (base top) and sz3 (ECO top).
   cells added or moved against 300, and the record that waits for a pass
   stay open. se13 on e13 had failed on 87 slew pins of the patch's nets.
 - **ECO, `zither_ser`: open.** `make eco-top` built the ECO top from r16's
-  final DEF with e14's abstract and GDS. Sign-off run sz3: SZ3_SUMMARY
+  final DEF with e14's abstract and GDS. Sign-off run sz3 says SIGNOFF FAIL with the base top's misses (VSS 2.010%;
+  equivalence, clock-pin and signal slew open), the ECO partition's
+  unsigned run (`levels`) and the record; frozen, slack (setup +23.8 ps,
+  hold +0.5 ps fast), routing, DRC, LVS and the patched top's bench pass.
 
 The project's own checks ran on the final databases of both revisions at
-both levels (`runs/checks.rst`): CHECKS_SUMMARY Release 1.0 is recorded in
+both levels (`runs/checks.rst`): the scan shift simulation passes on
+every chain (the partitions' 4, the tops' 37), the SLVT share is 3.1% and
+3.2% in the partitions and 4.9% of the whole unit in both revisions, and
+`make top-check` passes; flat timing fails on 3 hold paths from the ring
+bridge into `u_bank0` (-5.8 ps base, -12.7 ps ECO) that sign-off through
+the partition's timing view passes, and the IR split fails on the top's
+VSS share. Release 1.0 is recorded in
 `runs/release.rst`; no release run was made of the present RTL's tops.
 
 ## Targets
@@ -67,12 +84,12 @@ the project's checks named in the last column).
 
 | target | specification | base `ser_bank` (s19 on b11) | base `zither_ser` (st1 on r16) | ECO `ser_bank` (se15 on e14) | ECO `zither_ser` (sz3) | run |
 |---|---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | +23.8 ps | +21.9 ps | SZ3_SETUP | s19, st1, se15, sz3 |
-| hold | no negative slack | +5.6 ps fast | +2.9 ps fast, +7.3 ps slow, +6.4 ps typical; flat timing: -5.8 ps fast on 3 paths into `u_bank0` | +5.1 ps fast | SZ3_HOLD | s19, st1, se15, sz3; `make flat-timing` |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | +23.8 ps | +21.9 ps | +23.8 ps | s19, st1, se15, sz3 |
+| hold | no negative slack | +5.6 ps fast | +2.9 ps fast, +7.3 ps slow, +6.4 ps typical; flat timing: -5.8 ps fast on 3 paths into `u_bank0` | +5.1 ps fast | +0.5 ps fast; flat timing: -12.7 ps fast on the same 3 paths | s19, st1, se15, sz3; `make flat-timing` |
 | port-register skew | 62.5 ps from their mean | met, 32.3 ps | met, 39.4 ps | met, 34.6 ps | met | s19, st1, se15, sz3 |
 | clock-pin slew | 60 ps, typical | met, 25.8 ps | 308.4 ps (95 pins) | met, 28.7 ps | as the base top | s19, st1, se15, sz3 |
 | signal slew and capacitance | Liberty's limits | met | 6 slew pins slow (worst 0.564 ns); capacitance met | met (worst 0.251 ns) | as the base top | s19, st1, se15, sz3 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | SZ3_DRC | s19, st1, se15, sz3 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19, st1, se15, sz3 |
 | static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.93% VDD, 2.019% VSS (over); together 2.90% VDD, 2.92% VSS | 0.9657% VDD | 2.010% VSS (over) | s19, st1, se15, sz3; `make ir-split` |
 | SLVT share | at most 35% of cells | 3.1% of 19,677 | 14.6% of the top's 28,750; 4.9% of the unit's 186,166 | 3.2% of 20,439 | 4.9% of 192,262 | `make slvt-check-bank`, `make slvt-check-top` |
 | outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 222,864 um2 (`make top-check` passes) | unchanged (frozen) | unchanged | s19, `make bank-check`, `make top-check`, se15 |
