@@ -252,9 +252,10 @@ cases, the IR split check's failing case, the ECO bench on the patched and
 the base RTL, the partition's flow through global placement with its
 floorplan check, scan shift simulation and the SLVT check's failing case, the
 top's synthesis, and `signoff run --early` at both levels, and ends with a
-line of passed and failed steps (19 steps passed on a clean clone with an empty HOME at 597547d, after the
-last commit that changes code or flow scripts, in 20 minutes beside the
-layout runs; CI_FINAL).
+line of passed and failed steps (19 steps passed on a clean clone with an
+empty HOME at 597547d, after the last commit that changes code or flow
+scripts, in 20 minutes beside the layout runs, and again at eec4943, whose
+later commits change records only, in 18 minutes).
 
 ## Build
 
