@@ -427,9 +427,10 @@ Bank station (station 1+p)
      - read
      - 0
      - records in the last closed round, 0 to 512. A batch end that finds the
-       bank's open round empty closes it, loads 0 here and changes no other
-       register. A bank still regrouping a round closed by its 512th record
-       has no open round at the batch end and keeps 512.
+       bank's open round empty closes it, which shows phase 4 for one cycle,
+       loads 0 here and changes no other register. A bank still regrouping a
+       round closed by its 512th record has no open round at the batch end and
+       keeps 512.
    * - 4
      - ``count_cycles``
      - read
