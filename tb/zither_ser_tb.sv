@@ -931,25 +931,74 @@ module zither_ser_tb;
     return bin;
   endfunction
 
+  // Bins of one bank that took 603 cycles with the scatter of an earlier RTL, each with any
+  // bins in the other banks: FIXED_BINS_A is bank 4's part of a plain draw (133 of 256 records
+  // on count RAM A), where one list RAM ran up to 44 writes ahead of the other; FIXED_BINS_B is
+  // bank 1's part of a draw with 160 of 256 records on count RAM A.
+  localparam int unsigned FIXED_BANK_A = 4;
+  localparam int unsigned FIXED_BANK_B = 1;
+  localparam logic [8:0] FIXED_BINS_A [256] = '{
+    9'd190, 9'd33, 9'd219, 9'd305, 9'd105, 9'd108, 9'd438, 9'd422, 9'd269, 9'd148, 9'd430, 9'd396, 9'd399, 9'd178, 9'd47, 9'd284,
+    9'd203, 9'd96, 9'd411, 9'd420, 9'd106, 9'd151, 9'd193, 9'd49, 9'd141, 9'd406, 9'd194, 9'd164, 9'd176, 9'd396, 9'd21, 9'd22,
+    9'd326, 9'd452, 9'd436, 9'd327, 9'd396, 9'd304, 9'd444, 9'd453, 9'd249, 9'd388, 9'd375, 9'd469, 9'd240, 9'd251, 9'd207, 9'd206,
+    9'd275, 9'd192, 9'd450, 9'd419, 9'd272, 9'd228, 9'd178, 9'd176, 9'd226, 9'd257, 9'd128, 9'd283, 9'd486, 9'd389, 9'd196, 9'd136,
+    9'd442, 9'd280, 9'd91, 9'd264, 9'd210, 9'd446, 9'd453, 9'd78, 9'd99, 9'd127, 9'd226, 9'd71, 9'd332, 9'd329, 9'd228, 9'd176,
+    9'd377, 9'd63, 9'd363, 9'd440, 9'd411, 9'd23, 9'd325, 9'd59, 9'd200, 9'd227, 9'd212, 9'd328, 9'd205, 9'd427, 9'd499, 9'd74,
+    9'd390, 9'd192, 9'd344, 9'd365, 9'd383, 9'd84, 9'd279, 9'd366, 9'd274, 9'd132, 9'd188, 9'd377, 9'd319, 9'd323, 9'd215, 9'd439,
+    9'd408, 9'd451, 9'd343, 9'd232, 9'd447, 9'd348, 9'd200, 9'd159, 9'd458, 9'd446, 9'd429, 9'd480, 9'd465, 9'd127, 9'd245, 9'd417,
+    9'd27, 9'd20, 9'd126, 9'd330, 9'd317, 9'd162, 9'd310, 9'd230, 9'd264, 9'd82, 9'd473, 9'd392, 9'd29, 9'd231, 9'd177, 9'd173,
+    9'd424, 9'd504, 9'd156, 9'd409, 9'd195, 9'd432, 9'd258, 9'd157, 9'd485, 9'd399, 9'd300, 9'd303, 9'd506, 9'd305, 9'd422, 9'd114,
+    9'd185, 9'd440, 9'd206, 9'd224, 9'd421, 9'd462, 9'd114, 9'd314, 9'd358, 9'd95, 9'd442, 9'd369, 9'd99, 9'd423, 9'd412, 9'd5,
+    9'd485, 9'd235, 9'd196, 9'd393, 9'd26, 9'd407, 9'd340, 9'd381, 9'd455, 9'd474, 9'd10, 9'd283, 9'd385, 9'd424, 9'd460, 9'd171,
+    9'd153, 9'd40, 9'd10, 9'd116, 9'd119, 9'd79, 9'd345, 9'd343, 9'd343, 9'd64, 9'd220, 9'd131, 9'd269, 9'd87, 9'd181, 9'd471,
+    9'd290, 9'd118, 9'd216, 9'd371, 9'd297, 9'd385, 9'd466, 9'd198, 9'd176, 9'd54, 9'd142, 9'd433, 9'd499, 9'd314, 9'd132, 9'd440,
+    9'd480, 9'd293, 9'd266, 9'd481, 9'd264, 9'd463, 9'd502, 9'd212, 9'd85, 9'd240, 9'd93, 9'd67, 9'd204, 9'd338, 9'd215, 9'd504,
+    9'd439, 9'd263, 9'd362, 9'd289, 9'd231, 9'd192, 9'd356, 9'd28, 9'd373, 9'd296, 9'd289, 9'd414, 9'd207, 9'd337, 9'd24, 9'd367
+  };
+  localparam logic [8:0] FIXED_BINS_B [256] = '{
+    9'd411, 9'd401, 9'd131, 9'd337, 9'd280, 9'd33, 9'd265, 9'd148, 9'd425, 9'd506, 9'd396, 9'd362, 9'd277, 9'd36, 9'd48, 9'd183,
+    9'd12, 9'd137, 9'd289, 9'd158, 9'd325, 9'd395, 9'd214, 9'd0, 9'd232, 9'd388, 9'd437, 9'd14, 9'd500, 9'd125, 9'd265, 9'd229,
+    9'd21, 9'd126, 9'd337, 9'd117, 9'd23, 9'd467, 9'd37, 9'd28, 9'd68, 9'd192, 9'd313, 9'd181, 9'd153, 9'd62, 9'd22, 9'd387,
+    9'd207, 9'd436, 9'd80, 9'd86, 9'd18, 9'd73, 9'd254, 9'd32, 9'd425, 9'd233, 9'd3, 9'd340, 9'd148, 9'd75, 9'd175, 9'd185,
+    9'd259, 9'd13, 9'd327, 9'd89, 9'd98, 9'd172, 9'd91, 9'd421, 9'd104, 9'd367, 9'd88, 9'd183, 9'd26, 9'd287, 9'd226, 9'd146,
+    9'd245, 9'd114, 9'd203, 9'd62, 9'd302, 9'd296, 9'd319, 9'd312, 9'd151, 9'd22, 9'd378, 9'd122, 9'd208, 9'd431, 9'd225, 9'd408,
+    9'd498, 9'd217, 9'd109, 9'd348, 9'd436, 9'd362, 9'd192, 9'd114, 9'd54, 9'd424, 9'd418, 9'd338, 9'd401, 9'd367, 9'd124, 9'd451,
+    9'd335, 9'd415, 9'd434, 9'd143, 9'd338, 9'd365, 9'd147, 9'd436, 9'd411, 9'd19, 9'd290, 9'd81, 9'd397, 9'd274, 9'd338, 9'd317,
+    9'd297, 9'd363, 9'd211, 9'd253, 9'd191, 9'd221, 9'd218, 9'd355, 9'd422, 9'd105, 9'd20, 9'd195, 9'd163, 9'd67, 9'd163, 9'd419,
+    9'd123, 9'd506, 9'd146, 9'd34, 9'd212, 9'd274, 9'd478, 9'd40, 9'd52, 9'd421, 9'd392, 9'd5, 9'd374, 9'd506, 9'd485, 9'd98,
+    9'd413, 9'd456, 9'd290, 9'd334, 9'd250, 9'd506, 9'd260, 9'd295, 9'd64, 9'd375, 9'd427, 9'd494, 9'd20, 9'd1, 9'd156, 9'd32,
+    9'd449, 9'd241, 9'd311, 9'd23, 9'd214, 9'd166, 9'd497, 9'd55, 9'd277, 9'd97, 9'd2, 9'd241, 9'd70, 9'd482, 9'd497, 9'd97,
+    9'd72, 9'd384, 9'd2, 9'd345, 9'd410, 9'd26, 9'd469, 9'd46, 9'd41, 9'd136, 9'd151, 9'd447, 9'd27, 9'd499, 9'd94, 9'd344,
+    9'd233, 9'd434, 9'd55, 9'd274, 9'd16, 9'd110, 9'd136, 9'd196, 9'd150, 9'd355, 9'd263, 9'd227, 9'd324, 9'd144, 9'd408, 9'd271,
+    9'd28, 9'd45, 9'd494, 9'd444, 9'd403, 9'd348, 9'd284, 9'd148, 9'd162, 9'd471, 9'd425, 9'd268, 9'd271, 9'd351, 9'd132, 9'd325,
+    9'd304, 9'd422, 9'd277, 9'd329, 9'd419, 9'd122, 9'd74, 9'd488, 9'd31, 9'd456, 9'd364, 9'd212, 9'd189, 9'd313, 9'd104, 9'd157
+  };
+
+  // 256 bins of one bank, heavy_records of them on count RAM heavy_ram, in random order
+  function automatic void heavy_bins(ref logic [8:0] draw_bins [$], input bit heavy_ram, input int unsigned heavy_records);
+    logic [8:0]  bin;
+    int unsigned other;
+
+    draw_bins.delete();
+    for (int i = 0; i < 256; i++) begin
+      draw_bins.push_back(ram_bin(i < heavy_records ? heavy_ram : !heavy_ram));
+    end
+    for (int i = 255; i > 0; i--) begin
+      other = rand32() % (i + 1);
+      bin = draw_bins[i];
+      draw_bins[i] = draw_bins[other];
+      draw_bins[other] = bin;
+    end
+  endfunction
+
   // The throughput workload: beats with one thread for every bank in a random lane order.
-  // Bank heavy_bank puts heavy_records of its 256 records on count RAM heavy_ram and the
-  // rest on the other RAM; with heavy_bank = BANKS every bin is uniform.
-  function automatic void keys_spread(ref logic [11:0] keys [$], input int unsigned heavy_bank, input bit heavy_ram, input int unsigned heavy_records);
-    logic [8:0]  heavy_bins [$];
+  // Bank special_bank takes its bin in beat n from draw_bins[n]; with special_bank = BANKS every bin
+  // is uniform.
+  function automatic void keys_spread(ref logic [11:0] keys [$], input int unsigned special_bank, ref logic [8:0] draw_bins [$]);
     logic [8:0]  bin;
     int unsigned order [8];
     int unsigned other;
     int unsigned bank;
-
-    for (int i = 0; i < 256; i++) begin
-      heavy_bins.push_back(ram_bin(i < heavy_records ? heavy_ram : !heavy_ram));
-    end
-    for (int i = 255; i > 0; i--) begin
-      other = rand32() % (i + 1);
-      bin = heavy_bins[i];
-      heavy_bins[i] = heavy_bins[other];
-      heavy_bins[other] = bin;
-    end
 
     for (int beat = 0; beat < 256; beat++) begin
       for (int lane = 0; lane < 8; lane++) begin
@@ -963,7 +1012,7 @@ module zither_ser_tb;
       end
       for (int lane = 0; lane < 8; lane++) begin
         bank = order[lane];
-        bin = bank == heavy_bank ? heavy_bins[beat] : 9'(rand32());
+        bin = bank == special_bank ? draw_bins[beat] : 9'(rand32());
         keys.push_back(bank_bin_key(3'(bank), bin));
       end
     end
@@ -1124,22 +1173,28 @@ module zither_ser_tb;
   // ---------------------------------------------------------------------------
   // Tests
 
-  // Draw counts of the throughput run. The unit must be idle before each draw, so every
-  // draw waits until all warps are described and looked up and all slots are back, then
-  // IDLE_GAP cycles more. The unit is checked idle at the ring every IDLE_CHECK draws.
-  localparam int unsigned SPREAD_DRAWS = 320;
-  localparam int unsigned HEAVY_DRAWS = 16;
+  // Draw sets of the throughput run: plain draws; draws with one bank at 150 and at 160 of its 256
+  // records on one count RAM, cycling through the banks and both RAMs; and the fixed bins of two
+  // banks, each with FIXED_REPEATS draws of the other banks' bins. The plusargs spread_draws,
+  // heavy_draws and tail_draws change the counts for a longer study. The unit must be idle before
+  // each draw, so every draw waits until all warps are described and looked up and all slots are
+  // back, then IDLE_GAP cycles more. The unit is checked idle at the ring every IDLE_CHECK draws.
+  localparam int unsigned SPREAD_DRAWS = 640;
+  localparam int unsigned HEAVY_DRAWS = 32;
   localparam int unsigned HEAVY_RECORDS = 150;
+  localparam int unsigned TAIL_DRAWS = 64;
+  localparam int unsigned TAIL_RECORDS = 160;
+  localparam int unsigned FIXED_REPEATS = 4;
   localparam int unsigned IDLE_GAP = 16;
   localparam int unsigned IDLE_CHECK = 64;
   localparam int unsigned BATCH_GOAL = 600;
 
-  task automatic workload_draw(input int unsigned heavy_bank, input bit heavy_ram, input string what, output int unsigned figure);
+  task automatic workload_draw(input int unsigned special_bank, ref logic [8:0] draw_bins [$], input string what, output int unsigned figure);
     logic [11:0] keys [$];
     int unsigned batch;
 
     batch = model.batch;
-    keys_spread(keys, heavy_bank, heavy_ram, HEAVY_RECORDS);
+    keys_spread(keys, special_bank, draw_bins);
     push_threads(keys, pick(0, 2047), 1'b0, 1'b1, 1'b0);
     wait_drained(3000, what);
     if (first_intake_edge.exists(batch) && last_desc_edge.exists(batch)) begin
@@ -1158,41 +1213,85 @@ module zither_ser_tb;
     ring_expect(0, 2, 16'd8, $sformatf("%s slots_in_use", what));
   endtask
 
+  // worst, least, sum and count above the goal of one draw set
+  typedef struct {
+    int unsigned     worst;
+    int unsigned     least;
+    longint unsigned sum;
+    int unsigned     draws;
+    int unsigned     over;
+  } draw_set_t;
+
+  function automatic void draw_set_clear(ref draw_set_t set);
+    set.worst = 0;
+    set.least = 32'hFFFF_FFFF;
+    set.sum = 0;
+    set.draws = 0;
+    set.over = 0;
+  endfunction
+
+  function automatic void draw_set_add(ref draw_set_t set, input int unsigned figure, input string what);
+    set.worst = figure > set.worst ? figure : set.worst;
+    set.least = figure < set.least ? figure : set.least;
+    set.sum += figure;
+    set.draws++;
+    if (figure > BATCH_GOAL) begin
+      set.over++;
+      $display("%s: batch_cycles %0d", what, figure);
+    end
+  endfunction
+
+  function automatic string draw_set_text(ref draw_set_t set, input string name);
+    if (set.draws == 0) begin
+      return $sformatf("%s: no draws", name);
+    end
+    return $sformatf("%s: %0d draws, %0d to %0d, mean %0.1f, %0d above %0d", name, set.draws, set.least, set.worst,
+                     real'(set.sum) / set.draws, set.over, BATCH_GOAL);
+  endfunction
+
   task automatic test_workload();
     logic [11:0] keys [$];
+    logic [8:0]  draw_bins [$];
     logic [15:0] phases [4];
     int unsigned slowest;
     int unsigned figure;
     int unsigned span;
     int unsigned total;
     int unsigned batch;
-    int unsigned spread_worst;
-    int unsigned spread_least;
-    int unsigned heavy_worst;
-    int unsigned heavy_least;
+    int unsigned spread_draws;
+    int unsigned heavy_draws;
+    int unsigned tail_draws;
     int unsigned worst;
-    int unsigned over;
-    longint unsigned sum;
+    draw_set_t   spread;
+    draw_set_t   heavy;
+    draw_set_t   tail;
+    draw_set_t   fixed_a;
+    draw_set_t   fixed_b;
     string       what;
 
-    watchdog_ns = 1000.0 * (SPREAD_DRAWS + HEAVY_DRAWS) + 20000.0;
+    if (!$value$plusargs("spread_draws=%d", spread_draws)) begin
+      spread_draws = SPREAD_DRAWS;
+    end
+    if (!$value$plusargs("heavy_draws=%d", heavy_draws)) begin
+      heavy_draws = HEAVY_DRAWS;
+    end
+    if (!$value$plusargs("tail_draws=%d", tail_draws)) begin
+      tail_draws = TAIL_DRAWS;
+    end
+    watchdog_ns = 1000.0 * (spread_draws + heavy_draws + tail_draws + 2 * FIXED_REPEATS) + 20000.0;
     power_on(100.0, 1'b1);
     collectors_prompt();
 
-    spread_worst = 0;
-    spread_least = 32'hFFFF_FFFF;
-    over = 0;
-    sum = 0;
-    for (int draw = 0; draw < SPREAD_DRAWS; draw++) begin
+    draw_set_clear(spread);
+    draw_set_clear(heavy);
+    draw_set_clear(tail);
+    draw_set_clear(fixed_a);
+    draw_set_clear(fixed_b);
+
+    for (int draw = 0; draw < spread_draws; draw++) begin
       what = $sformatf("workload draw %0d", draw);
-      workload_draw(BANKS, 1'b0, what, figure);
-      spread_worst = figure > spread_worst ? figure : spread_worst;
-      spread_least = figure < spread_least ? figure : spread_least;
-      sum += figure;
-      if (figure > BATCH_GOAL) begin
-        over++;
-        $display("%s: batch_cycles %0d", what, figure);
-      end
+      workload_draw(BANKS, draw_bins, what, figure);
+      draw_set_add(spread, figure, what);
 
       // phases of the first draw's slowest bank
       if (draw == 0) begin
@@ -1221,26 +1320,51 @@ module zither_ser_tb;
     end
 
     // one bank with most of its records on one count RAM, each bank on either RAM
-    heavy_worst = 0;
-    heavy_least = 32'hFFFF_FFFF;
-    for (int draw = 0; draw < HEAVY_DRAWS; draw++) begin
-      what = $sformatf("bank %0d with %0d records on count RAM %s", draw % BANKS, HEAVY_RECORDS, (draw / BANKS) % 2 == 0 ? "A" : "B");
-      workload_draw(draw % BANKS, 1'((draw / BANKS) % 2), what, figure);
-      heavy_worst = figure > heavy_worst ? figure : heavy_worst;
-      heavy_least = figure < heavy_least ? figure : heavy_least;
-      if (figure > BATCH_GOAL) begin
-        over++;
-        $display("%s: batch_cycles %0d", what, figure);
+    for (int draw = 0; draw < heavy_draws + tail_draws; draw++) begin
+      int unsigned records;
+      records = draw < heavy_draws ? HEAVY_RECORDS : TAIL_RECORDS;
+      what = $sformatf("bank %0d with %0d records on count RAM %s", draw % BANKS, records, (draw / BANKS) % 2 == 0 ? "A" : "B");
+      heavy_bins(draw_bins, 1'((draw / BANKS) % 2), records);
+      workload_draw(draw % BANKS, draw_bins, what, figure);
+      if (draw < heavy_draws) begin
+        draw_set_add(heavy, figure, what);
+      end else begin
+        draw_set_add(tail, figure, what);
+      end
+    end
+
+    // the fixed bins
+    for (int draw = 0; draw < 2 * FIXED_REPEATS; draw++) begin
+      draw_bins.delete();
+      for (int beat = 0; beat < 256; beat++) begin
+        draw_bins.push_back(draw < FIXED_REPEATS ? FIXED_BINS_A[beat] : FIXED_BINS_B[beat]);
+      end
+      if (draw < FIXED_REPEATS) begin
+        what = $sformatf("fixed bins A in bank %0d, draw %0d", FIXED_BANK_A, draw);
+        workload_draw(FIXED_BANK_A, draw_bins, what, figure);
+        draw_set_add(fixed_a, figure, what);
+      end else begin
+        what = $sformatf("fixed bins B in bank %0d, draw %0d", FIXED_BANK_B, draw - FIXED_REPEATS);
+        workload_draw(FIXED_BANK_B, draw_bins, what, figure);
+        draw_set_add(fixed_b, figure, what);
       end
     end
     check_idle("after the draws");
 
     // The figure is judged against its goal by sign-off, so a draw above the goal fails nothing here.
-    worst = heavy_worst > spread_worst ? heavy_worst : spread_worst;
+    worst = spread.worst;
+    worst = heavy.worst > worst ? heavy.worst : worst;
+    worst = tail.worst > worst ? tail.worst : worst;
+    worst = fixed_a.worst > worst ? fixed_a.worst : worst;
+    worst = fixed_b.worst > worst ? fixed_b.worst : worst;
     $display("FIGURE batch_cycles %0d", worst);
-    $display("batch_cycles of %0d draws: worst %0d, %0d above %0d; %0d spread draws %0d to %0d, mean %0.1f; %0d draws with %0d of 256 records of one bank on one count RAM %0d to %0d",
-             SPREAD_DRAWS + HEAVY_DRAWS, worst, over, BATCH_GOAL, SPREAD_DRAWS, spread_least, spread_worst, real'(sum) / SPREAD_DRAWS,
-             HEAVY_DRAWS, HEAVY_RECORDS, heavy_least, heavy_worst);
+    $display("batch_cycles, worst of all draws %0d, %0d draws above %0d", worst,
+             spread.over + heavy.over + tail.over + fixed_a.over + fixed_b.over, BATCH_GOAL);
+    $display("  %s", draw_set_text(spread, "plain draws"));
+    $display("  %s", draw_set_text(heavy, $sformatf("one bank at %0d of 256 on one count RAM", HEAVY_RECORDS)));
+    $display("  %s", draw_set_text(tail, $sformatf("one bank at %0d of 256 on one count RAM", TAIL_RECORDS)));
+    $display("  %s", draw_set_text(fixed_a, $sformatf("fixed bins A in bank %0d", FIXED_BANK_A)));
+    $display("  %s", draw_set_text(fixed_b, $sformatf("fixed bins B in bank %0d", FIXED_BANK_B)));
 
     keys.delete();
     keys_twice(keys);
