@@ -10,8 +10,8 @@ module ser_bank_scatter
 #(
   parameter int RECORDS_PER_CYCLE = 2,
   parameter int READ_LATENCY = 1,
-  parameter int SIDE_DEPTH = 16,
-  parameter int QUEUE_DEPTH = 32
+  parameter int SIDE_DEPTH = 12,
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -45,9 +45,6 @@ module ser_bank_scatter
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int LOAD_BITS = POINTER_BITS + 2;
 
-  if (SIDE_DEPTH != 2 ** SIDE_BITS || QUEUE_DEPTH != 2 ** POINTER_BITS) begin : g_queue_size
-    $error("the side and list queue rings need power-of-two sizes");
-  end
 
   typedef struct packed {
     logic [10:0] ptr;
@@ -467,84 +464,86 @@ module ser_bank_scatter
     assign last_issue = issue_slot_valid[0] && all_read && !in_flight && !head_valid
                      && side_count[0] == (SIDE_BITS+1)'(take[0]) && side_count[1] == (SIDE_BITS+1)'(take[1]);
 
-    // List write queues. Each RAM writes its queue head, or a new place straight away when the queue
-    // is empty, so the queue grows by at most one a cycle.
-    logic [1:0][POINTER_BITS:0] queue_count;
-    logic [1:0][POINTER_BITS:0] queue_next;
-    list_entry_t [1:0]          place_entry;
+    // List write stacks. The places that wait for one list RAM may be written in any order, since
+    // each is a different position, so each RAM keeps them on a stack, and the two stacks share one
+    // array of QUEUE_DEPTH entries from its two ends: RAM 0's grows up from entry 0 and RAM 1's down
+    // from the last entry. A long stretch of positions on one RAM can then take nearly the whole
+    // array while the other RAM's stack is short. Each RAM writes its top entry, or a new place
+    // straight away when its stack is empty, so a stack grows by at most one a cycle.
+    list_entry_t [QUEUE_DEPTH-1:0] stack;
+    logic [1:0][POINTER_BITS:0]    depth;
+    logic [1:0][POINTER_BITS:0]    depth_next;
+    logic [1:0][POINTER_BITS:0]    base;
+    logic [1:0][1:0]               pushed;
+    logic [1:0]                    first_second;
+    list_entry_t [1:0]             place_entry;
+    list_entry_t [1:0]             top;
 
     for (genvar j = 0; j < 2; j++) begin : g_place_entry
       assign place_entry[j] = {place_pos[j][8:1], place_data[j]};
     end
 
-    for (genvar l = 0; l < 2; l++) begin : g_queue
-      list_entry_t [1:0][QUEUE_DEPTH/2-1:0] entry;
-      logic [POINTER_BITS-1:0]              read_pointer;
-      logic [POINTER_BITS-1:0]              write_pointer;
-      logic [POINTER_BITS-1:0]              second_write;
-      logic [1:0]                           push;
-      logic                                 drain;
-      logic                                 direct;
-      logic [1:0]                           enqueued;
-      list_entry_t                          first_stored;
-      list_entry_t [1:0]                    bank_in;
-      logic [1:0][QUEUE_DEPTH/2-1:0]        write_enable;
+    for (genvar l = 0; l < 2; l++) begin : g_ram
+      logic [1:0] push;
+      logic       drain;
+      logic       direct;
 
       assign push[0] = place_valid[0] && place_parity[0] == 1'(l);
       assign push[1] = place_valid[1] && place_parity[1] == 1'(l);
       assign direct = !drain && push != 2'b00;
-      assign enqueued = 2'(push[0]) + 2'(push[1]) - 2'(direct);
-      assign first_stored = push[0] && drain ? place_entry[0] : place_entry[1];
-      assign queue_next[l] = queue_count[l] - (POINTER_BITS+1)'(drain) + (POINTER_BITS+1)'(enqueued);
-      assign second_write = write_pointer + POINTER_BITS'(1);
-
-      // even and odd positions are separate banks, as in the side queues
-      for (genvar b = 0; b < 2; b++) begin : g_bank
-        assign bank_in[b] = write_pointer[0] == 1'(b) ? first_stored : place_entry[1];
-
-        for (genvar i = 0; i < QUEUE_DEPTH / 2; i++) begin : g_entry
-          assign write_enable[b][i] = (enqueued != 2'd0 && write_pointer == POINTER_BITS'(2 * i + b))
-                                   || (enqueued == 2'd2 && second_write == POINTER_BITS'(2 * i + b));
-
-          always_ff @(posedge clk) begin
-            if (write_enable[b][i]) begin
-              entry[b][i] <= bank_in[b];
-            end
-          end
-        end
-      end
+      assign pushed[l] = 2'(push[0]) + 2'(push[1]) - 2'(direct);
+      // the first entry pushed is place 1 unless the top is written and place 0 comes here too
+      assign first_second[l] = !(push[0] && drain);
+      assign base[l] = depth[l] - (POINTER_BITS+1)'(drain);
+      assign depth_next[l] = base[l] + (POINTER_BITS+1)'(pushed[l]);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          read_pointer <= '0;
-          write_pointer <= '0;
-          queue_count[l] <= '0;
+          depth[l] <= '0;
           drain <= 1'b0;
         end else begin
-          read_pointer <= read_pointer + POINTER_BITS'(drain);
-          write_pointer <= write_pointer + POINTER_BITS'(enqueued);
-          queue_count[l] <= queue_next[l];
-          drain <= queue_next[l] != '0;
+          depth[l] <= depth_next[l];
+          drain <= depth_next[l] != '0;
         end
       end
 
-      list_entry_t oldest;
       list_entry_t written;
 
-      assign oldest = read_pointer[0] ? entry[1][read_pointer[POINTER_BITS-1:1]]
-                                      : entry[0][read_pointer[POINTER_BITS-1:1]];
-      assign written = drain ? oldest : push[0] ? place_entry[0] : place_entry[1];
+      assign top[l] = l == 0 ? stack[POINTER_BITS'(depth[0] - (POINTER_BITS+1)'(1))]
+                             : stack[POINTER_BITS'((POINTER_BITS+1)'(QUEUE_DEPTH) - depth[1])];
+      assign written = drain ? top[l] : push[0] ? place_entry[0] : place_entry[1];
       assign list_write[l] = drain || direct;
       assign list_addr[l] = written.addr;
       assign list_data[l] = {12'd0, written.data};
-      assign list_left[l] = queue_next[l];
+      assign list_left[l] = depth_next[l];
+    end
+
+    // Entry i takes the first or second push of RAM 0 at base and base + 1, or of RAM 1 at the
+    // mirrored places; the data is always place 0 or place 1.
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+      logic [3:0] hit;
+      logic       second;
+
+      assign hit[0] = pushed[0] != 2'd0 && base[0] == (POINTER_BITS+1)'(i);
+      assign hit[1] = pushed[0] == 2'd2 && base[0] + (POINTER_BITS+1)'(1) == (POINTER_BITS+1)'(i);
+      assign hit[2] = pushed[1] != 2'd0 && base[1] == (POINTER_BITS+1)'(QUEUE_DEPTH - 1 - i);
+      assign hit[3] = pushed[1] == 2'd2 && base[1] + (POINTER_BITS+1)'(1) == (POINTER_BITS+1)'(QUEUE_DEPTH - 1 - i);
+      assign second = hit[0] ? first_second[0] : hit[2] ? first_second[1] : 1'b1;
+
+      always_ff @(posedge clk) begin
+        if (hit != 4'b0000) begin
+          stack[i] <= second ? place_entry[1] : place_entry[0];
+        end
+      end
     end
 
     // Room is checked a cycle ahead, counting every record in flight as if all went to one list
-    // RAM. A stage that carries two records adds one to that queue at most, since it writes one.
-    logic [STAGES:0] stage_full;
-    logic [1:0]      room_plain;
-    logic [1:0]      room_full;
+    // RAM. A stage that carries two records adds one to the stacks at most, since a RAM that takes
+    // both writes one.
+    logic [STAGES:0]      stage_full;
+    logic [LOAD_BITS-1:0] load;
+    logic                 room_plain;
+    logic                 room_full;
 
     assign stage_full[0] = issue_slot_valid[1];
 
@@ -552,19 +551,16 @@ module ser_bank_scatter
       assign stage_full[k] = stage_valid[k][1];
     end
 
-    for (genvar l = 0; l < 2; l++) begin : g_room
-      logic [LOAD_BITS-1:0] load;
-
-      assign load = LOAD_BITS'(queue_next[l]) + LOAD_BITS'($countones(stage_full[STAGES:1])) + LOAD_BITS'(1);
-      assign room_plain[l] = load <= LOAD_BITS'(QUEUE_DEPTH);
-      assign room_full[l] = load + LOAD_BITS'(1) <= LOAD_BITS'(QUEUE_DEPTH);
-    end
+    assign load = LOAD_BITS'(depth_next[0]) + LOAD_BITS'(depth_next[1])
+                + LOAD_BITS'($countones(stage_full[STAGES:1])) + LOAD_BITS'(1);
+    assign room_plain = load <= LOAD_BITS'(QUEUE_DEPTH);
+    assign room_full = load + LOAD_BITS'(1) <= LOAD_BITS'(QUEUE_DEPTH);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         room <= 1'b0;
       end else begin
-        room <= stage_full[0] ? room_full == 2'b11 : room_plain == 2'b11;
+        room <= stage_full[0] ? room_full : room_plain;
       end
     end
 
