@@ -32,6 +32,14 @@ Workload figure
      - 596
      - 580
      - measured by the same run
+   * - the same, run with the fixed cases and draws at 160 of 256
+     - 603
+     - 580
+     - measured by the same run
+   * - side queues searched whole, shared write array
+     - 595
+     - 580
+     - measured by the same run
 
 The goal is at most 600 cycles. The first RTL met it by two cycles, and a
 partition smoke run over 12 seeds gave 600.5 on average and 604 at most, so
@@ -121,6 +129,101 @@ whose slow bank has 160 or more of 256 records on one count RAM still needs
 about 150 cursor accesses and can take up to 604 cycles; about one draw in
 1,600 has such a bank (plan, Sizing and throughput). The twelve runs took 5 s
 of simulation together, against 1 s with one draw.
+
+Throughput: fixed cases, pairing over the side queue and a shared write array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run above missed two kinds of draw. In the first, bank 4's bins
+(133 of 256 records on count RAM A) put the positions, taken in issue order,
+up to 44 writes ahead on one list RAM; its 16-entry write queue filled and the
+room check stopped both sides. In the second, bank 1 had 160 of its 256
+records on count RAM A and paired one record of 160, since a partner was
+looked for only three places behind the head. Both took 603 cycles with any
+bins in the other banks. The workload run now carries both banks' bins as
+fixed cases (four draws of the other banks each), 640 plain draws, 32 draws
+with a bank at 150 of 256 on one count RAM and 64 at 160, and prints the worst
+of all as ``batch_cycles``. On the RTL before the change it read 603 (11
+draws above 600).
+
+A copy of the bench with plusargs for the draw counts (``+spread_draws``,
+``+heavy_draws``, ``+tail_draws``) measured each candidate on 2,000 plain
+draws and 400 at 160 of 256 (seed 21); the scatter's area comes from a
+synthesis of the scatter alone with the partition's settings (slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scatter
+     - worst plain / at 160 of 256 / fixed A / fixed B
+     - scatter area (um2)
+   * - before: side queues of 8, pair within three places, two 16-entry
+       write queues
+     - 600 / 604 / 603 / 603
+     - 950
+   * - same with 32-entry write queues
+     - 598 / 602 / 593 / 603
+     - not measured
+   * - side queues of 16 searched whole, claim by records left, two
+       32-entry write queues (first commit)
+     - 589 / 589 / 593 / 583
+     - 1,580 (partition 3,620 of cells, 76.1%: its trees' detailed
+       placement failed)
+   * - side queues of 8 searched whole, shared write array of 32
+     - 595 / 599 / 592 / 592
+     - 1,241
+   * - the same with a ring of four buffer words in front of each side
+       queue
+     - 591 / 598 / 593 / 592
+     - 1,379
+   * - the same, pairing any two records of one word in the queue
+     - 592 / 598 / 593 / 592
+     - 1,503
+   * - side queues of 8, a deeper shared fetch queue of 6 or 8 words
+     - 596 to 598 / 600 to 601 / 594 / 592
+     - not measured
+   * - side queues of 8, reads held for a side without room
+     - 600 / 602 / 594 / 603
+     - not measured
+   * - side queues of 8, 10, 12 or 16, shared write array of 24
+     - 595, 592, 589, 589 / 599, 594, 591, 589 / 593, 595, 595, 596 /
+       592, 586, 587, 585
+     - 1,060, 1,153, 1,231, 1,407
+
+The change kept is side queues of 12 records searched whole for the head's
+partner, the claim given to the side with more records left, and one array of
+24 entries for the places that wait for the list RAMs, shared as two stacks
+from its ends (commit "Scatter: the two list RAMs' write queues become one
+array of 24 entries"). A place's position fixes its RAM and address, so the
+order of writes within a RAM does not matter, and a long stretch on one RAM
+takes most of the array. The workload run reads 595. The first commit's
+partition (16-record queues, two 32-entry queues) did not place; 8-record
+queues left 1 cycle at 160 of 256, and 16 records gained nothing over 12 for
+176 um2 more.
+
+Study of the kept RTL with the same copy (seeds 31 to 34, 8,000 draws each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - worst / mean / over 600
+   * - 24,000 plain
+     - 597 / 583.5 / 0
+   * - 1,600 with a bank at 150 of 256 on one count RAM
+     - 590 / 583.5 / 0
+   * - 6,400 with a bank at 160 of 256 on one count RAM
+     - 594 / 584.6 / 0
+   * - fixed bins A, four times each seed
+     - 595 / 595.0 / 0
+   * - fixed bins B, four times each seed
+     - 586 / 583.5 / 0
+
+Counters added to another copy (seed 41: 1,000 plain draws, 200 at 150 and
+400 at 160 of 256) read, for the slowest bank of each draw, a scatter of 139.7
+cycles on average (at most 146 plain, 147 at 150, 149 at 160 and 153 with
+fixed bins A); about 20 pairs per bank; the busier count RAM's accesses at
+most 141 plain and 147 at 160 of 256; and at most 18 places waiting on one
+list RAM in plain draws, 23 with fixed bins A.
 
 Mutants
 -------

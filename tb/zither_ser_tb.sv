@@ -1278,7 +1278,7 @@ module zither_ser_tb;
     if (!$value$plusargs("tail_draws=%d", tail_draws)) begin
       tail_draws = TAIL_DRAWS;
     end
-    watchdog_ns = 1000.0 * (spread_draws + heavy_draws + tail_draws + 2 * FIXED_REPEATS) + 20000.0;
+    watchdog_ns = 1000.0 * (spread_draws + heavy_draws + tail_draws + 2 * FIXED_REPEATS) + 40000.0;
     power_on(100.0, 1'b1);
     collectors_prompt();
 
@@ -1373,6 +1373,36 @@ module zither_ser_tb;
     wait_drained(3000, "twice batch");
     figure = last_desc_edge[batch] - first_intake_edge[batch];
     $display("FIGURE twice_batch_cycles %0d", figure);
+
+    // Write array stress: in every bank the records arrive in the order of their list positions'
+    // RAM, all 128 positions of one list RAM first, so that its stack takes the scatter's shared
+    // write array up to its end and the scatter has to stop for it; once with list RAM 1 first and
+    // once with list RAM 0 first. Each bin holds one record, and bin 2p takes position p. The
+    // cycles are printed but are no workload figure.
+    for (int first_ram = 1; first_ram >= 0; first_ram--) begin
+      int unsigned order [$];
+      keys.delete();
+      for (int position = 0; position < 256; position++) begin
+        if ((^9'(position)) == 1'(first_ram)) begin
+          order.push_back(position);
+        end
+      end
+      for (int position = 0; position < 256; position++) begin
+        if ((^9'(position)) != 1'(first_ram)) begin
+          order.push_back(position);
+        end
+      end
+      for (int i = 0; i < 256; i++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          keys.push_back(bank_bin_key(3'(bank), 9'(2 * order[i])));
+        end
+      end
+      batch = model.batch;
+      push_threads(keys, 0, 1'b0, 1'b1, 1'b0);
+      what = $sformatf("write array stress, list RAM %0d first", first_ram);
+      wait_drained(6000, what);
+      $display("%s: batch_cycles %0d", what, last_desc_edge[batch] - first_intake_edge[batch]);
+    end
 
     ring_expect(0, 3, 16'(batches_taken), "batches");
     check_bank_stats("workload");
