@@ -180,7 +180,7 @@ TOP_REPAIR_INPUTS = $(TOP_BUILD)/8_route.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/
   $(TOP_FLOW)/clock_wire.tcl \
   $(TOP_FLOW)/clock_units.tcl $(TOP_COMMON) $(TOP_BANK_LIB_SLOW) \
   constraints/zither_ser_func.sdc $(if $(filter 1,$(TOP_REPAIR)),$(TOP_FLOW)/route.tcl $(TOP_FLOW)/droute.tcl)
-TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(TOP_REPAIR_HOLD_DELAY_CELLS) $(TOP_REPAIR_ROUTE_PASSES) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
+TOP_REPAIR_SETTINGS = $(TOP_REPAIR) $(TOP_CLOCK_WIRE_CLEAR_UM) $(TOP_REPAIR_INCREMENTAL) $(TOP_REPAIR_KEEP_WIRES) $(TOP_REPAIR_FULL_GUIDES) $(TOP_REPAIR_BALANCE) $(TOP_REPAIR_KEEP_CLOCK_WIRES) $(TOP_REPAIR_LEAF_SLEW_PS) $(TOP_REPAIR_LOCK) $(TOP_REPAIR_HOLD_DELAY_CELLS) $(TOP_REPAIR_ROUTE_PASSES) $(if $(filter 1,$(TOP_REPAIR)),$(TOP_ROUTE_SETTINGS))
 TOP_VT_INPUTS = $(TOP_BUILD)/8_repair.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/vt.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_VT_SETTINGS = $(TOP_VT) $(TOP_VT_SETUP_MARGIN_PS) $(TOP_VT_HOLD_GUARD_PS)
@@ -189,7 +189,7 @@ TOP_DRV_INPUTS = $(TOP_BUILD)/8_vt.odb $(TOP_BUILD)/repair.spef $(TOP_FLOW)/drv.
   $(TOP_FLOW)/droute.tcl $(TOP_FLOW)/repair_extract.tcl $(TOP_FLOW)/hold_budget.tcl $(TOP_COMMON) \
   constraints/zither_ser_func.sdc $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST)
 TOP_DRV_SETTINGS = $(TOP_DRV) $(TOP_DRV_ROUTE_PASSES) $(TOP_DRV_KEEP_WIRES) $(TOP_DRV_FULL_GUIDES) $(TOP_DRV_LEAF_SLEW_PS) $(TOP_DRV_GATE_SLEW_PS) $(TOP_DRV_TAP_TRIM_PS) $(TOP_DRV_TAP_TRIM_HOLD) $(TOP_DRV_HOLD_PADDING) $(TOP_DRV_TAP_TRIM_SKIP) $(TOP_DRV_CORNER_BLOCK_UM) $(TOP_DRV_HOLD_MARGIN_PS) $(TOP_DRV_HOLD_SETUP_MARGIN_PS) $(TOP_ROUTE_ADJUST_M2) $(TOP_ROUTE_ADJUST_M3) $(TOP_ROUTE_ADJUST_UPPER) \
-  $(TOP_ROUTE_ITERATIONS) $(TOP_DRV_NOTCH_KEEPOUT_UM)
+  $(TOP_ROUTE_ITERATIONS) $(TOP_DRV_NOTCH_KEEPOUT_UM) $(TOP_DRV_BLOCK_HOLD_MARGIN_PS) $(TOP_DRV_BLOCK_HOLD_PINS) $(TOP_CLOCK_WIRE_CLEAR_UM)
 # the swap stage reads the design-rule stage's extraction, or the repair
 # stage's where the design-rule stage is off
 TOP_SWAP_SPEF = $(TOP_BUILD)/$(if $(filter 1,$(TOP_DRV)),drv.spef,repair.spef)
@@ -271,14 +271,14 @@ top_route_env = ROUTE_ADJUST_M2=$(TOP_ROUTE_ADJUST_M2) ROUTE_ADJUST_M3=$(TOP_ROU
 ifeq ($(TOP_REPAIR)$(TOP_REPAIR_INCREMENTAL),11)
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_INCREMENTAL=1 REPAIR_KEEP_WIRES=$(TOP_REPAIR_KEEP_WIRES) REPAIR_FULL_GUIDES=$(TOP_REPAIR_FULL_GUIDES) REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_HOLD_DELAY_CELLS=$(TOP_REPAIR_HOLD_DELAY_CELLS) $(top_route_env) \
-	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
+	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) CLOCK_WIRE_CLEAR_UM=$(TOP_CLOCK_WIRE_CLEAR_UM) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
 	  DROUTE_STEM=repair_route DROUTE_PASSES=$(TOP_REPAIR_ROUTE_PASSES) $(top_openroad) $(TOP_FLOW)/droute.tcl)
 	$(call top_run,8_repair,env REPAIR_STEP=report REPAIR_INPUT=$(TOP_BUILD)/8_repair_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 else ifeq ($(TOP_REPAIR),1)
 $(TOP_BUILD)/8_repair.odb: $(TOP_BUILD)/stamps/repair
 	$(call top_run,8_repair_edit,env REPAIR_STEP=repair REPAIR_BALANCE=$(TOP_REPAIR_BALANCE) REPAIR_HOLD_DELAY_CELLS=$(TOP_REPAIR_HOLD_DELAY_CELLS) REPAIR_KEEP_CLOCK_WIRES=$(TOP_REPAIR_KEEP_CLOCK_WIRES) \
-	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
+	  REPAIR_LEAF_SLEW_PS=$(TOP_REPAIR_LEAF_SLEW_PS) REPAIR_LOCK=$(TOP_REPAIR_LOCK) CLOCK_WIRE_CLEAR_UM=$(TOP_CLOCK_WIRE_CLEAR_UM) REPAIR_INPUT=$(TOP_BUILD)/8_route.odb $(top_openroad) $(TOP_FLOW)/repair.tcl)
 	$(call top_run,8_repair_grt,env $(top_route_env) ROUTE_REPAIR=0 ROUTE_INPUT=$(TOP_BUILD)/8_repair_placed.odb \
 	  ROUTE_OUTPUT=$(TOP_BUILD)/8_repair_grt.odb ROUTE_STEM=repair_route $(top_openroad) $(TOP_FLOW)/route.tcl)
 	$(call top_run,8_repair_route,env DROUTE_INPUT=$(TOP_BUILD)/8_repair_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_repair_route.odb \
@@ -359,6 +359,18 @@ TOP_DRV_CORNER_BLOCK_UM ?= 24
 # cells); r14d had -1.
 TOP_DRV_HOLD_MARGIN_PS ?= 15
 TOP_DRV_HOLD_SETUP_MARGIN_PS ?= 20
+# partition inputs named like TOP_DRV_BLOCK_HOLD_PINS get hold chains up to
+# this margin (ps, fast corner, on the partition's timing view); below 0 adds
+# none. The flat timing of r16 read the paths into u_bank0's scan inputs
+# 16 ps worse than the view and failed them by 5.8 ps (ECO revision:
+# 12.7 ps), so 35.
+TOP_DRV_BLOCK_HOLD_MARGIN_PS ?= 35
+TOP_DRV_BLOCK_HOLD_PINS ?= scan_in*
+# clearance (um, in x and y) of the ring_clk root wire's buffers from the
+# clock trees' large buffers (clock_wire.tcl); 0 keeps them at the spacing.
+# r16's sign-off read its worst VSS drop, 2.019%, at clk_leaf_tree_0, 3.8 um
+# from ring_clk_root_0.
+TOP_CLOCK_WIRE_CLEAR_UM ?= 10
 # width (um) of a routing obstruction on M2 to M7 inside the L along the
 # notch's vertical edge, whose spacing the first routes broke (r14i: 6 of 7
 # markers; r14k with 0.15: none); 0 sets none (r14i)
@@ -367,6 +379,7 @@ ifeq ($(TOP_DRV),1)
 $(TOP_BUILD)/8_drv.odb: $(TOP_BUILD)/stamps/drv
 	$(call top_run,8_drv_edit,env DRV_STEP=edit DRV_KEEP_WIRES=$(TOP_DRV_KEEP_WIRES) DRV_FULL_GUIDES=$(TOP_DRV_FULL_GUIDES) DRV_LEAF_SLEW_PS=$(TOP_DRV_LEAF_SLEW_PS) DRV_GATE_SLEW_PS=$(TOP_DRV_GATE_SLEW_PS) \
 	  DRV_TAP_TRIM_PS=$(TOP_DRV_TAP_TRIM_PS) DRV_TAP_TRIM_HOLD=$(TOP_DRV_TAP_TRIM_HOLD) DRV_HOLD_PADDING=$(TOP_DRV_HOLD_PADDING) DRV_TAP_TRIM_SKIP='$(TOP_DRV_TAP_TRIM_SKIP)' DRV_CORNER_BLOCK_UM=$(TOP_DRV_CORNER_BLOCK_UM) DRV_HOLD_MARGIN_PS=$(TOP_DRV_HOLD_MARGIN_PS) DRV_HOLD_SETUP_MARGIN_PS=$(TOP_DRV_HOLD_SETUP_MARGIN_PS) \
+	  DRV_BLOCK_HOLD_MARGIN_PS=$(TOP_DRV_BLOCK_HOLD_MARGIN_PS) DRV_BLOCK_HOLD_PINS='$(TOP_DRV_BLOCK_HOLD_PINS)' CLOCK_WIRE_CLEAR_UM=$(TOP_CLOCK_WIRE_CLEAR_UM) \
 	  DRV_NOTCH_KEEPOUT_UM=$(TOP_DRV_NOTCH_KEEPOUT_UM) $(top_route_env) $(top_openroad) $(TOP_FLOW)/drv.tcl)
 	$(call top_run,8_drv_route,env DROUTE_INPUT=$(TOP_BUILD)/8_drv_grt.odb DROUTE_OUTPUT=$(TOP_BUILD)/8_drv_route.odb \
 	  DROUTE_STEM=drv_route DROUTE_PASSES=$(TOP_DRV_ROUTE_PASSES) DROUTE_REPORT_STEP=1 $(top_openroad) $(TOP_FLOW)/droute.tcl)

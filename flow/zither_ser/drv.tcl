@@ -86,7 +86,8 @@ source $::env(TOP_FLOW)/hold_budget.tcl
 # (found in the swap stage, runs/zither_ser_route.rst). The release builds
 # r14i and r14k were made so; the swap stage after this one mends what it
 # leaves, and correcting the limit changes this stage's edits and route.
-proc hold_needs {corner margin {clock ""} {shifts {}}} {
+proc hold_needs {corner margin {clock ""} {shifts {}} {block_margin -1}} {
+  global block_hold_pins
   set needs {}
   foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max [expr {($margin + 400.0) * 1e-12}]] {
@@ -102,6 +103,25 @@ proc hold_needs {corner margin {clock ""} {shifts {}}} {
     }
     if {$slack < $margin} {
       dict set needs [get_full_name $pin] [expr {$margin - $slack}]
+    }
+  }
+  # The search above returns no partition pins (their checks come from the
+  # timing view), so those named like block_hold_pins are read one by one.
+  if {$block_margin >= 0} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      foreach pin [get_pins -quiet [$inst getName]/$block_hold_pins] {
+        if {[get_property $pin direction] ne "input"} continue
+        set paths [sta::find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        set target [get_name [$path target_clk]]
+        if {$clock ne "" && $target ne $clock} continue
+        set slack [expr {[$path slack] * 1e12}]
+        if {$slack < $block_margin} {
+          dict set needs [get_full_name $pin] [expr {$block_margin - $slack}]
+        }
+      }
     }
   }
   return $needs
@@ -163,6 +183,16 @@ report_line "before, on the first route's extracted parasitics"
 # bridge's input misses (-89.7 ps at the fast corner in rel_top5) in the
 # stage's first trial on r14d.
 set hold_margin [expr {[info exists ::env(DRV_HOLD_MARGIN_PS)] ? $::env(DRV_HOLD_MARGIN_PS) : -1}]
+# Partition inputs named like DRV_BLOCK_HOLD_PINS (scan_in* by default) get
+# hold chains up to DRV_BLOCK_HOLD_MARGIN_PS at the fast corner, read on the
+# partition's timing view; below 0 (the default) they get none, as other
+# partition inputs, which the swap stage takes. The flat timing of r16
+# against the partitions' own netlists and parasitics read the hold of the
+# paths from the top's last scan registers into u_bank0's scan inputs
+# 16 ps worse than the view, and failed them by 5.8 ps (the ECO revision:
+# 12.7 ps).
+set block_hold_margin [expr {[info exists ::env(DRV_BLOCK_HOLD_MARGIN_PS)] ? $::env(DRV_BLOCK_HOLD_MARGIN_PS) : -1}]
+set block_hold_pins [expr {[info exists ::env(DRV_BLOCK_HOLD_PINS)] && $::env(DRV_BLOCK_HOLD_PINS) ne "" ? $::env(DRV_BLOCK_HOLD_PINS) : "scan_in*"}]
 set hold_slow_margin [expr {[info exists ::env(DRV_HOLD_SLOW_MARGIN_PS)] ? $::env(DRV_HOLD_SLOW_MARGIN_PS) : 5}]
 set hold_setup_margin [expr {[info exists ::env(DRV_HOLD_SETUP_MARGIN_PS)] ? $::env(DRV_HOLD_SETUP_MARGIN_PS) : 20}]
 set ring_fast_before {}
@@ -261,7 +291,10 @@ if {$ring_root eq "NULL"} {
   error "no clkbuf_0_ring_clk: the ring_clk tree's root has another name"
 }
 set ring_root_pin [$ring_root findITerm A]
-lassign [buffer_clock_wire [$ring_root_pin getNet] $ring_root_pin 120.0 BUFx16f_ASAP7_75t_L ring_clk_root] \
+# CLOCK_WIRE_CLEAR_UM: the clearance of the wire's buffers from the trees'
+# large clock buffers (clock_wire.tcl); 0 keeps them where the spacing puts them.
+set clock_wire_clear [expr {[info exists ::env(CLOCK_WIRE_CLEAR_UM)] ? $::env(CLOCK_WIRE_CLEAR_UM) : 0}]
+lassign [buffer_clock_wire [$ring_root_pin getNet] $ring_root_pin 120.0 BUFx16f_ASAP7_75t_L ring_clk_root $clock_wire_clear] \
   ring_length ring_count
 set handle [open $report a]
 puts $handle [format "ring_clk root wire: %.1f um, %d buffers" $ring_length $ring_count]
@@ -483,7 +516,8 @@ if {$hold_margin >= 0} {
       dict set shifts $clock [reference_shift $clock $corner [dict get $session_picks $clock]]
       lappend shift_text [format "%s %s %.1f ps" $clock $corner [dict get $shifts $clock]]
     }
-    set ${corner}_needs [hold_needs $corner [expr {$corner eq "fast" ? $hold_margin : $hold_slow_margin}] "" $shifts]
+    set ${corner}_needs [hold_needs $corner [expr {$corner eq "fast" ? $hold_margin : $hold_slow_margin}] "" $shifts \
+      [expr {$corner eq "fast" ? $block_hold_margin : ($block_hold_margin < 0 ? -1 : $hold_slow_margin)}]]
   }
   set handle [open $report a]
   puts $handle "input delays' reference pin, each corner's own against this session's: [join $shift_text {, }]"
@@ -518,15 +552,25 @@ if {$hold_margin >= 0} {
     }
   }
   set hold_index 0
+  set block_chains 0
+  set block_text {}
   dict for {name count} $plan {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[in_corner_box $inst]} {
-      lappend corner_skipped $name
-      continue
+    if {[[$inst getMaster] isBlock]} {
+      # at the partition pin itself
+      set location [iterm_location [sta::sta_to_db_pin $pin]]
+      incr block_chains
+      lappend block_text [format "%s %.1f ps, %d" $name \
+        [expr {[dict exists $fast_needs $name] ? [dict get $fast_needs $name] : 0.0}] $count]
+    } else {
+      if {[in_corner_box $inst]} {
+        lappend corner_skipped $name
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
-    lassign [$inst getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set i 0} {$i < $count} {incr i} {
       incr hold_index
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -location $location \
@@ -538,6 +582,8 @@ if {$hold_margin >= 0} {
   puts $handle [format "hold chains (margin %s ps fast, %s ps slow, setup kept over %s ps): %d inputs under the margins (%d fast, %d slow; ring_clk's from before the edits: %d fast, %d slow), %d given chains of %d HB4xp67 cells in all, %d held short by their setup slack" \
     $hold_margin $hold_slow_margin $hold_setup_margin [llength $pins] [dict size $fast_needs] [dict size $slow_needs] \
     [dict size $ring_fast_before] [dict size $ring_slow_before] [dict size $plan] [llength $hold_new] $short_of_setup]
+  puts $handle [format "partition inputs %s (margin %s ps fast): %d given chains%s" $block_hold_pins $block_hold_margin $block_chains \
+    [expr {[llength $block_text] ? " (need, cells): [join $block_text {; }]" : ""}]]
   close $handle
   report_line "after the hold chains (new nets without wires)"
 }

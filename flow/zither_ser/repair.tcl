@@ -156,7 +156,10 @@ if {$ring_root eq "NULL"} {
   error "no clkbuf_0_ring_clk: the ring_clk tree's root has another name"
 }
 set ring_root_pin [$ring_root findITerm A]
-lassign [buffer_clock_wire [$ring_root_pin getNet] $ring_root_pin 120.0 BUFx16f_ASAP7_75t_L ring_clk_root] \
+# CLOCK_WIRE_CLEAR_UM: the clearance of the wire's buffers from the trees'
+# large clock buffers (clock_wire.tcl); 0 keeps them where the spacing puts them.
+set clock_wire_clear [expr {[info exists ::env(CLOCK_WIRE_CLEAR_UM)] ? $::env(CLOCK_WIRE_CLEAR_UM) : 0}]
+lassign [buffer_clock_wire [$ring_root_pin getNet] $ring_root_pin 120.0 BUFx16f_ASAP7_75t_L ring_clk_root $clock_wire_clear] \
   ring_length ring_count
 set handle [open $report a]
 puts $handle [format "ring_clk root wire: %.1f um, %d buffers" $ring_length $ring_count]
