@@ -1603,7 +1603,7 @@ module zither_ser_tb;
   endtask
 
   // uneven rounds of the ring run, and the share of their records on the busier count RAM
-  localparam int unsigned UNEVEN_ROUNDS = 6;
+  localparam int unsigned UNEVEN_ROUNDS = 12;
   localparam int unsigned HEAVY_PERCENT = 70;
 
   task automatic test_ring();
@@ -1617,7 +1617,7 @@ module zither_ser_tb;
     int unsigned ids [8];
     int unsigned status;
 
-    watchdog_ns = 50000.0;
+    watchdog_ns = 50000.0 + 2500.0 * UNEVEN_ROUNDS;
     power_on(100.0, 1'b1);
     collectors_prompt();
     ring_pipelined = 1'b1;

@@ -406,7 +406,8 @@ module ser_bank_scatter
         heavy <= 1'b0;
       end else begin
         read_high <= words_left[1] && (!words_left[0] || fewer_high);
-        heavy <= left_next[1] > left_next[0];
+        // in the first cycle of the scatter the counts are those just loaded
+        heavy <= start_delay ? side_words[1] > side_words[0] : left_next[1] > left_next[0];
       end
     end
 
