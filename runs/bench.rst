@@ -613,3 +613,68 @@ partition's control draw. The mutant checks took 487 s and 140 s. The
 workload figures did not move (``batch_cycles`` 596, ``twice_batch_cycles``
 580), and the partition's coverage stays at 100% of lines and 99.7% of
 branches (332 of 333).
+
+Side queues searched whole and the shared write array
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check on the scatter of the throughput study (commit "Scatter:
+the two list RAMs' write queues become one array of 24 entries") kept two new
+survivors in the top's run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+     - result
+   * - zither_ser 25 (all modules)
+     - bank 1's entry 3 of the write array takes no second push of list
+       RAM 1 (``pushed[1] == 2'd3``)
+     - two write array stress batches in the workload run: in every bank
+       all positions of one list RAM arrive first, then the other's, so
+       one RAM's stack fills the array to its end
+     - killed (a hand-made copy of the mutant in every bank fails the
+       workload run at seed 1 with wrong pointers)
+   * - zither_ser 110 (control)
+     - bank 6's ``fifo_high[0]`` keeps its value when the fetch queue
+       pops and takes ``fifo_high[1]`` when it does not
+     - 12 uneven rounds in the ring run instead of 6
+     - killed (a hand-made copy of the mutant in bank 6 fails seeds 1 to
+       40 of the ring run; it passed seed 5 with 6 rounds)
+
+The longer ring run also found a defect of that scatter: in the first cycle
+of a scatter the side claim came from the counters' values of the round
+before, or their power-up values, so two banks given the same records could
+differ by one or two scatter cycles (seeds 22, 28, 34 and 38 of 1 to 40 on
+the evenly spread round). The claim of that cycle now comes from the word
+counts just loaded (commit "Scatter: the side claim of the scatter's first
+cycle"), and all 40 seeds pass. The partition's mutant 28 of the same study
+(the first push of list RAM 1 stuck off at entry 3) is of the kind that the
+stress batches catch.
+
+On the mended RTL (runs ``f4`` and ``fb4``, ``--only
+lock,design,bench,mutants,coverage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - over all modules
+     - control
+     - survivors
+     - check time
+   * - zither_ser
+     - 30 of 30
+     - 18 of 20
+     - 93, 98
+     - 362 s
+   * - ser_bank
+     - 29 of 30
+     - 20 of 20
+     - 12
+     - 96 s
+
+Survivors 93 and 98 of the top and 12 of the partition are the ones
+listed above with their reasons. The workload run reads ``batch_cycles``
+595 and ``twice_batch_cycles`` 580 in both.

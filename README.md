@@ -109,12 +109,12 @@ Every open sign-off item stands in `signoff/pending` with its figure. The
 items below name the run that showed them: r16, st1 and sz3 are of the
 present RTL; r14 to r15s were of the RTL before ea48e39.
 
-- A workload draw whose slowest bank has 160 or more of its 256 records on
-  one count RAM needs about 150 cursor accesses in that bank and can take up
-  to 604 cycles (5 of 600 such built draws passed 600). About one draw in
-  1,600 has such a bank; the bench's figure covers the workload's draws and
-  draws with 150 of 256 on one count RAM, not this case
-  (`runs/bench.rst`).
+- The throughput figure is the worst of the workload run's 744 draws (595,
+  the first fixed bins). A study of 24,000 plain draws, 1,600 with a bank at
+  150 and 6,400 at 160 of its 256 records on one count RAM gave at most 597,
+  590 and 594 cycles (`runs/bench.rst`). A draw with a bank further off
+  balance than 160 of 256 (about one in 2,800) was measured only where one
+  occurred among the plain draws.
 - The top's worst path at global route runs from `desc_ready` through three
   hold buffers to the descriptor port's clock gate, and the tree's balance of
   that gate moves by some 50 ps from placement to placement (+23.0 ps in
