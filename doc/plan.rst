@@ -81,33 +81,24 @@ Phase 3, scatter
 ~~~~~~~~~~~~~~~~
 
 The record buffer is read one word a cycle, starting during the scan in
-cycles without a buffer write, into a queue for each count RAM (12 records
+cycles without a buffer write, into a queue for each count RAM (eight records
 each). Words of RAM A are read from the bottom of the buffer and words of RAM
 B from the top, and each read goes to the side with fewer records queued or
 on their way, so one side's full queue never starves the other. Each side
-issues one cursor access a cycle from its own queue. The head is taken in the
-same access as the first record anywhere behind it in the queue that shares
-its count word; the records between keep their order. That partner is found a
-cycle ahead, on the queue as it will be, so the access still starts from
-registers. The two sides issue at most two records a cycle between them,
-which is what the list RAMs can write, and the side with more records left to
-issue has the first claim. With the whole queue searched, about 20 pairs of a
-bank's 256 records share an access, and a bank with 160 of its records on one
-count RAM needs about 139 accesses on that side (at most 147 in 400 study
-draws), close to the 128 cycles of list writes. Each record reads and advances its
+issues one cursor access a cycle from its own queue. When one of the three
+records behind a side's head shares the head's count word, the two are taken
+in one access. That partner is found a cycle ahead, so the access still starts
+from registers. The two sides issue at most two records a cycle between them,
+which is what the list RAMs can write, and the side with more words in the
+round has the first claim. The scatter phase then lasts about as long as the
+busier side's accesses after pairing. Each record reads and advances its
 bin's cursor through the same pipeline and bypass as the count phase, and
 writes its pointer and bin at that position of the membership list. The list
 is spread over two 256x32 RAMs (``fakeram7_256x32``): position p goes to list
 RAM ``^p`` (the XOR of all nine position bits) at address p[8:1]. Positions 2m
 and 2m+1 differ only in bit 0, so any aligned pair of positions lies in both
-RAMs, and readout reads two positions a cycle. Taken in the order the records
-are issued, one list RAM can run many writes ahead of the other within a
-batch, so positions wait for their RAM in an array of 24 entries. The
-positions of one RAM may be written in any order, so the two RAMs share the
-array as two stacks, one from each end: a long stretch on one RAM can take
-most of it while the other's stack is short (the first fixed bins of the
-workload run hold up to 23 entries on one RAM). The scatter stops issuing
-while the array could overflow.
+RAMs, and readout reads two positions a cycle. A write queue of 16 entries in
+front of each list RAM absorbs cycles in which both records go to one RAM.
 
 Selecting the RAM by parity rather than by bit 0 matters when list starts are
 regular. With every key occurring exactly twice, all bins have two records and
@@ -243,9 +234,10 @@ transfer of the batch to the transfer of its last descriptor, with
 ``desc_ready`` held high and the collectors freeing slots as they go. The goal
 is at most 600 cycles for every draw. The testbench's workload run measures
 640 draws, 32 in which one bank has 150 of its 256 records on one count RAM,
-64 in which it has 160, and the bins of two banks that took 603 cycles with an
-earlier scatter (run record "Testbench at the RTL: workload figure and
-mutants"), each with four draws of the other banks, and reports the worst.
+64 in which it has 160, and the bins of two banks that take 603 cycles (run
+record "Testbench at the RTL: workload figure and mutants"), each with four
+draws of the other banks, and reports the worst. It reads 603, so the goal is
+missed (below).
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +254,15 @@ mutants"), each with four draws of the other banks, and reports the worst.
    * - scatter
      - 128
      - 256 records at two a cycle, the list RAMs' write rate
-   * - imbalance
-     - about 8
-     - the slowest of eight banks beyond 128 list writes and its fixed
-       steps: cycles in which one list RAM has no write waiting, or the
-       busier count RAM's accesses run past the list writes; at most 14 in
-       1,000 plain draws, 17 at 160 of 256 on one count RAM and 21 with the
-       first fixed bins
+   * - side imbalance
+     - about 7
+     - the slowest bank's cursor accesses beyond 128 after pairing, about 13
+       when one bank has 150 of its 256 records on one count RAM
    * - readout
      - 128
      - eight warps of 16 cycles
    * - total before overhead
-     - 563
+     - 562
      -
    * - fixed overhead
      - 17
@@ -281,23 +270,35 @@ mutants"), each with four draws of the other banks, and reports the worst.
        44th cycle, two to the first cursor access, two to the last list write,
        one to the first warp, two of readout pipeline and three to the port
    * - list drain and port order
-     - about 3
-     - list RAM writes left at the end of the scatter and banks that finish
-       together at the descriptor port (at most 7)
+     - about 6
+     - list RAM writes left at the end of the scatter (at most 13) and banks
+       that finish together at the descriptor port (at most 7)
    * - total
-     - about 583
+     - about 585
      -
 
 The tail of the workload, not its mean, sets the margin. A bank's side
 imbalance is binomial: about one draw in 18 has a bank with 150 or more of
 its 256 records on one count RAM, and about one in 1,600 a bank with 160 or
-more. With pairing over the whole side queue such a bank stays close to the
-list writes' length (6,400 study draws at 160 of 256: at most 594 cycles; run
-record "Testbench at the RTL: workload figure and mutants"). The tail now
-comes as much from long stretches of positions on one list RAM, which the
-shared write array absorbs (the first fixed bins: 595 cycles). Each phase starts
+more. A bank of the second kind needs about 150 cursor accesses and can take
+up to about 604 cycles. Each phase starts
 from a prefetched pipeline, the slot for the next warp is held by the bank
 before it needs it, and the count RAM clear runs during readout.
+
+A long stretch of positions on one list RAM fills its
+16-entry write queue and stops both sides, which the budget above does not
+count: the first fixed bins of the workload run (one list RAM up to 44 writes
+ahead of the other) take 603 cycles with 133 of 256 records on count RAM A.
+
+Scatters that meet 600 on every draw of the workload run were built: side
+queues searched whole for the head's partner, the claim given to the side with
+more records left, and deeper or shared list write queues. They add 110 to
+630 um2 of cells to the partition at synthesis, and the partition's outline is
+frozen at 63.072 x 118.8 um, sized for 55% starting utilization, which leaves
+about 23 um2 below the 57% that its floorplan check allows (one of them
+started at 63.1%). The scatter therefore stays as above, and the throughput
+goal stands as a miss at 603 cycles (run record "Testbench at the RTL:
+workload figure and mutants").
 
 With keys that each occur exactly twice (key = i mod 1024 for thread i), the
 list starts are all even, and the parity selection of the list RAM keeps the

@@ -1,7 +1,7 @@
 // Scatter: record buffer reads, cursor updates and membership list writes.
 // From the start of the scan, A words are fetched from the bottom of the buffer and B words from
 // the top into a short queue for each count RAM. Each side reads and advances one cursor word a
-// cycle from its own queue, taking a second record of that word when one waits anywhere behind.
+// cycle from its own queue, taking a second record of that word when one waits close behind.
 // Position p of a record goes to list RAM ^p at address p[8:1], through a write queue or straight
 // from the place stage when that queue is empty. With one record a cycle the words are issued in
 // order instead, one record at a time.
@@ -10,8 +10,8 @@ module ser_bank_scatter
 #(
   parameter int RECORDS_PER_CYCLE = 2,
   parameter int READ_LATENCY = 1,
-  parameter int SIDE_DEPTH = 12,
-  parameter int QUEUE_DEPTH = 24
+  parameter int SIDE_DEPTH = 8,
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -45,6 +45,9 @@ module ser_bank_scatter
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int LOAD_BITS = POINTER_BITS + 2;
 
+  if (SIDE_DEPTH != 2 ** SIDE_BITS || QUEUE_DEPTH != 2 ** POINTER_BITS) begin : g_queue_size
+    $error("the side and list queue rings need power-of-two sizes");
+  end
 
   typedef struct packed {
     logic [10:0] ptr;
@@ -266,10 +269,8 @@ module ser_bank_scatter
       assign need[s] = 2'(head[0].side == 1'(s)) + 2'(head_pair && head[1].side == 1'(s));
     end
 
-    // Each side queue is a shift queue with its head at place 0. The head pairs with the first record
-    // of its count word anywhere behind it; a take removes the head and that partner and closes the
-    // gaps, so the records that stay keep their order. The partner is found a cycle ahead, on the
-    // queue as it will be, so that the take starts from registers.
+    // Each side queue is a ring with its first two records also in head registers, so a take only
+    // moves the read pointer and reloads the heads. Even and odd ring positions are separate banks.
     typedef struct packed {
       logic [10:0] ptr;
       logic [5:0]  word;
@@ -277,6 +278,7 @@ module ser_bank_scatter
     } side_entry_t;
 
     side_entry_t [1:0][1:0]   side_head;
+    logic [1:0][1:0]          side_valid;
     logic [1:0][SIDE_BITS:0]  side_count;
     logic [1:0][1:0]          take;
     logic [1:0]               want;
@@ -286,18 +288,20 @@ module ser_bank_scatter
     assign fetch_pop = head_valid && side_room == 2'b11;
 
     for (genvar s = 0; s < 2; s++) begin : g_side
-      side_entry_t [SIDE_DEPTH-1:0] queue;
-      side_entry_t [SIDE_DEPTH-1:0] queue_next;
-      side_entry_t [1:0]            arrival;
-      logic [1:0]                   arriving;
-      logic [SIDE_BITS:0]           count_next;
-      logic [SIDE_BITS:0]           kept;
-      // place of the head's partner, one-hot, and the places at or behind it
-      logic [SIDE_DEPTH-1:1]        first;
-      logic [SIDE_DEPTH-1:1]        behind;
-      logic [SIDE_DEPTH-1:1]        same_next;
-      logic [SIDE_DEPTH-1:1]        first_next;
-      logic [SIDE_DEPTH-1:1]        behind_next;
+      side_entry_t [1:0][SIDE_DEPTH/2-1:0] ring;
+      logic [SIDE_BITS-1:0]                ring_read;
+      logic [SIDE_BITS-1:0]                ring_write;
+      logic [SIDE_BITS-1:0]                second_write;
+      logic [SIDE_BITS-2:0]                row;
+      side_entry_t [1:0]                   arrival;
+      side_entry_t [1:0]                   bank_in;
+      side_entry_t [1:0]                   bank_out;
+      side_entry_t [3:0]                   stored;
+      side_entry_t [3:0]                   ahead;
+      logic [1:0]                          arriving;
+      logic [SIDE_BITS:0]                  count_next;
+      logic [1:0][SIDE_DEPTH/2-1:0]        write_enable;
+      logic [3:1]                          match;
 
       assign side_room[s] = (SIDE_BITS+1)'(side_count[s]) + (SIDE_BITS+1)'(need[s])
                          <= (SIDE_BITS+1)'(SIDE_DEPTH);
@@ -305,67 +309,125 @@ module ser_bank_scatter
                                                 : {head[1].ptr, head[1].word, head[1].field};
       assign arrival[1] = {head[1].ptr, head[1].word, head[1].field};
       assign arriving = fetch_pop ? need[s] : 2'd0;
-      assign kept = side_count[s] - (SIDE_BITS+1)'(take[s]);
-      assign count_next = kept + (SIDE_BITS+1)'(arriving);
+      assign second_write = ring_write + SIDE_BITS'(1);
 
-      // Place i after the take holds place i, i + 1 or, past a taken partner, i + 2 before it, and
-      // the arrivals follow the records that stay.
-      for (genvar i = 0; i < SIDE_DEPTH; i++) begin : g_next
-        side_entry_t moved;
+      for (genvar b = 0; b < 2; b++) begin : g_bank
+        assign bank_in[b] = ring_write[0] == 1'(b) ? arrival[0] : arrival[1];
 
-        if (i + 2 < SIDE_DEPTH) begin : g_two
-          assign moved = take[s] == 2'd0 ? queue[i]
-                       : take[s] == 2'd2 && behind[i+1] ? queue[i+2] : queue[i+1];
-        end else if (i + 1 < SIDE_DEPTH) begin : g_one
-          assign moved = take[s] == 2'd0 ? queue[i] : queue[i+1];
-        end else begin : g_none
-          assign moved = queue[i];
-        end
+        for (genvar i = 0; i < SIDE_DEPTH / 2; i++) begin : g_entry
+          assign write_enable[b][i] = (arriving != 2'd0 && ring_write == SIDE_BITS'(2 * i + b))
+                                   || (arriving == 2'd2 && second_write == SIDE_BITS'(2 * i + b));
 
-        assign queue_next[i] = (SIDE_BITS+1)'(i) < kept ? moved
-                             : (SIDE_BITS+1)'(i) == kept ? arrival[0] : arrival[1];
-      end
-
-      for (genvar i = 1; i < SIDE_DEPTH; i++) begin : g_same
-        assign same_next[i] = (SIDE_BITS+1)'(i) < count_next && queue_next[i].word == queue_next[0].word;
-        if (i == 1) begin : g_nearest
-          assign first_next[i] = same_next[i];
-        end else begin : g_farther
-          assign first_next[i] = same_next[i] && same_next[i-1:1] == '0;
-        end
-        assign behind_next[i] = first_next[i:1] != '0;
-      end
-
-      always_ff @(posedge clk) begin
-        queue <= queue_next;
-      end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          side_count[s] <= '0;
-          want[s] <= 1'b0;
-          first <= '0;
-          behind <= '0;
-        end else begin
-          side_count[s] <= count_next;
-          want[s] <= count_next != '0;
-          first <= first_next;
-          behind <= behind_next;
-        end
-      end
-
-      assign twin[s] = first != '0;
-      assign side_head[s][0] = queue[0];
-      assign side_head[s][1] = queue[1];
-
-      always_comb begin
-        partner[s] = queue[1];
-        for (int i = 1; i < SIDE_DEPTH; i++) begin
-          if (first[i]) begin
-            partner[s] = queue[i];
+          always_ff @(posedge clk) begin
+            if (write_enable[b][i]) begin
+              ring[b][i] <= bank_in[b];
+            end
           end
         end
       end
+
+      // records three and four of the queue, one from each bank
+      assign row = ring_read[SIDE_BITS-1:1] + (SIDE_BITS-1)'(1);
+      assign bank_out[0] = ring[0][row + (SIDE_BITS-1)'(ring_read[0])];
+      assign bank_out[1] = ring[1][row];
+
+      assign stored[0] = side_head[s][0];
+      assign stored[1] = side_head[s][1];
+      assign stored[2] = ring_read[0] ? bank_out[1] : bank_out[0];
+      assign stored[3] = ring_read[0] ? bank_out[0] : bank_out[1];
+
+      always_comb begin
+        for (int k = 0; k < 4; k++) begin
+          if ((SIDE_BITS+1)'(k) < side_count[s]) begin
+            ahead[k] = stored[k];
+          end else if ((SIDE_BITS+1)'(k) == side_count[s]) begin
+            ahead[k] = arrival[0];
+          end else begin
+            ahead[k] = arrival[1];
+          end
+        end
+      end
+
+      // The first head pairs with the next record of its count word among the three behind it. The
+      // two heads that follow are then records already read, so a pair always advances the ring by
+      // two and the records that stay keep their order. Partners two or three places back are found
+      // a cycle ahead, for the record that will be the first head, so that the take starts from
+      // registers.
+      logic [5:0] fifth_word;
+      logic [3:2] stay_match;
+      logic [3:2] move_match;
+      logic       pair_match;
+      logic [3:2] later_match;
+
+      assign fifth_word = ring[ring_read[0]][row + (SIDE_BITS-1)'(1)].word;
+      assign stay_match[2] = side_count[s] >= (SIDE_BITS+1)'(3) && side_head[s][0].word == stored[2].word;
+      assign stay_match[3] = side_count[s] >= (SIDE_BITS+1)'(4) && side_head[s][0].word == stored[3].word;
+      assign move_match[2] = side_count[s] >= (SIDE_BITS+1)'(4) && side_head[s][1].word == stored[3].word;
+      assign move_match[3] = side_count[s] >= (SIDE_BITS+1)'(5) && side_head[s][1].word == fifth_word;
+      assign pair_match = side_count[s] >= (SIDE_BITS+1)'(5) && stored[2].word == fifth_word;
+
+      // partners of the next first head
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          later_match <= '0;
+        end else if (take[s] == 2'd0) begin
+          later_match <= stay_match;
+        end else if (take[s] == 2'd1) begin
+          later_match <= move_match;
+        end else begin
+          later_match <= {1'b0, match[1] ? pair_match : move_match[3]};
+        end
+      end
+
+      assign match[1] = side_valid[s][1] && side_head[s][0].word == side_head[s][1].word;
+      assign match[2] = later_match[2];
+      assign match[3] = later_match[3];
+      assign twin[s] = match != 3'b000;
+
+      always_comb begin
+        partner[s] = stored[3];
+        if (match[1]) begin
+          partner[s] = stored[1];
+        end else if (match[2]) begin
+          partner[s] = stored[2];
+        end
+        partner[s].word = side_head[s][0].word;
+      end
+
+      always_ff @(posedge clk) begin
+        if (take[s] == 2'd0) begin
+          side_head[s][0] <= ahead[0];
+        end else if (take[s] == 2'd2 && match[1]) begin
+          side_head[s][0] <= ahead[2];
+        end else begin
+          side_head[s][0] <= ahead[1];
+        end
+        if (take[s] == 2'd0) begin
+          side_head[s][1] <= ahead[1];
+        end else if (take[s] == 2'd2 && (match[1] || match[2])) begin
+          side_head[s][1] <= ahead[3];
+        end else begin
+          side_head[s][1] <= ahead[2];
+        end
+      end
+
+      assign count_next = side_count[s] - (SIDE_BITS+1)'(take[s]) + (SIDE_BITS+1)'(arriving);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ring_read <= '0;
+          ring_write <= '0;
+          side_count[s] <= '0;
+          side_valid[s] <= '0;
+        end else begin
+          ring_read <= ring_read + SIDE_BITS'(take[s]);
+          ring_write <= ring_write + SIDE_BITS'(arriving);
+          side_count[s] <= count_next;
+          side_valid[s] <= {count_next >= (SIDE_BITS+1)'(2), count_next != '0};
+        end
+      end
+
+      assign want[s] = side_valid[s][0];
     end
 
     // next read and the side that issues first
@@ -384,35 +446,18 @@ module ser_bank_scatter
 
     assign fewer_high = queued[1] < queued[0];
 
-    // records of the round that each side has still to issue, two for each of its buffer words
-    logic [1:0][9:0] left;
-    logic [1:0][9:0] left_next;
-
-    for (genvar s = 0; s < 2; s++) begin : g_left
-      assign left_next[s] = left[s] - 10'(take[s]);
-
-      always_ff @(posedge clk) begin
-        if (start_delay) begin
-          left[s] <= {side_words[s], 1'b0};
-        end else begin
-          left[s] <= left_next[s];
-        end
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_high <= 1'b0;
         heavy <= 1'b0;
       end else begin
         read_high <= words_left[1] && (!words_left[0] || fewer_high);
-        // in the first cycle of the scatter the counts are those just loaded
-        heavy <= start_delay ? side_words[1] > side_words[0] : left_next[1] > left_next[0];
+        heavy <= side_words[1] > side_words[0];
       end
     end
 
-    // The side with more records left issues first, taking both records of a shared word. The other
-    // side fills the cycle up to two records, which is what the list RAMs can write.
+    // The side with more words in the round issues first, taking both records of a shared word. The
+    // other side fills the cycle up to two records, which is what the list RAMs can write.
     logic       room;
     logic [1:0] pair_plus;
 
@@ -465,86 +510,84 @@ module ser_bank_scatter
     assign last_issue = issue_slot_valid[0] && all_read && !in_flight && !head_valid
                      && side_count[0] == (SIDE_BITS+1)'(take[0]) && side_count[1] == (SIDE_BITS+1)'(take[1]);
 
-    // List write stacks. The places that wait for one list RAM may be written in any order, since
-    // each is a different position, so each RAM keeps them on a stack, and the two stacks share one
-    // array of QUEUE_DEPTH entries from its two ends: RAM 0's grows up from entry 0 and RAM 1's down
-    // from the last entry. A long stretch of positions on one RAM can then take nearly the whole
-    // array while the other RAM's stack is short. Each RAM writes its top entry, or a new place
-    // straight away when its stack is empty, so a stack grows by at most one a cycle.
-    list_entry_t [QUEUE_DEPTH-1:0] stack;
-    logic [1:0][POINTER_BITS:0]    depth;
-    logic [1:0][POINTER_BITS:0]    depth_next;
-    logic [1:0][POINTER_BITS:0]    base;
-    logic [1:0][1:0]               pushed;
-    logic [1:0]                    first_second;
-    list_entry_t [1:0]             place_entry;
-    list_entry_t [1:0]             top;
+    // List write queues. Each RAM writes its queue head, or a new place straight away when the queue
+    // is empty, so the queue grows by at most one a cycle.
+    logic [1:0][POINTER_BITS:0] queue_count;
+    logic [1:0][POINTER_BITS:0] queue_next;
+    list_entry_t [1:0]          place_entry;
 
     for (genvar j = 0; j < 2; j++) begin : g_place_entry
       assign place_entry[j] = {place_pos[j][8:1], place_data[j]};
     end
 
-    for (genvar l = 0; l < 2; l++) begin : g_ram
-      logic [1:0] push;
-      logic       drain;
-      logic       direct;
+    for (genvar l = 0; l < 2; l++) begin : g_queue
+      list_entry_t [1:0][QUEUE_DEPTH/2-1:0] entry;
+      logic [POINTER_BITS-1:0]              read_pointer;
+      logic [POINTER_BITS-1:0]              write_pointer;
+      logic [POINTER_BITS-1:0]              second_write;
+      logic [1:0]                           push;
+      logic                                 drain;
+      logic                                 direct;
+      logic [1:0]                           enqueued;
+      list_entry_t                          first_stored;
+      list_entry_t [1:0]                    bank_in;
+      logic [1:0][QUEUE_DEPTH/2-1:0]        write_enable;
 
       assign push[0] = place_valid[0] && place_parity[0] == 1'(l);
       assign push[1] = place_valid[1] && place_parity[1] == 1'(l);
       assign direct = !drain && push != 2'b00;
-      assign pushed[l] = 2'(push[0]) + 2'(push[1]) - 2'(direct);
-      // the first entry pushed is place 1 unless the top is written and place 0 comes here too
-      assign first_second[l] = !(push[0] && drain);
-      assign base[l] = depth[l] - (POINTER_BITS+1)'(drain);
-      assign depth_next[l] = base[l] + (POINTER_BITS+1)'(pushed[l]);
+      assign enqueued = 2'(push[0]) + 2'(push[1]) - 2'(direct);
+      assign first_stored = push[0] && drain ? place_entry[0] : place_entry[1];
+      assign queue_next[l] = queue_count[l] - (POINTER_BITS+1)'(drain) + (POINTER_BITS+1)'(enqueued);
+      assign second_write = write_pointer + POINTER_BITS'(1);
+
+      // even and odd positions are separate banks, as in the side queues
+      for (genvar b = 0; b < 2; b++) begin : g_bank
+        assign bank_in[b] = write_pointer[0] == 1'(b) ? first_stored : place_entry[1];
+
+        for (genvar i = 0; i < QUEUE_DEPTH / 2; i++) begin : g_entry
+          assign write_enable[b][i] = (enqueued != 2'd0 && write_pointer == POINTER_BITS'(2 * i + b))
+                                   || (enqueued == 2'd2 && second_write == POINTER_BITS'(2 * i + b));
+
+          always_ff @(posedge clk) begin
+            if (write_enable[b][i]) begin
+              entry[b][i] <= bank_in[b];
+            end
+          end
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          depth[l] <= '0;
+          read_pointer <= '0;
+          write_pointer <= '0;
+          queue_count[l] <= '0;
           drain <= 1'b0;
         end else begin
-          depth[l] <= depth_next[l];
-          drain <= depth_next[l] != '0;
+          read_pointer <= read_pointer + POINTER_BITS'(drain);
+          write_pointer <= write_pointer + POINTER_BITS'(enqueued);
+          queue_count[l] <= queue_next[l];
+          drain <= queue_next[l] != '0;
         end
       end
 
+      list_entry_t oldest;
       list_entry_t written;
 
-      assign top[l] = l == 0 ? stack[POINTER_BITS'(depth[0] - (POINTER_BITS+1)'(1))]
-                             : stack[POINTER_BITS'((POINTER_BITS+1)'(QUEUE_DEPTH) - depth[1])];
-      assign written = drain ? top[l] : push[0] ? place_entry[0] : place_entry[1];
+      assign oldest = read_pointer[0] ? entry[1][read_pointer[POINTER_BITS-1:1]]
+                                      : entry[0][read_pointer[POINTER_BITS-1:1]];
+      assign written = drain ? oldest : push[0] ? place_entry[0] : place_entry[1];
       assign list_write[l] = drain || direct;
       assign list_addr[l] = written.addr;
       assign list_data[l] = {12'd0, written.data};
-      assign list_left[l] = depth_next[l];
-    end
-
-    // Entry i takes the first or second push of RAM 0 at base and base + 1, or of RAM 1 at the
-    // mirrored places; the data is always place 0 or place 1.
-    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-      logic [3:0] hit;
-      logic       second;
-
-      assign hit[0] = pushed[0] != 2'd0 && base[0] == (POINTER_BITS+1)'(i);
-      assign hit[1] = pushed[0] == 2'd2 && base[0] + (POINTER_BITS+1)'(1) == (POINTER_BITS+1)'(i);
-      assign hit[2] = pushed[1] != 2'd0 && base[1] == (POINTER_BITS+1)'(QUEUE_DEPTH - 1 - i);
-      assign hit[3] = pushed[1] == 2'd2 && base[1] + (POINTER_BITS+1)'(1) == (POINTER_BITS+1)'(QUEUE_DEPTH - 1 - i);
-      assign second = hit[0] ? first_second[0] : hit[2] ? first_second[1] : 1'b1;
-
-      always_ff @(posedge clk) begin
-        if (hit != 4'b0000) begin
-          stack[i] <= second ? place_entry[1] : place_entry[0];
-        end
-      end
+      assign list_left[l] = queue_next[l];
     end
 
     // Room is checked a cycle ahead, counting every record in flight as if all went to one list
-    // RAM. A stage that carries two records adds one to the stacks at most, since a RAM that takes
-    // both writes one.
-    logic [STAGES:0]      stage_full;
-    logic [LOAD_BITS-1:0] load;
-    logic                 room_plain;
-    logic                 room_full;
+    // RAM. A stage that carries two records adds one to that queue at most, since it writes one.
+    logic [STAGES:0] stage_full;
+    logic [1:0]      room_plain;
+    logic [1:0]      room_full;
 
     assign stage_full[0] = issue_slot_valid[1];
 
@@ -552,16 +595,19 @@ module ser_bank_scatter
       assign stage_full[k] = stage_valid[k][1];
     end
 
-    assign load = LOAD_BITS'(depth_next[0]) + LOAD_BITS'(depth_next[1])
-                + LOAD_BITS'($countones(stage_full[STAGES:1])) + LOAD_BITS'(1);
-    assign room_plain = load <= LOAD_BITS'(QUEUE_DEPTH);
-    assign room_full = load + LOAD_BITS'(1) <= LOAD_BITS'(QUEUE_DEPTH);
+    for (genvar l = 0; l < 2; l++) begin : g_room
+      logic [LOAD_BITS-1:0] load;
+
+      assign load = LOAD_BITS'(queue_next[l]) + LOAD_BITS'($countones(stage_full[STAGES:1])) + LOAD_BITS'(1);
+      assign room_plain[l] = load <= LOAD_BITS'(QUEUE_DEPTH);
+      assign room_full[l] = load + LOAD_BITS'(1) <= LOAD_BITS'(QUEUE_DEPTH);
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         room <= 1'b0;
       end else begin
-        room <= stage_full[0] ? room_full : room_plain;
+        room <= stage_full[0] ? room_full == 2'b11 : room_plain == 2'b11;
       end
     end
 
