@@ -36,10 +36,6 @@ Workload figure
      - 603
      - 580
      - measured by the same run
-   * - side queues searched whole, shared write array
-     - 595
-     - 580
-     - measured by the same run
 
 The goal is at most 600 cycles. The first RTL met it by two cycles, and a
 partition smoke run over 12 seeds gave 600.5 on average and 604 at most, so
@@ -189,18 +185,33 @@ synthesis of the scatter alone with the partition's settings (slow corner):
        592, 586, 587, 585
      - 1,060, 1,153, 1,231, 1,407
 
-The change kept is side queues of 12 records searched whole for the head's
-partner, the claim given to the side with more records left, and one array of
-24 entries for the places that wait for the list RAMs, shared as two stacks
-from its ends (commit "Scatter: the two list RAMs' write queues become one
-array of 24 entries"). A place's position fixes its RAM and address, so the
-order of writes within a RAM does not matter, and a long stretch on one RAM
-takes most of the array. The workload run reads 595. The first commit's
-partition (16-record queues, two 32-entry queues) did not place; 8-record
-queues left 1 cycle at 160 of 256, and 16 records gained nothing over 12 for
-176 um2 more.
+The candidate carried on to layout had side queues of 12 records searched
+whole for the head's partner, the claim given to the side with more records
+left, and one array of 24 entries for the places that wait for the list RAMs,
+shared as two stacks from its ends (commits bf2db58 to 6017d33). A place's
+position fixes its RAM and address, so the order of writes within a RAM does
+not matter, and a long stretch on one RAM takes most of the array. Its
+workload run read 595. The partition's outline is frozen at 63.072 x 118.8
+um, sized for 55% starting utilization, and b11 started at 56.5% (2,690.3
+um2 of cells), which leaves about 23 um2 below the 57% that the floorplan
+check allows. The first candidate (16-record queues, two 32-entry queues)
+started at 76.1% and its trees' detailed placement failed (DPL-0036); the
+second started at 63.1% (3,002 um2) and routed clean (setup +9.1 ps, hold
++6.5 ps, 0 router markers, and a trial sign-off passed every check but the
+RTL comparison, which was of a later commit), but CI's floorplan check
+failed it::
 
-Study of the kept RTL with the same copy (seeds 31 to 34, 8,000 draws each):
+    FAIL utilization: 63.1% (3002 um2 of cells, 4758 um2 free), target 55 +-2
+
+The cheapest candidate that met 600 (side queues of 8, shared array of 24:
+1,060 um2 for the scatter alone) adds about 110 um2 to the partition, and
+side queues of 8 with the two 16-entry queues (+30 um2) reached 601. The
+outline is a locked limit and the starting utilization a target, so the
+scatter stays as it was (commit e5699d5) and the throughput goal is listed
+as missed at 603 cycles in ``signoff/pending``.
+
+Study of the candidate carried to layout with the same copy (seeds 31 to 34,
+8,000 draws each):
 
 .. list-table::
    :header-rows: 1
@@ -614,12 +625,12 @@ workload figures did not move (``batch_cycles`` 596, ``twice_batch_cycles``
 580), and the partition's coverage stays at 100% of lines and 99.7% of
 branches (332 of 333).
 
-Side queues searched whole and the shared write array
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The throughput candidate's mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check on the scatter of the throughput study (commit "Scatter:
-the two list RAMs' write queues become one array of 24 entries") kept two new
-survivors in the top's run:
+The mutant check on the candidate carried to layout (commit ef3ad8f) kept two
+new survivors in the top's run. Both tests stay in the testbench, which now
+runs on the scatter as kept:
 
 .. list-table::
    :header-rows: 1
@@ -643,18 +654,18 @@ survivors in the top's run:
      - killed (a hand-made copy of the mutant in bank 6 fails seeds 1 to
        40 of the ring run; it passed seed 5 with 6 rounds)
 
-The longer ring run also found a defect of that scatter: in the first cycle
+The longer ring run also found a defect of the candidate: in the first cycle
 of a scatter the side claim came from the counters' values of the round
 before, or their power-up values, so two banks given the same records could
 differ by one or two scatter cycles (seeds 22, 28, 34 and 38 of 1 to 40 on
-the evenly spread round). The claim of that cycle now comes from the word
-counts just loaded (commit "Scatter: the side claim of the scatter's first
-cycle"), and all 40 seeds pass. The partition's mutant 28 of the same study
-(the first push of list RAM 1 stuck off at entry 3) is of the kind that the
-stress batches catch.
+the evenly spread round). It was mended in commit 6017d33, after which all
+40 seeds passed. The scatter as kept has no such counters, and seeds 5, 22
+and 28 of the longer ring run pass on it. The partition's mutant 28 of the
+candidate (the first push of list RAM 1 stuck off at entry 3) is of the kind
+that the stress batches catch.
 
-On the mended RTL (runs ``f4`` and ``fb4``, ``--only
-lock,design,bench,mutants,coverage``):
+On the candidate after that mend (commit 6017d33, runs ``f4`` and ``fb4``,
+``--only lock,design,bench,mutants,coverage``):
 
 .. list-table::
    :header-rows: 1
@@ -676,5 +687,5 @@ lock,design,bench,mutants,coverage``):
      - 96 s
 
 Survivors 93 and 98 of the top and 12 of the partition are the ones
-listed above with their reasons. The workload run reads ``batch_cycles``
+listed above with their reasons. The workload run read ``batch_cycles``
 595 and ``twice_batch_cycles`` 580 in both.
