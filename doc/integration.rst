@@ -349,10 +349,10 @@ Open items
 ----------
 
 The figures in this section and above are of release 1.0's hand-off (the
-RTL before commit ea48e39). The present RTL's builds (base top r16 with
-sign-off run st1, ECO partition e14 with se15, ECO top sz3) have not been
-handed off; their figures and open items are in the README and in
-``signoff/pending``, which now holds r16's figures. At release 1.0 the
+RTL before commit ea48e39). The present RTL's builds (base partition b11
+with sign-off run s20, base top r17 with st2, ECO partition e14 with se16,
+ECO top with sz4) have not been handed off; their figures and open items
+are in the README and in ``signoff/pending``, which holds r17's figures. At release 1.0 the
 items stood as follows.
 
 .. list-table::

@@ -829,3 +829,47 @@ TOP_BANK_GDS=build/ser_bank/final.gds``, run at commit 597547d's flow:
   FLAT_TOP_OUT=build/signoff/sz3``: ``IR SPLIT FAIL: VSS zither_ser
   2.0097% over its 2.0% share``; VDD 0.9657% + 1.9170% = 2.8827%, VSS
   0.9023% + 2.0097% = 2.9120% of 3%.
+
+Checks on r17 and its ECO top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r17 is r16 with the design-rule stage run again (runs/zither_ser_route.rst);
+the partitions are b11 and e14 as before. The checks ran on r17's final
+files and on the ECO top built from them (``make eco-tb eco-top``), after
+sign-off runs s20, st2, se16 and sz4:
+
+- ``make top-check``: all targets met (SLVT 17.6% of the 22,417 cells of the
+  placed top). ``make scan-sim-top`` on both tops: ``SCAN SHIFT PASS: 37
+  chains``. ``make slvt-check-top``: 14.6% of the top's 28,764 cells, 4.9%
+  of the unit's 186,180 (ECO: 192,276). ``make reset-check``: ``RESET
+  CHECK PASS (741 clk edges, 93 ring_clk edges)``.
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/s20
+  FLAT_TOP_OUT=build/signoff/st2``: setup +22.4 ps and hold at the slow
+  corner +5.4 ps pass; hold at the fast corner fails in both modes on 3
+  paths into partition inputs, none of them a scan input now::
+
+      u_desc_out/bank_wb_desc_credit[7]_reg -> u_bank7/u_readout/credit_q_reg -2.0
+      u_remap_xbar/bank_rw_ptr[113]_reg -> u_bank5/u_remap/write_ptr_q[3]_reg -1.6
+      u_reset/bank_leaf_n[7]_reg -> u_bank7/g_count_ram[1].u_ram/u_macro -1.2
+
+  The paths into the scan inputs that failed on r16 (-5.8 ps) pass with the
+  design-rule stage's hold cells. These three are partition data inputs,
+  which the swap stage holds to 10 ps on the partition's timing view (st2
+  reads hold +3.2 ps through the view), and which flat timing reads up to
+  about 12 ps worse. ``make flat-timing-bad`` rejects its three bad cases.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/s20
+  FLAT_TOP_OUT=build/signoff/st2``: ``IR SPLIT FAIL: VSS zither_ser
+  2.0156% over its 2.0% share``; VDD 0.9663% + 1.9239% = 2.8902%, VSS
+  0.9027% + 2.0156% = 2.9183% of 3%. ``make ir-split-bad`` rejects its case.
+- ``make flat-timing FLAT_BANK_OUT=build/signoff/se16
+  FLAT_TOP_OUT=build/signoff/sz4 FLAT_OUT=build/flat/eco``: setup +22.4 ps
+  and hold at the slow corner +5.4 ps pass; hold at the fast corner fails in
+  both modes on 10 endpoints, worst -3.5 ps from
+  ``u_remap_xbar/bank_rw_ptr[121]_reg`` into
+  ``u_bank5/u_remap/write_ptr_q[11]_reg`` (e14's remap inputs; -2.9 ps into
+  ``write_ptr_q[3]``); sz4 reads hold +3.2 ps through e14's view. On r16
+  the ECO top's worst was -12.7 ps, on a scan input.
+- ``make ir-split FLAT_BANK_OUT=build/signoff/se16
+  FLAT_TOP_OUT=build/signoff/sz4``: ``IR SPLIT FAIL: VSS zither_ser
+  2.0063% over its 2.0% share``; VDD 0.9657% + 1.9111% = 2.8768%, VSS
+  0.9023% + 2.0063% = 2.9086% of 3%.

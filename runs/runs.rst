@@ -989,6 +989,26 @@ Liberty, so all of them are estimates.
      - 0 markers; routing, DRC, LVS, IR and slew pass
      - se14 SIGNOFF FAIL on a stale pending row only; se15 SIGNOFF OPEN, 27 passed; eco_cells 1,304 and record open
      - ser_bank_eco.rst
+   * - b12a
+     - ser_bank
+     - the throughput candidate with 16-record side queues and two 32-entry list write queues (bf2db58), THREADS=8
+     - not reached
+     - 
+     - 
+     - 
+     - not routed: the trees' detailed placement failed (DPL-0036)
+     - 3,620 um2 of cells, 76.1% start; not kept
+     - bench.rst
+   * - b12b
+     - ser_bank
+     - the throughput candidate with 12-record side queues and a shared write array of 24 (ef3ad8f), THREADS=8, and a trial sign-off
+     - -60.6 at global route, +5.8 after its repair, +9.1 extracted
+     - 0
+     - +6.5 ps fast
+     - 0
+     - 0 router markers (2,156 s); DRC, LVS, IR pass in the trial
+     - 3,002 um2 of cells, 63.1% start: CI's floorplan check fails (55 +-2); not kept
+     - bench.rst
    * - sz3
      - zither_ser, ECO revision
      - r16's final DEF with e14's abstract and GDS (make eco-top), whole sign-off
@@ -998,4 +1018,44 @@ Liberty, so all of them are estimates.
      - none (the base top's route)
      - 0 markers; DRC and LVS pass
      - SIGNOFF FAIL, 23 passed; ir failed (VSS 2.010%); equiv, rtl, clocks, electrical, levels, record open
+     - zither_ser_route.rst, checks.rst
+   * - s20
+     - ser_bank
+     - b11 signed off again with the testbench's new workload draws, write array stress and ring rounds
+     - +20.2
+     - 0
+     - +5.6 ps fast
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - SIGNOFF PASS, 29 passed; bench 603 cycles (no goal at the partition)
+     - ser_bank_signoff.rst
+   * - se16
+     - ser_bank, ECO revision
+     - e14 signed off again with the new testbench
+     - +21.9
+     - 0
+     - +5.1 ps fast
+     - 0
+     - 0 markers; routing, DRC, LVS, IR and slew pass
+     - SIGNOFF OPEN, 28 passed; eco_cells 1,304 and record open
+     - ser_bank_eco.rst
+   * - r17, st2
+     - zither_ser
+     - r16's first route with the design-rule stage again (cb8fdd1): ring_clk buffers 10 um clear of large clock buffers, hold cells at 14 partition scan inputs; swap, final files; whole sign-off st2
+     - +30.3 after the design-rule route, +21.4 after the swap; +22.4 (st2)
+     - 0 (st2)
+     - +3.2 ps fast, +5.4 ps slow (st2); flat -2.0 ps fast on 3 paths into partition data inputs
+     - none (r16's first route)
+     - 0 after the design-rule stage's route (15 passes, 2,680 s); DRC and LVS pass
+     - SIGNOFF OPEN, 23 passed; ir (VSS 2.0156%), equiv, rtl, clocks, electrical, goals (603 cycles), record open
+     - zither_ser_route.rst, checks.rst
+   * - sz4
+     - zither_ser, ECO revision
+     - r17's final DEF with e14's abstract and GDS (make eco-top), whole sign-off
+     - +22.4
+     - 0
+     - +3.2 ps fast; flat -3.5 ps fast on 10 endpoints
+     - none (the base top's route)
+     - 0 markers; DRC and LVS pass
+     - SIGNOFF OPEN, 23 passed; ir (VSS 2.0063%), equiv, rtl, clocks, electrical, levels, goals, record open
      - zither_ser_route.rst, checks.rst

@@ -755,3 +755,16 @@ What is open
   it needs none, since no wire changes.
 - The top's ECO revision fails sign-off with the base top's misses (sz1;
   sz2 below when run).
+
+Sign-off run se16: e14 with the new testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ser_bank-eco.toml -j 3 --out build/signoff/se16`` on
+e14 with the testbench of runs/bench.rst (workload fixed cases, write array
+stress, 12 uneven ring rounds)::
+
+    figures: synth_cells=17906 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=3106.9 wire_length_um=1.1784e+05 power_mw=46.977 period_ns=1.25 setup_slack_ns=0.021923 hold_slack_ns=0.005134 timed_endpoints=25560 exceptions=0 excepted_endpoints=0 eco_cells=1304
+    SIGNOFF OPEN ser_bank-eco (not signed off): 28 passed; open: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+The figures are se15's; the cell limit (1,304 against 300) and the record
+stay open. Mutants 27 of 30 and 17 of 20, coverage 98.2% and 97.7%.

@@ -285,3 +285,19 @@ cells (R 13,360, L 5,712, SL 605), ``make scan-sim-bank
 CHECK_BANK_DB=build/ser_bank/final.odb`` shifts four chains of 978 flops
 (``SCAN SHIFT PASS: 4 chains``, 3,912 flops, 23 s), and ``make
 bank-check`` passes all 8 checks (utilization 56.5%).
+
+Run s20: b11 again with the workload run's new draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench gained the workload run's fixed cases, the draws with a bank
+at 160 of 256 on one count RAM, the write array stress batches and 12 uneven
+ring rounds (runs/bench.rst). The partition's RTL is that of b11, so b11 was
+signed off again, ``signoff run signoff/ser_bank.toml -j 3 --out
+build/signoff/s20``::
+
+    figures: bench_batch_cycles=603 bench_twice_batch_cycles=580 synth_cells=17248 die_area_um2=7493 core_area_um2=7458.9 cell_area_um2=3016 wire_length_um=1.0096e+05 power_mw=47.466 period_ns=1.25 setup_slack_ns=0.020165 hold_slack_ns=0.005636 timed_endpoints=25182 exceptions=0 excepted_endpoints=0
+    SIGNOFF PASS ser_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition has no throughput goal of its own, so its bench passes with
+603 cycles. Mutants 28 of 30 (survivors 12 and 29, as before) and 20 of 20,
+coverage 100% of lines and 99.7% of branches.

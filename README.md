@@ -13,122 +13,140 @@ start up to the next warp boundary (`eco/README.rst`).
 
 <img src="runs/zither_ser_final.png" alt="zither_ser routed" width="360">
 
-The top as routed in run r16, on the present RTL: the first route with a
+The top as routed in run r17, on the present RTL: the first route with a
 threshold swap, the design-rule stage, which trims the late clock taps,
-adds hold-cell chains outside a box at the notch's inner corner, keeps the
-wires off the notch's edge and routes every net again (0 router markers),
-and the swap stage, which mends the last hold paths and slews by threshold
-flavour alone and judges the partitions' input pins with a margin for
-their timing view. The specification is `doc/plan.rst`, the ports and
-registers are in `doc/interface.rst`, chip integration is in
-`doc/integration.rst`, and the run history is in `runs/` (table in
-`runs/runs.rst`).
+puts the ring_clk root wire's buffers 10 um clear of the clock trees' large
+buffers, adds hold-cell chains outside a box at the notch's inner corner and
+at the partitions' scan inputs, keeps the wires off the notch's edge and
+routes every net again (0 router markers), and the swap stage, which mends
+the last hold paths and slews by threshold flavour alone and judges the
+partitions' input pins with a margin for their timing view. The
+specification is `doc/plan.rst`, the ports and registers are in
+`doc/interface.rst`, chip integration is in `doc/integration.rst`, and the
+run history is in `runs/` (table in `runs/runs.rst`).
 
 ## State
 
 Neither revision is signed off. Commit ea48e39 mended three defects of the
 RTL in both revisions: a free of a slot held before a core reset released a
 slot that a bank held, `ring_rst_n` alone could perform the last ring word
-again, and the throughput workload took up to 606 cycles on some draws
-(`runs/bench.rst`). Every layout figure below comes from builds of this RTL
-made on one machine: the base partition b11 and the top's stages through
-the first threshold swap of r16 from empty folders at commits 3b4a0e4 to
-8b5315b, the ECO partition e14 at 37da735 and r16's design-rule, swap and
-final stages at 6662e0d (the commits between change records, the ECO stage
-and the design-rule stage only). Sign-off runs: s19 and rel_bank2 (base
-partition), se15 (ECO partition), st1 (base top) and sz3 (ECO top).
+again, and the throughput workload took up to 606 cycles on some draws. The
+workload run now also carries fixed cases and draws with a bank at 160 of
+its 256 records on one count RAM, on which the RTL takes up to 603 cycles;
+the scatters that met 600 did not fit the frozen partition outline at its
+55% starting utilization, so the RTL is unchanged and the throughput goal is
+missed (`runs/bench.rst`). Every layout figure below comes from builds of
+this RTL made on one machine: the base partition b11 and the top's stages
+through the first threshold swap of r16 from empty folders at commits
+3b4a0e4 to 8b5315b, the ECO partition e14 at 37da735, and r17's design-rule,
+swap and final stages at cb8fdd1 on r16's first route (the commits between
+change records, tests, the ECO stage and the design-rule stage; the scatter
+changes of bf2db58 to 6017d33 were taken back in e5699d5, so the RTL is
+b11's). Sign-off runs with the present testbench: s20 (base partition) and
+se16 (ECO partition) at e5699d5, st2 (base top) and sz4 (ECO top) at
+c364b5f, whose code and tests are the same.
 
-- **Base, `ser_bank`: signed off.** b11 routed clean, and its whole
-  sign-off run s19 and its release run rel_bank2 say SIGNOFF PASS (setup
-  +20.2 ps, hold +5.6 ps, IR 0.9663%).
-- **Base, `zither_ser`: open.** r16 on b11's views routed to 0 router
-  markers after the design-rule stage kept a 24 um box at the notch's inner
-  corner free of new cells (its route had stalled at about 450 markers
-  there). Sign-off run st1 says SIGNOFF FAIL: 23 checks pass, among
-  them slack (setup +23.8 ps, hold +2.9 ps fast, +7.3 ps slow), the port
-  registers' window (39.4 ps), routing, DRC, LVS, bench, mutants and
-  coverage; `ir` fails on the top's VSS drop, 2.019% against 2% (VDD
-  1.93%), at two big buffers of `clk`'s tree beside a buffer that the
-  design-rule stage put on `ring_clk`'s root wire; equivalence (the 32
-  partition `scan_in` pins), clock-pin slew (308.4 ps on 95 pins) and
-  signal slew (6 pins, worst 0.564 ns) stay open as before, now with r16's
-  figures in `signoff/pending`, which also holds the VSS drop now.
+- **Base, `ser_bank`: signed off.** b11 routed clean, and its sign-off run
+  s20 says SIGNOFF PASS, 29 checks (setup +20.2 ps, hold +5.6 ps, IR
+  0.9663%), as s19 and the release run rel_bank2 did with the earlier
+  testbench.
+- **Base, `zither_ser`: open.** r17 is r16's first route with the
+  design-rule stage run again, which now keeps the ring_clk root wire's
+  buffers 10 um clear of the clock trees' large buffers and gives 14
+  partition scan inputs a hold cell; its route ended at 0 router markers
+  after 15 passes. Sign-off run st2 says SIGNOFF OPEN: 23 checks pass,
+  among them slack (setup +22.4 ps, hold +3.2 ps fast, +5.4 ps slow, +7.0 ps
+  typical), the port registers' window (48.7 ps), routing, DRC, LVS, bench,
+  mutants (30 of 30, 18 of 20) and coverage (100% and 99.8%). Open under
+  their rows in `signoff/pending`: the VSS drop, 2.0156% against 2% at
+  `clk_leaf_tree_0` (2.019% in st1; moving the ring_clk buffer away gained
+  0.003%), equivalence and rtl (the 32 partition `scan_in` pins), clock-pin
+  slew (296.4 ps on 93 pins), signal slew (5 pins, worst 0.602 ns), the
+  throughput goal (603 cycles) and the record.
 - **ECO, `ser_bank`: open on its cell limit only.** e14, the netlist ECO
   on b11 with the stage's slew repair on the global route (commit
-  37da735), routed clean, and its sign-off run se15 says SIGNOFF OPEN: 27
+  37da735), routed clean, and its sign-off run se16 says SIGNOFF OPEN: 28
   checks pass (frozen, equivalence to the patched RTL, slack +21.9 ps
   after a threshold swap of 26 cells, hold +5.1 ps, signal slew, routing,
   DRC, LVS, IR 0.9657%), and only the specification's cell limit, 1,304
   cells added or moved against 300, and the record that waits for a pass
-  stay open. se13 on e13 had failed on 87 slew pins of the patch's nets.
-- **ECO, `zither_ser`: open.** `make eco-top` built the ECO top from r16's
-  final DEF with e14's abstract and GDS. Sign-off run sz3 says SIGNOFF FAIL with the base top's misses (VSS 2.010%;
-  equivalence, clock-pin and signal slew open), the ECO partition's
-  unsigned run (`levels`) and the record; frozen, slack (setup +23.8 ps,
-  hold +0.5 ps fast), routing, DRC, LVS and the patched top's bench pass.
+  stay open.
+- **ECO, `zither_ser`: open.** `make eco-top` built the ECO top from
+  r17's final DEF with e14's abstract and GDS. Sign-off run sz4 says
+  SIGNOFF OPEN: 23 checks pass, among them frozen, slack (setup +22.4 ps,
+  hold +3.2 ps fast), routing, DRC, LVS, mutants and the patched top's
+  bench; open are the base top's items (VSS 2.0063% at `clk_express_2`,
+  equivalence, rtl, clock-pin and signal slew, the throughput goal), the
+  ECO partition's unsigned run (`levels`) and the record.
 
-The project's own checks ran on the final databases of both revisions at
-both levels (`runs/checks.rst`): the scan shift simulation passes on
-every chain (the partitions' 4, the tops' 37), the SLVT share is 3.1% and
-3.2% in the partitions and 4.9% of the whole unit in both revisions, and
-`make top-check` passes; flat timing fails on 3 hold paths from the ring
-bridge into `u_bank0` (-5.8 ps base, -12.7 ps ECO) that sign-off through
-the partition's timing view passes, and the IR split fails on the top's
-VSS share. Release 1.0 is recorded in
-`runs/release.rst`; no release run was made of the present RTL's tops.
+The project's own checks ran on both tops' final databases (`runs/checks.rst`):
+the scan shift simulation passes on the tops' 37 chains, the SLVT share is
+4.9% of the whole unit in both revisions, and `make top-check` and the reset
+check pass; the partitions' scan shift (4 chains) and SLVT shares (3.1% and
+3.2%) were run on b11 and e14 before and their databases are unchanged.
+Flat timing fails on hold at the fast corner at partition inputs (base: 4
+endpoints, worst -2.0 ps; ECO: 10 endpoints, worst -3.5 ps) that sign-off
+through the partition's timing view passes, and the IR split fails on the top's VSS share. Release
+1.0 is recorded in `runs/release.rst`; no release run was made of the present
+RTL's tops.
 
 ## Targets
 
-All columns are of the present RTL (sign-off runs s19, st1, se15 and sz3;
+All columns are of the present RTL (sign-off runs s20, st2, se16 and sz4;
 the project's checks named in the last column).
 
-| target | specification | base `ser_bank` (s19 on b11) | base `zither_ser` (st1 on r16) | ECO `ser_bank` (se15 on e14) | ECO `zither_ser` (sz3) | run |
+| target | specification | base `ser_bank` (s20 on b11) | base `zither_ser` (st2 on r17) | ECO `ser_bank` (se16 on e14) | ECO `zither_ser` (sz4) | run |
 |---|---|---|---|---|---|---|
-| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | +23.8 ps | +21.9 ps | +23.8 ps | s19, st1, se15, sz3 |
-| hold | no negative slack | +5.6 ps fast | +2.9 ps fast, +7.3 ps slow, +6.4 ps typical; flat timing: -5.8 ps fast on 3 paths into `u_bank0` | +5.1 ps fast | +0.5 ps fast; flat timing: -12.7 ps fast on the same 3 paths | s19, st1, se15, sz3; `make flat-timing` |
-| port-register skew | 62.5 ps from their mean | met, 32.3 ps | met, 39.4 ps | met, 34.6 ps | met | s19, st1, se15, sz3 |
-| clock-pin slew | 60 ps, typical | met, 25.8 ps | 308.4 ps (95 pins) | met, 28.7 ps | as the base top | s19, st1, se15, sz3 |
-| signal slew and capacitance | Liberty's limits | met | 6 slew pins slow (worst 0.564 ns); capacitance met | met (worst 0.251 ns) | as the base top | s19, st1, se15, sz3 |
-| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s19, st1, se15, sz3 |
-| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.93% VDD, 2.019% VSS (over); together 2.90% VDD, 2.92% VSS | 0.9657% VDD | 2.010% VSS (over) | s19, st1, se15, sz3; `make ir-split` |
-| SLVT share | at most 35% of cells | 3.1% of 19,677 | 14.6% of the top's 28,750; 4.9% of the unit's 186,166 | 3.2% of 20,439 | 4.9% of 192,262 | `make slvt-check-bank`, `make slvt-check-top` |
-| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 222,864 um2 (`make top-check` passes) | unchanged (frozen) | unchanged | s19, `make bank-check`, `make top-check`, se15 |
-| equivalence | netlist = RTL | passed | open: 32 partition `scan_in` pins rewired, 14 intake registers undecided | passed, against the patched RTL | open, as the base top | s19, st1, se15, sz3 |
-| ECO cells | at most 300 added or moved | | | open: 1,304 | | se15 |
-| batch of 2,048 threads | at most 600 cycles, every draw | 596, the worst of 336 draws (320 of the workload, 16 with 150 of a bank's 256 records on one count RAM) | 596 (bench) | bench passes | bench passes | s19, st1, se15, sz3 |
-| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | 90% and 85% | | runs/bench.rst; s19, st1, se15 |
-| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | 98.2% and 97.7% | | s19, st1, se15 |
+| setup at the slow corner, 5% OCV, 35 ps | 1.25 ns | +20.2 ps | +22.4 ps | +21.9 ps | +22.4 ps | s20, st2, se16, sz4 |
+| hold | no negative slack | +5.6 ps fast | +3.2 ps fast, +5.4 ps slow, +7.0 ps typical; flat timing: -2.0 ps fast on 3 paths into partition inputs | +5.1 ps fast | +3.2 ps fast; flat timing: -3.5 ps fast on paths into `u_bank5`'s remap write pointer | s20, st2, se16, sz4; `make flat-timing` |
+| port-register skew | 62.5 ps from their mean | met, 32.3 ps | met, 48.7 ps | met, 34.6 ps | met, 48.7 ps | s20, st2, se16, sz4 |
+| clock-pin slew | 60 ps, typical | met, 25.8 ps | 296.4 ps (93 pins) | met, 28.7 ps | as the base top | s20, st2, se16, sz4 |
+| signal slew and capacitance | Liberty's limits | met | 5 slew pins slow (worst 0.602 ns); capacitance met | met (worst 0.251 ns) | as the base top | s20, st2, se16, sz4 |
+| routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | s20, st2, se16, sz4 |
+| static IR drop | 1% partition, 2% top, 3% together | 0.9663% VDD, 0.9027% VSS | 1.9239% VDD, 2.0156% VSS (over); together 2.89% VDD, 2.92% VSS | 0.9657% VDD | 1.9111% VDD, 2.0063% VSS (over) | s20, st2, se16, sz4; `make ir-split` |
+| SLVT share | at most 35% of cells | 3.1% of 19,677 | 14.6% of the top's 28,764; 4.9% of the unit's 186,180 | 3.2% of 20,439 | 4.9% of 192,276 | `make slvt-check-bank`, `make slvt-check-top` |
+| outline | 7,493 and 222,900 um2 | 63.072 x 118.8 um, 56.5% start | the L, 222,864 um2 (`make top-check` passes) | unchanged (frozen) | unchanged | s20, `make bank-check`, `make top-check`, se16 |
+| equivalence | netlist = RTL | passed | open: 32 partition `scan_in` pins rewired, 13 intake registers undecided | passed, against the patched RTL | open, as the base top | s20, st2, se16, sz4 |
+| ECO cells | at most 300 added or moved | | | open: 1,304 | | se16 |
+| batch of 2,048 threads | at most 600 cycles, every draw | 603 (over), the worst of 744 draws (640 of the workload, 32 and 64 with a bank at 150 and 160 of its 256 records on one count RAM, 8 with two banks' fixed bins); 11 draws over 600 | 603 (over, bench) | bench passes | 603 (over, bench) | s20, st2, se16, sz4 |
+| mutants | 85% and 70% | 28/30 and 20/20 | 30/30 and 18/20 | 27/30 and 17/20 | 27/30 and 18/20 | runs/bench.rst; s20, st2, se16, sz4 |
+| coverage | 90% lines and branches | 100% and 99.7% | 100% and 99.8% | 98.2% and 97.7% | 100% and 99.8% | s20, st2, se16, sz4 |
 | scan shift | every chain | 4 chains of 978 | 37 chains, 4,509 top flops | 4 chains, 3,975 flops | 37 chains | `make scan-sim-bank`, `make scan-sim-top` |
-| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,889 at synthesis, 28,752 placed | 17,906 at synthesis of the patched RTL; 1,299 added in the layout | | s19, st1, se15 |
+| cells | 24,000 and 14,000 planned | 17,248 at synthesis | 16,889 at synthesis, 28,764 in the final database | 17,906 at synthesis of the patched RTL; 1,299 added in the layout | | s20, st2, se16 |
 
 Slack rests on the SRAMs' typical-only views.
 
 ## Open items and known weaknesses
 
 Every open sign-off item stands in `signoff/pending` with its figure. The
-items below name the run that showed them: r16, st1 and sz3 are of the
-present RTL; r14 to r15s were of the RTL before ea48e39.
+items below name the run that showed them: r16, r17, st1, st2, sz3 and sz4
+are of the present RTL; r14 to r15s were of the RTL before ea48e39.
 
-- The throughput figure is the worst of the workload run's 744 draws (595,
-  the first fixed bins). A study of 24,000 plain draws, 1,600 with a bank at
-  150 and 6,400 at 160 of its 256 records on one count RAM gave at most 597,
-  590 and 594 cycles (`runs/bench.rst`). A draw with a bank further off
-  balance than 160 of 256 (about one in 2,800) was measured only where one
-  occurred among the plain draws.
+- Throughput: the workload run's worst draw takes 603 cycles against 600
+  (11 of its 744 draws are over 600). A long stretch of list positions on one
+  list RAM fills that RAM's 16-entry write queue and stops the scatter, and a
+  bank with 160 of its 256 records on one count RAM needs about 150 cursor
+  accesses. Three scatters that meet 600 were built (595 at worst over the
+  run, and at most 597 in a study of 32,000 draws), but they add 110 to 630
+  um2 of cells, which the frozen partition outline cannot take at its 55%
+  starting utilization: the one laid out started at 63.1% and failed the
+  floorplan check. The scatter is therefore as it was, and the goal stands in
+  `signoff/pending` (`doc/plan.rst`, Sizing and throughput; `runs/bench.rst`).
 - The top's worst path at global route runs from `desc_ready` through three
   hold buffers to the descriptor port's clock gate, and the tree's balance of
   that gate moves by some 50 ps from placement to placement (+23.0 ps in
   tj0, -54.5 ps in tj2, -46.5 ps in r16, `runs/zither_ser_route.rst`).
 
-- Top hold is met with little to spare in sign-off (+2.9 ps fast in st1,
-  +0.5 ps fast in sz3 with the ECO partition's views) and missed in flat
-  timing by 5.8 ps on 3 paths from the ring bridge's `capture_word`
-  registers into `u_bank0`'s ring inputs: flat timing reads those pins at
-  least 8.7 ps worse than sign-off through the partition's timing view and
-  more than the swap stage's 10 ps margin at partition pins covers, and
-  those paths already run through slow-flavour hold buffers that a
-  threshold swap cannot slow further. The swap stage left 3 inputs up to 2.3 ps short of
-  its 5 ps margin (r16).
+- Top hold is met with little to spare in sign-off (+3.2 ps fast in st2
+  and sz4) and missed in flat timing by 2.0 ps on 3 paths into partition
+  data inputs (`u_bank7`'s descriptor credit, `u_bank5`'s remap write
+  pointer and `u_bank7`'s count RAM reset leaf, r17): flat timing reads
+  partition inputs up to about 12 ps worse than sign-off through the
+  partition's timing view, more than the swap stage's 10 ps margin at
+  partition pins covers. The paths into the partitions' scan inputs, which
+  failed by 5.8 ps on r16, pass with the design-rule stage's hold cells
+  there. The swap stage left 2 inputs up to 2.8 ps short of its 5 ps
+  margin (r17).
 - The design-rule stage's hold search gives its slack limit in seconds
   where the search reads ps, so only inputs under 0 ps get chains (sized
   to the 15 ps margin); r14i, r14k and r14p were built so, and the swap
@@ -145,12 +163,13 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   ps) never showed in the flow. The tree stage's hold repair of the input
   ports (1,502 `BUFx2` on the intake's) was made on such budgets. Fixing
   the other stages needs a new first route (runs/zither_ser_route.rst).
-- The top's VSS drop is 2.019% against its 2% share (st1; 2.010% in sz3),
-  at `clk_leaf_tree_0` and `clk_express_2`, big buffers of `clk`'s tree on
-  the L's inner edge, 3.8 um from `ring_clk_root_0`, a `BUFx16f` that the
-  design-rule stage puts on `ring_clk`'s root wire; r14p's top read 1.87%.
-  Keeping that stage's root-wire buffers clear of the clock tree's big
-  buffers needs the stage and its route again; not made.
+- The top's VSS drop is 2.0156% against its 2% share (st2; 2.0063% in
+  sz4), at `clk_leaf_tree_0` and `clk_express_2`, large buffers of `clk`'s
+  tree side by side on the L's inner edge. On r16 it read 2.019% with the
+  design-rule stage's `ring_clk_root_0` 3.8 um away; r17 keeps that
+  buffer over 10 um from every large clock buffer, which gained 0.003%
+  only. A stronger grid at that spot, or the tree stage spreading those
+  buffers, needs the top again from its grid or its trees; not made.
 - The design-rule stage keeps a 24 um box at the notch's inner corner free
   of new cells (r16): the 80 register inputs in it got no hold chain, and
   the swap stage mended their hold by threshold flavour (-11.9 ps before).
@@ -162,15 +181,15 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   variant tried) stem from that timing, not from the route
   (`runs/zither_ser_route.rst`).
 - The design-rule stage's repair buffers moved by the corner box and the
-  ring bridge's long nets leave 6 slew pins at the slow corner (worst
-  `wire10532/A` 0.564 ns, st1).
+  ring bridge's long nets leave 5 slew pins at the slow corner (worst
+  `wire10532/A` 0.602 ns, st2).
 - The tree stage sizes its tap pads on the placement estimate and legalizes
   them apart afterwards: tap `clk_gate_30`'s 8 pads stood 14 to 21 um from
   it and arrived 131 ps late once routed. The design-rule stage takes the
   excess off on the routed database; holding the pads beside their tap and
   balancing again after the repairs is the fix at the tree stage, not yet
   made.
-- Clock-pin slew: 308.4 ps on 95 pins (st1; 449.9 ps on 136 pins on r14k), worst at
+- Clock-pin slew: 296.4 ps on 93 pins (st2; 449.9 ps on 136 pins on r14k), worst at
   `u_remap_xbar/hub_slot[10]_reg`; on r14 the ring bridge's long leaves behind an `ICGx1`. Resizing the weak gates and splitting 33
   long leaves in the design-rule stage took it to 179.4 ps on 2 pins (r14e)
   and 121.0 ps on 14 (r14g), but the split leaves' new nets have no wires
@@ -183,9 +202,10 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   repeated exactly (the same 15,329 violations after the first pass in
   three runs of the same edit), and whether it repeats at another count was
   not checked.
-- The project's own checks on r16 and its ECO top: `make top-check`, the
-  scan shift simulation (37 chains) and the SLVT share pass; flat timing
-  (-5.8 ps, above) and the IR split (VSS, above) fail (runs/checks.rst).
+- The project's own checks on r17 and its ECO top: `make top-check`, the
+  scan shift simulation (37 chains), the reset check and the SLVT share
+  pass; flat timing (-2.0 ps, above) and the IR split (VSS, above) fail
+  (runs/checks.rst).
   The swap stage's 10 ps margin at the partition pins is not derived pin by
   pin.
 - Top routing is clean (r16, r14k) only after the design-rule stage, which
@@ -200,7 +220,7 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   (a partition output into `u_remap_lookup` in the shift mode), where flat
   hold is -57.9 ps against sign-off's -52.0 ps (runs/checks.rst).
 - Equivalence at the top: the 32 partition `scan_in` pins are driven by
-  the top's chain flops (st1: with them, 14 intake registers' next states
+  the top's chain flops (st2: with them, 13 intake registers' next states
   are undecided). With them joined to their ports on r14k's
   database, sign-off's equiv and rtl checks pass (the six intake registers
   decided). Joining them in the design-rule stage (r15c) made the chain's
@@ -226,6 +246,11 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   8094aff that loop would also have turned an SLVT cell on the path into
   the slower LVT; none was on e12's path (its 14 swaps were all RVT), and
   the loop now takes RVT cells only (same 14 swaps, the same database).
+- The ECO revision's mutant runs keep survivors that have no better test
+  yet: in se16, e14's 7, 12, 22 (all modules) and 92, 96, 101 (control),
+  and in sz4 the ECO scan's 2, 26 and 29, which the patched top's bench
+  does not reach since it programs no threshold (the partition's ECO bench
+  does), besides the base's 93 and 98 (as 96 and 102).
 - Four surviving mutants are argued equivalent by hand: zither_ser 93 and
   98, ser_bank 12 and 29 (proofs A to E in `runs/bench.rst`). Proof E's step
   inside the scatter was also run through SymbiYosys on a copy of the
@@ -237,9 +262,10 @@ present RTL; r14 to r15s were of the RTL before ea48e39.
   longer than a working session on this machine (r16's top: first route
   2,518 s and design-rule route 2,845 s at 8 threads, top sign-off about
   45 minutes). The runs above were made on builds made by the make targets
-  that `make signoff` calls, across two sessions on one machine, the
-  design-rule stage and those after it at commit 6662e0d. No release run
-  was made of the present RTL's tops or of e14.
+  that `make signoff` calls, across sessions on one machine; r17's
+  design-rule stage and those after it ran at commit cb8fdd1 in r16's build
+  folder, whose earlier stages were kept. No release run was made of the
+  present RTL's tops or of e14.
 
 ## Test command
 
@@ -253,9 +279,8 @@ the base RTL, the partition's flow through global placement with its
 floorplan check, scan shift simulation and the SLVT check's failing case, the
 top's synthesis, and `signoff run --early` at both levels, and ends with a
 line of passed and failed steps (19 steps passed on a clean clone with an
-empty HOME at 597547d, after the last commit that changes code or flow
-scripts, in 20 minutes beside the layout runs, and again at eec4943, whose
-later commits change records only, in 18 minutes).
+empty HOME at c364b5f, after the last commit that changes code, tests or
+flow scripts, in 19.5 minutes beside the layout runs).
 
 ## Build
 
