@@ -188,7 +188,7 @@ synthesis of the scatter alone with the partition's settings (slow corner):
 The candidate carried on to layout had side queues of 12 records searched
 whole for the head's partner, the claim given to the side with more records
 left, and one array of 24 entries for the places that wait for the list RAMs,
-shared as two stacks from its ends (commits bf2db58 to 6017d33). A place's
+shared as two stacks from its ends (commits ef3ad8f and 6017d33). A place's
 position fixes its RAM and address, so the order of writes within a RAM does
 not matter, and a long stretch on one RAM takes most of the array. Its
 workload run read 595. The partition's outline is frozen at 63.072 x 118.8

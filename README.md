@@ -280,7 +280,8 @@ floorplan check, scan shift simulation and the SLVT check's failing case, the
 top's synthesis, and `signoff run --early` at both levels, and ends with a
 line of passed and failed steps (19 steps passed on a clean clone with an
 empty HOME at c364b5f, after the last commit that changes code, tests or
-flow scripts, in 19.5 minutes beside the layout runs).
+flow scripts, in 19.5 minutes beside the layout runs, and again at 3a8dc66,
+whose later commits change records only).
 
 ## Build
 
